@@ -539,6 +539,18 @@ bits       name   meaning
 [29:24]    last   valid bytes of the sector minus one (63 but for a short dense sector)
 =========  =====  ==================================================================
 
-A beat of one sector leaves every partition in the same cycle. ``crd_valid``
-pulses when a staging entry is freed. ``cmt_valid`` pulses in the cycle after a
-beat was taken by ``smem_ready``.
+A beat of one sector leaves every partition in the same cycle. A staging entry
+is freed, and ``crd_valid`` pulses, when it is read from the staging macro into
+the port's holding stage, so up to 66 sectors can be inside a partition: 64
+staged, one in the macro's output and one on the port. ``cmt_valid`` pulses in
+the cycle after a beat was taken by ``smem_ready``, and ``cmt_bar``,
+``cmt_bytes`` and ``cmt_err`` read 0 while it is low. While no beat is on the
+port every ``smem_`` output is 0. A beat with no valid bank shows its computed
+group.
+
+``bist_start`` is a one-cycle pulse. ``bist_done`` rises when the test ends and
+stays high until the next start or reset, and ``bist_fail`` is cleared at the
+start. The top sends no return or release while a test runs.
+
+In mode 1 a metadata sector that returned an L2 error is not loaded into the
+metadata buffer, so the value sectors that it covers use the previous indices.
