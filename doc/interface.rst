@@ -122,11 +122,14 @@ or already released) is dropped. It writes nothing, and sets ``ERROR.stray``.
 Full rate
 ~~~~~~~~~
 
-A tag is held from the cycle in which its request is first offered until the
-edge that releases it, which is 5 cycles longer than the round trip when the
-port is ready. The engine sustains one sector a cycle while every round trip is
-at most ``TRACKER_DEPTH - 5`` = 123 cycles. Longer round trips lower the rate to
-``TRACKER_DEPTH`` sectors per round trip plus 5 cycles.
+The round trip ``R`` of a request is the cycle of its return on the port less
+the cycle of its transfer edge (at least 1). A tag is first offered on the
+request port one cycle before its transfer when the port is ready, is released
+three edges after its return, and can be offered again two cycles after that,
+so one tag serves one request every ``R + 5`` cycles. The engine sustains one
+sector a cycle while every round trip is at most ``TRACKER_DEPTH - 5`` = 123
+cycles. Longer round trips lower the rate to ``TRACKER_DEPTH`` sectors every
+``R + 5`` cycles.
 
 Reorder and release
 ~~~~~~~~~~~~~~~~~~~
@@ -282,7 +285,9 @@ written. The four ports' bytes of one beat are added to ``committed[b]`` of the
 sector's barrier in one cycle. When the barrier is armed and the new committed
 count equals the expected count, ``bar_valid`` pulses with that ``bar_id``, and
 the expected and committed counts, the armed bit and the error bit are cleared.
-``bar_valid`` follows the beat's write by at most three cycles.
+``bar_valid`` is high in the cycle after the second edge that follows the edge
+at which the beat was taken, and the barrier's counts, armed bit and error bit
+are clear one edge later (``ARMED`` reads 1 in the completion cycle).
 
 A descriptor whose barrier is armed and not complete waits at the head of the
 queue, and the descriptors behind it wait too. It leaves the queue at the earliest

@@ -1,0 +1,123 @@
+// AHB-Lite register slave
+
+module tce_ahb (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_active,
+
+  // AHB-Lite
+  input  logic        ahb_hsel,
+  input  logic [9:0]  ahb_index,
+  input  logic        ahb_transfer,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+
+  // Register handshake, AHB-Lite half
+  output logic        req_toggle,
+  output logic [9:0]  req_index,
+  output logic        req_write,
+  output logic [2:0]  req_wdata,
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DATA,
+    WAIT,
+    ERROR
+  } state_t;
+
+  state_t      state;
+  logic        start;
+  logic        ack_seen;
+  logic        req_q;
+  logic [9:0]  index_q;
+  logic        write_q;
+  logic [2:0]  wdata_q;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic [31:0] hrdata_q;
+
+  // Synchronize the acknowledge toggle
+  tce_sync u_sync_ack (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ack_toggle),
+    .q     (ack_seen)
+  );
+
+  // Take an address phase
+  assign start = ahb_hsel && ahb_transfer && ahb_hready && hreadyout_q;
+
+  // Run the data phase
+  // The index, write flag and write data are held in their registers from the
+  // request toggle until the acknowledge comes back, while the core half
+  // samples them. While the core side is in reset every transfer ends with
+  // the two-cycle ERROR response and the request toggle is held at 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      req_q       <= 1'b0;
+      index_q     <= 10'd0;
+      write_q     <= 1'b0;
+      wdata_q     <= 3'd0;
+      hreadyout_q <= 1'b1;
+      hresp_q     <= 1'b0;
+      hrdata_q    <= 32'd0;
+    end else begin
+      if (!core_active) begin
+        req_q <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          hreadyout_q <= !start;
+          hresp_q     <= start && !core_active;
+          if (start) begin
+            index_q <= ahb_index;
+            write_q <= ahb_hwrite;
+            state   <= core_active ? DATA : ERROR;
+          end
+        end
+        DATA: begin
+          if (!core_active) begin
+            hresp_q <= 1'b1;
+            state   <= ERROR;
+          end else begin
+            wdata_q <= write_q ? ahb_hwdata : 3'd0;
+            req_q   <= !req_q;
+            state   <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!core_active) begin
+            hresp_q <= 1'b1;
+            state   <= ERROR;
+          end else if (ack_seen == req_q) begin
+            hrdata_q    <= write_q ? 32'd0 : ack_rdata;
+            hreadyout_q <= 1'b1;
+            state       <= IDLE;
+          end
+        end
+        default: begin
+          hreadyout_q <= 1'b1;
+          state       <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
+  assign ahb_hrdata    = hrdata_q;
+
+  assign req_toggle = req_q;
+  assign req_index  = index_q;
+  assign req_write  = write_q;
+  assign req_wdata  = wdata_q;
+
+endmodule
