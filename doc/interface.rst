@@ -18,7 +18,7 @@ Sizes used below
 ========================  =======  ==================================================
 name                      value    meaning
 ========================  =======  ==================================================
-``TRACKER_DEPTH``         128      tags, tracker entries and reorder-buffer entries
+``TRACKER_DEPTH``         96       tags, tracker entries and reorder-buffer entries in use
 tag width                 7        log2 of ``TRACKER_DEPTH``, rounded up
 sector                    64 B     one L2 read, one tracker entry
 quarter                   16 B     the part of a sector that one partition takes
@@ -27,6 +27,9 @@ bank group                8 banks  32 bytes, one partition port's width
 staging depth             64       entries of the staging buffer in each partition
 barriers                  16       ``bar_id`` 0 to 15
 ========================  =======  ==================================================
+
+The reorder-buffer macros are 128 deep, so entries 96 to 127 are not used, and a
+return whose tag is 96 or more is stray.
 
 Normal operation
 ----------------
@@ -127,7 +130,7 @@ the cycle of its transfer edge (at least 1). A tag is first offered on the
 request port one cycle before its transfer when the port is ready, is released
 three edges after its return, and can be offered again two cycles after that,
 so one tag serves one request every ``R + 5`` cycles. The engine sustains one
-sector a cycle while every round trip is at most ``TRACKER_DEPTH - 5`` = 123
+sector a cycle while every round trip is at most ``TRACKER_DEPTH - 5`` = 91
 cycles. Longer round trips lower the rate to ``TRACKER_DEPTH`` sectors every
 ``R + 5`` cycles.
 

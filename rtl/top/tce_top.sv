@@ -1,7 +1,7 @@
 // Tile copy engine top
 
 module tce_top #(
-  parameter int TRACKER_DEPTH = 128,
+  parameter int TRACKER_DEPTH = 96,
   localparam int TAG_WIDTH    = $clog2(TRACKER_DEPTH)
 ) (
   // Clocks and resets

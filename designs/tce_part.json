@@ -1,0 +1,68 @@
+{
+  "top": "tce_part",
+  "files": [
+    "rtl/lib/tce_clkgate.sv",
+    "rtl/lib/tce_ram_128x64.sv",
+    "rtl/lib/tce_ram_64x64.sv",
+    "rtl/part/tce_expand.sv",
+    "rtl/part/tce_mbist.sv",
+    "rtl/part/tce_meta.sv",
+    "rtl/part/tce_rob_slice.sv",
+    "rtl/part/tce_stage.sv",
+    "rtl/part/tce_swz.sv",
+    "rtl/part/tce_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tce_tb",
+    "files": [
+      "rtl/lib/tce_iso_and.sv",
+      "rtl/lib/tce_iso_or.sv",
+      "rtl/lib/tce_sync.sv",
+      "rtl/top/tce_ahb.sv",
+      "rtl/top/tce_bar.sv",
+      "rtl/top/tce_iso.sv",
+      "rtl/top/tce_pass.sv",
+      "rtl/top/tce_pwr.sv",
+      "rtl/top/tce_regs.sv",
+      "rtl/top/tce_req.sv",
+      "rtl/top/tce_rob_ctl.sv",
+      "rtl/top/tce_trk.sv",
+      "rtl/top/tce_top.sv",
+      "tb/tce_tb_pkg.sv",
+      "tb/tce_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": [
+      "tests/cases/golden_desc.hex",
+      "tests/cases/golden_beats.hex",
+      "tests/cases/golden_bar.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=golden",
+      "+test=modes",
+      "+test=stalls",
+      "+test=errors",
+      "+test=barriers",
+      "+test=registers",
+      "+test=power",
+      "+test=resets",
+      "+test=crossing"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tce_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tce_part/config.mk", "sdc": ["constraints/tce_part.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before the design work started, by reading it against the
+requirements and working concrete cases through it. Each row gives the failing
+case as it was found in the plan, the fix that the plan now carries, and the test
+or run that shows the fix. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+R1    serious   A 13 um north band held 3,510 um2 where about 3,240 um2 of      The north band and a west column hold the top's logic at 52%.   floorplan script, utilization
+                top cells had to go (92%). The tracker's 3,200 scan flops       The channels and the south strip are sized by their wiring      by region in the floorplan check
+                alone were 128% of the west half's share at 52%.                and clamps. The outline is derived again from synthesis.
+R2    serious   With partition 0 flush on the west edge, more than 500 west     A west column of at most 10 um beside partition 0 takes the     pin placement script, pin sides
+                pins had only the band's 13 um of M4 and M6 tracks (473).       AHB-Lite, descriptor, barrier, scan, power and reset pins on    in the floorplan check
+                                                                                M4. The passing bus uses the band's ends on M6.
+R3    serious   BF16 row 6 needs metadata bytes 48 to 55, held only by          The metadata sector format is defined by quarter, so each       ``golden``, ``modes``
+                partition 3. With row-major indices three quarters of the       partition's indices and its metadata layout come from its own
+                value sectors could not be expanded.                            quarter (interface, Metadata sector format).
+R4    serious   In shift the clamp-enable and ``pwr_vddx_en`` flops take        ``scan_mode`` forces the clamps open, ``pwr_vddx_en`` high and  scan shift simulation with
+                shifted bits, so the clamps zero the partitions' ``scan_out``   the partition reset from ``core_rst_n``. Mode ``shift`` holds   random bits in the sequencer's
+                every other cycle and the VDDX request toggles.                 them by case analysis.                                          chain
+R5    serious   In packed mode without swizzle ports 0 and 1 both write group   Valids are per bank. The four quarters of one sector never      ``modes``, ``stalls`` (bank
+                0 each cycle, so a group-arbitrated shared memory halves the    write one bank, and the shared memory accepts any set of        disjointness check)
+                packed rate.                                                    disjoint banks.
+R6    serious   With one ready per port, a stall of port 0 left it a sector     One ``smem_ready`` serves all four ports, so the partitions     ``stalls``
+                behind, and under the 128B swizzle ports 0 and 1 then wrote     advance in lockstep.
+                the same banks on different rows. Commits of one cycle could
+                belong to two barriers.
+R7    serious   Power-off ended with ``pwr_vddx_en`` low. A power-on 60         Power-off ends when the synchronized power good falls.          ``power``
+                cycles later saw a stale power good, released the clamps, and   Power-on is taken only from ``OFF``. Power good falling while
+                the rail then collapsed under live traffic.                     on clamps at once and flags an error.
+R8    serious   Barrier 5 covered two descriptors with a gap. It completed      A barrier is armed by the descriptor marked last for it, and    ``barriers``
+                when the first tile committed, and again after the second.      completes when armed and committed equals expected.
+R9    serious   After power-on a register bank behind a closed clock gate,      Every register that drives a partition or top output has a      ``resets``, four-state
+                and output registers without reset, stayed unknown through      reset, clock-gate enables are forced open in reset, and         power-off and power-on
+                the partition reset and reached the shared-memory ports.        ``scan_out`` is gated by ``scan_mode``.                         simulation of the netlist
+R10   minor     The latency table mixed stages and edges, and two readings      The table counts clock edges. The write is at the port 11       ``latency``
+                counted 12 cycles.                                              cycles after the return, with two spare.                        (``return_to_write_cycles``)
+R11   minor     A tag is held about five cycles longer than the round trip,     The interface states the bound as the depth less the tag        ``workload``
+                so 128 tags reach full rate only up to about 123 cycles. A      hold (123 cycles), the tag width is rounded up, and the depth   (``read_bytes_per_kcycle``)
+                depth of 96 has no whole log2.                                  is narrowed to 96 to 128.
+R12   minor     ``hresetn`` alone reset the request toggle but not the core     Each half of the handshake sees the other's synchronized        ``resets``
+                side, which then saw a mismatch and wrote a register with no    reset. ``hresetn`` has a minimum length that covers the
+                AHB transfer.                                                   handshake. AHB-Lite answers ERROR while the core is in reset.
+====  ========  ==============================================================  ==============================================================  ================================
+
+Second review
+-------------
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+S1    serious   Engine 0 lowers ``pwr_vddx_en`` while engine 1 keeps the rail   ``pwr_vddx_good`` is an acknowledge for each engine. It falls   ``power`` (board keeps the rail
+                on. Power good never falls, so engine 0 never reaches ``OFF``   within 512 cycles of this engine's ``pwr_vddx_en`` falling,     on)
+                and can never power on again.                                   whether or not the rail is switched.
+S2    serious   Descriptor B of a barrier's next use adds its bytes while the   Bytes are added and the barrier armed when a descriptor         ``barriers``
+                current use is armed and in flight, so the current use never    leaves the queue. A descriptor whose barrier is armed and
+                completes and the next completes early.                         incomplete waits at the head of the queue.
+S3    serious   Power-off with a descriptor waiting in the queue behind         Drained means: queue and walk empty, no tag in use, every       ``power`` (power-off behind
+                ``l2_req_ready`` low clamped the partitions before its tile     credit back and every released sector's commit counted. The     ``l2_req_ready`` low)
+                was read. A commit still on its way north was clamped too.      clamps are asserted only then.
+S4    serious   A core reset during power-off ended while a stale power good    The sequencer's reset state drives ``pwr_vddx_en`` low, and     ``resets`` (core reset during
+                was still high, so the sequencer released the clamps before     the core reset's minimum length (1,024 cycles) covers the       power-off with a slow
+                the rail went off.                                              board's acknowledge (512 cycles), so power good is current      acknowledge)
+                                                                                when the reset ends.
+S5    serious   The top's IR-drop analysis had no current for the four          Each partition's peak power, from its own sign-off on the       top sign-off ``ir`` (open until
+                partitions, so VDDX carried almost nothing at the top.          BF16 workload, is entered as the partition's draw in the        the partition is routed)
+                                                                                top's power settings, and the top's VDDX current is checked
+                                                                                against the four partitions' sum.
+S6    serious   After an unexpected loss of VDDX the plan had no exit. A        The sequencer enters ``LOST``: descriptors refused, no L2       ``power`` (power good falls
+                power-off waited for lost sectors to drain and never ended.     request, clamps and partition reset asserted. Only a core       while on)
+                                                                                reset leaves it.
+====  ========  ==============================================================  ==============================================================  ================================

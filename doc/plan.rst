@@ -1,0 +1,216 @@
+Rubirizi-TCE plan
+=================
+
+Rubirizi-TCE is the sparse tile copy engine of one GPU shader core. It reads
+tiles from L2 in 64-byte sectors, puts the out-of-order returns back in issue
+order, expands 2:4 sparse data to dense form (or keeps it packed) in four
+partitions, and writes 32 bytes a cycle per partition to shared memory. The
+four partitions are hardened once and placed four times on the switched rail
+VDDX. The rest of the engine, the top, is always on, on VDD. The kit is ASAP7,
+the target clock 1.1 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+This document is the specification of the design's structure. The ports,
+registers and their rules are in the Rubirizi-TCE interface document, which you
+need to verify the block.
+
+Levels
+------
+
+=========  ===========  ====================  ================================
+level      module       instances             memories
+=========  ===========  ====================  ================================
+partition  ``tce_part``  ``u_part0`` to       2 x fakeregfile_128x64 (reorder
+                        ``u_part3``           buffer), 4 x fakeregfile_64x64
+                                              (staging buffer)
+top        ``tce_top``  one                   none
+=========  ===========  ====================  ================================
+
+The partition takes no parameter override, so its number arrives on
+``part_id``, tied at the top. All four copies stand in orientation N.
+
+``TRACKER_DEPTH`` sets the number of tags, tracker entries and reorder-buffer
+entries in use. The requirements accept 96 to 192. A depth above 128 would need
+more than the two 128-deep macros per partition that the macro count fixes, so
+the design accepts 96 to 128. The tag width is the depth's log2, rounded up.
+
+The depth was chosen at the first synthesis of the top, with the partitions as
+black boxes, to come nearest the planned 16,000 cells:
+
+=====  ======  ==========  ==========================
+depth  cells   registers   full-rate round trip
+=====  ======  ==========  ==========================
+128    18,964  7,110       123 cycles
+112    18,031  6,583       107 cycles
+96     16,947  6,055       91 cycles
+=====  ======  ==========  ==========================
+
+The design uses 96. The tracker and its read select are the largest part of the
+top, about 63 cells a tag.
+
+Data flow
+---------
+
+A descriptor enters on the west edge and waits in a queue of four. The request
+unit walks it sector by sector, metadata sectors ahead of the value sectors that
+they cover, allocates tags in issue order and issues L2 reads on the north edge.
+The tracker keeps each tag's sector context. Returns come back on the north edge
+in any order. The top registers them once and passes each 128-bit quarter
+straight down to the partition below it, which writes it into its slice of the
+reorder buffer at the tag's address. The release logic keeps a valid bit per
+tag and releases the oldest tag when it is valid and every partition has a
+staging credit. The released tag and its context go to all four partitions in
+the same cycle. Each partition reads its quarter, expands or repacks it,
+permutes it into the swizzled layout and writes it through its staging buffer to
+its shared-memory port on the south edge. Each written beat is reported north to
+the barrier unit.
+
+=================  =========  ==================================================================
+unit               level      job
+=================  =========  ==================================================================
+``tce_req``        top        descriptor queue, sector walk, tag allocation, L2 request port
+``tce_trk``        top        sector context of every tag, read one cycle ahead of the release
+``tce_rob_ctl``    top        return registers, valid bits, head pointer, credits, release
+``tce_bar``        top        16 barriers, expected and committed bytes, completion
+``tce_ahb``        top        AHB-Lite slave on ``hclk``
+``tce_regs``       top        registers on ``core_clk``, the core half of the handshake
+``tce_pwr``        top        power sequencer: drain, clamp, partition reset, VDDX handshake
+``tce_iso``        top        clamp banks on every partition output
+``tce_pass``       top        the texture block's 256-bit passing bus, two stages
+``tce_rob_slice``  partition  the partition's quarter of the reorder buffer
+``tce_meta``       partition  metadata buffer for expansion
+``tce_expand``     partition  2:4 expansion of FP8 and BF16, or pass-through
+``tce_swz``        partition  swizzle, bank group, bank valids and strobes
+``tce_stage``      partition  staging buffer, shared-memory port, credits and commits
+``tce_mbist``      partition  March test of the partition's six macros
+=================  =========  ==================================================================
+
+Wrappers stand around every memory (``tce_ram_128x64``, ``tce_ram_64x64``),
+clock gate (``tce_clkgate``), synchronizer (``tce_sync``) and clamp cell
+(``tce_iso_and``, ``tce_iso_or``). The kit's behavioural model of the register
+files has other ports than its abstract, so the project carries its own model of
+each, with the abstract's pins.
+
+Latency budget
+--------------
+
+The table counts clock edges after a return is on the L2 return port, with the
+oldest tag returning, every credit available and ``smem_ready`` high.
+
+====  ==========  ======================================================
+edge  level       what is captured
+====  ==========  ======================================================
+1     top         return registers in the north band
+2     both        reorder-buffer write in the partition, valid bit at the top
+3     top         release registers, from the head's valid bit and the credits
+4     partition   reorder-buffer read address, in the macro
+5     partition   reorder-buffer read data
+6     partition   metadata select
+7     partition   expansion
+8     partition   swizzle
+9     partition   staging write, in the macro
+10    partition   staging read address, in the macro
+11    partition   shared-memory output registers
+====  ==========  ======================================================
+
+The write is on the port in the cycle after edge 11, 11 cycles after the return.
+The requirements allow 13, so two edges remain for a repeater stage or a deeper
+expansion. The release decision reads only the head's valid bit, because the
+head's context is read from the tracker a cycle ahead.
+
+A tag serves one request every round trip plus five cycles: one cycle on the
+request port before the transfer, three edges from the return to the release and
+two more before it is offered again. With 96 tags
+the engine therefore keeps one sector a cycle up to a round trip of 91 cycles.
+
+The staging credits close a loop from the release (edge 3) through the staging
+write (edge 9) to the read that frees the entry and the credit's return to the
+top, about ten cycles. The 64 entries cover that loop more than six times, so
+credits never limit the rate while ``smem_ready`` is high, and they absorb 54
+cycles of ``smem_ready`` low before the release stops.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==============  =================================  ===========
+clock          port            ``func`` and ``vddx_off``          ``shift``
+=============  ==============  =================================  ===========
+``core_clk``   ``core_clk``    909 ps (1.1 GHz)                   10 ns
+``hclk``       ``hclk``        1818 ps (550 MHz), asynchronous    10 ns
+=============  ==============  =================================  ===========
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Paths between
+the two clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period, with ``set_false_path -hold``. No clock groups are used.
+
+=============  ============================================================================
+mode           what is held by case analysis
+=============  ============================================================================
+``func``       ``scan_en`` = 0, ``scan_mode`` = 0
+``vddx_off``   as ``func``, and the clamp enable at its clamping value
+``shift``      ``scan_en`` = 1, ``scan_mode`` = 1, so the sequencer's outputs are forced
+=============  ============================================================================
+
+The partition has the modes ``func`` and ``shift``.
+
+Every register has a synchronous reset where it needs one, because no ASAP7 scan
+flop has an asynchronous reset. Every register that drives a partition output or
+a top output has a reset, and every clock gate is held open while its domain is
+in reset, so that a synchronous reset reaches gated registers. ``core_rst_n``
+and ``hresetn`` are each synchronized in their own domain by two stages, and
+each is also synchronized into the other domain for the register handshake. The
+partitions' reset comes from the power sequencer. The passing bus has no reset.
+
+The minimum reset lengths and what a reset of each domain alone does are given
+in the interface document (Resets).
+
+Switched domain
+---------------
+
+The board switches VDDX for the four partitions, so there is no power switch on
+the die, and VDDX and VDD are at the same voltage, so there are no level
+shifters. Clamps of library AND and OR cells sit in the top's always-on rows on
+every partition output. The power sequencer drives them and the partition reset.
+Its states, the board's acknowledge and the drained condition are in the
+interface document (Power and the switched domain).
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, wider than tall. The four partitions stand in one
+row along the south edge, 0 to 3 from west to east, with channels between them.
+An always-on band runs along the north edge, an always-on column along the west
+edge beside partition 0, and an always-on strip of about 3 um along the south
+edge below the partitions for the shared-memory clamps and port buffers.
+
+Inside a partition the two 128x64 macros sit along the north edge, below the
+return pins, and the four 64x64 macros along the south edge, above the
+shared-memory pins. The macros have every pin on their west edge, so each faces
+the partition's logic. The tracker and request unit take the west half of the
+north band and the release logic its middle. The descriptor queue, AHB-Lite
+slave, registers, power sequencer and barrier unit sit in the west column, with
+their pins on its west edge on M4. The passing bus enters and leaves at the
+band's west and east ends on M6, with its two stages at about one third and two
+thirds of the die width. The 512 return bits cross the band on vertical layers,
+quarter ``q`` above partition ``q``.
+
+Partitions route on M1 to M6 and the top on M1 to M7. The top's power grid is on
+M8 and M9. A partition's grid ends on M6, with its supply pins there.
+
+Power
+-----
+
+Peak power is BF16 expansion of random data, with 2.0 mW counted for each 128x64
+macro and 1.4 mW for each 64x64. Static drop is linear in current, so 3% at 1.25
+times peak power is 2.4% at peak. That is shared as 1.6% at the top and 0.8% in
+a partition. Bumps stand on a 50 um grid, VDDX and VSS over the partitions and
+VDD and VSS elsewhere, and they are the sources of the IR-drop analysis.
+
+Test
+----
+
+Full scan, with chains by clock domain, balanced within a level, none longer than
+about 1,000 flops and none ending on a synchronizer's first stage. Each partition
+has six chains, brought to top scan ports through the clamps. The top has seven
+``core_clk`` chains and one ``hclk`` chain. Clock gates take their test enable
+from ``scan_en``. Memory BIST covers all 24 macros, started and read through the
+``BIST`` register.

@@ -1,0 +1,192 @@
+include = "signoff/tce_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tce_top/synth.v"
+def = "build/tce_top/final.def"
+gds = "build/tce_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_top.sdc"]
+
+[[mode]]
+name = "vddx_off"
+sdc = ["constraints/tce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tce_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "tce_part"
+lef = "build/tce_part/tce_part.lef"
+gds = "build/tce_part/final.gds"
+lib = { slow = "build/tce_part/tce_part_slow.lib", typical = "build/tce_part/tce_part_typical.lib", fast = "build/tce_part/tce_part_fast.lib" }
+
+# Functional ports in shift, at the budgets of the functional modes
+[[timing.port]]
+name = "l2_ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "l2_req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bar_*"
+modes = ["shift"]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "smem*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "pass_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Ports outside the specification's budgets
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hresetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pwr_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "vddx_off"]
+input_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Asynchronous inputs and the register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_vddx_good"]
+reason = "the board's power-good acknowledge, two stages in core_clk in the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "hresetn"]
+reason = "each reset is synchronized in its own clock and again in the other clock for the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_q*"]
+reason = "request toggle of the register handshake, two stages in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q*"]
+reason = "acknowledge toggle of the register handshake, two stages in hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.index_q*", "u_ahb.write_q*", "u_ahb.wdata_q*"]
+reason = "held from the request toggle until the acknowledge returns, and read only while the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q*"]
+reason = "held from the acknowledge toggle until the next request, and taken only when the synchronized acknowledge matches the request"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Unused bus inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]",
+         "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]",
+         "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
+         "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]",
+         "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+         "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]",
+         "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+         "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+         "ahb_hwdata[31]"]
+reason = "only word accesses at ahb_haddr[11:2] are decoded, the writable fields use ahb_hwdata[2:0], and the burst, size, protection and lock signals have no use in this slave"
