@@ -1,0 +1,47 @@
+# Rubirizi-TCE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+.PHONY: all synth-part synth-top place-part place-top ci-flow check-floorplan images FORCE
+
+all: place-top
+
+# Write a file of input hashes that changes only when some input's content does,
+# so that a stage reruns for a real change and never for a new date alone
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+include $(sort $(wildcard tools/*.mk))
+-include model/model.mk
+
+synth-part: $(BUILD)/tce_part/synth.v
+synth-top: $(BUILD)/tce_top/synth.v
+place-part: $(BUILD)/tce_part/3_3_place_gp.def $(BUILD)/tce_part/placed_timing.rpt
+place-top: $(BUILD)/tce_top/3_3_place_gp.def $(BUILD)/tce_top/placed_timing.rpt
+
+# Check the placed levels against the floorplan and scan targets
+check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place-part place-top
+	$(call check_floorplan,tce_part)
+	$(call check_floorplan,tce_top)
+
+# Draw each placed level
+images: doc/images/tce_part.png doc/images/tce_top.png
+
+doc/images/%.png: $(BUILD)/%/3_3_place_gp.def scripts/draw_layout.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=$* BUILD_DIR=$(BUILD) \
+	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
+
+# Synthesize both levels and place the partition, with its checks
+ci-flow: synth-part synth-top place-part $(BUILD)/tce_part/flow_checks.ok
+	$(call check_floorplan,tce_part)

@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Outline of the partition and the top from the synthesized netlists."""
+
+import argparse
+import math
+import re
+import sys
+
+PART_UTILIZATION = 0.54
+TOP_UTILIZATION = 0.52
+ASPECT = 1.6
+
+# x on the common grid of sites (0.054) and M5 tracks (0.048), y on rows
+X_GRID = 0.432
+ROW = 0.27
+
+PART_MARGIN = 0.54
+TOP_MARGIN_X = 2 * X_GRID
+TOP_MARGIN_Y = 4 * ROW
+COLUMN = 19 * X_GRID
+CHANNEL = 7 * X_GRID
+STRIP = 12 * ROW
+
+SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w.$\[\]]*)\s*\($")
+STRIP_PORT = re.compile(r"\.\w+\(smem[0-3]_\w+(\[\d+\])?\)")
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+def twin_of(master):
+    for plain, scan in SCAN_TWINS.items():
+        if master.startswith(plain + "x"):
+            return scan + master[len(plain):]
+    return None
+
+
+def read_netlist(path, sizes, macros):
+    figures = {"cells": 0, "cell_area": 0.0, "scan_area": 0.0, "flops": 0,
+               "macros": 0, "macro_area": 0.0, "strip_cells": 0, "strip_area": 0.0}
+    master = None
+    with open(path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if match and match.group(1) in sizes:
+                master = match.group(1)
+                width, height = sizes[master]
+                area = width * height
+                if master in macros:
+                    figures["macros"] += 1
+                    figures["macro_area"] += area
+                    continue
+                figures["cells"] += 1
+                figures["cell_area"] += area
+                twin = twin_of(master)
+                if twin in sizes:
+                    figures["flops"] += 1
+                    area = sizes[twin][0] * sizes[twin][1]
+                figures["scan_area"] += area
+                continue
+            if master and STRIP_PORT.search(line):
+                width, height = sizes[master]
+                figures["strip_cells"] += 1
+                figures["strip_area"] += width * height
+                master = None
+            if line.strip() == ");":
+                master = None
+    return figures
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def band_for(part_height, part_core_area):
+    core_width = part_core_area / (part_height - 2 * PART_MARGIN)
+    part_width = core_width + 2 * PART_MARGIN
+    die_width = 2 * TOP_MARGIN_X + COLUMN + 4 * part_width + 3 * CHANNEL
+    band = die_width / ASPECT - 2 * TOP_MARGIN_Y - STRIP - part_height
+    return part_width, die_width, band
+
+
+def solve(part_core_area, top_area):
+    low, high = 20.0, 2000.0
+    for _ in range(100):
+        height = (low + high) / 2
+        _, die_width, band = band_for(height, part_core_area)
+        held = band * (die_width - 2 * TOP_MARGIN_X) + COLUMN * height
+        if held > top_area:
+            low = height
+        else:
+            high = height
+    return height
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--part", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--macros", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    print("outline: read", len(sizes), "LEF masters")
+    part = read_netlist(args.part, sizes, set(args.macros))
+    top = read_netlist(args.top, sizes, set(args.macros))
+    if part["cells"] == 0 or part["macros"] != 6 or top["cells"] == 0:
+        sys.exit("outline: netlists not read (partition %d cells, %d macros; top %d cells)"
+                 % (part["cells"], part["macros"], top["cells"]))
+
+    # Size the partition core at its starting utilization
+    part_core_area = (part["scan_area"] + part["macro_area"]) / PART_UTILIZATION
+
+    # Hold the top's logic, less the strip's clamps, in the band and column
+    top_area = (top["scan_area"] - top["strip_area"]) / TOP_UTILIZATION
+    height = solve(part_core_area, top_area)
+
+    # Snap to the grids and derive the rest
+    part_height = snap_up(height, ROW)
+    part_width = snap_up(part_core_area / (part_height - 2 * PART_MARGIN) + 2 * PART_MARGIN, X_GRID)
+    die_width = 2 * TOP_MARGIN_X + COLUMN + 4 * part_width + 3 * CHANNEL
+    band = snap_up(die_width / ASPECT - 2 * TOP_MARGIN_Y - STRIP - part_height, ROW)
+    die_height = 2 * TOP_MARGIN_Y + STRIP + part_height + band
+    part_y = TOP_MARGIN_Y + STRIP
+    part_x = [TOP_MARGIN_X + COLUMN + index * (part_width + CHANNEL) for index in range(4)]
+
+    part_core = (part_width - 2 * PART_MARGIN) * (part_height - 2 * PART_MARGIN)
+    band_area = band * (die_width - 2 * TOP_MARGIN_X)
+    column_area = COLUMN * part_height
+    strip_area = STRIP * (die_width - 2 * TOP_MARGIN_X)
+    figures = [
+        ("partition cells", part["cells"]),
+        ("partition flops", part["flops"]),
+        ("partition cell area um2 (scan flops)", part["scan_area"]),
+        ("partition macro area um2", part["macro_area"]),
+        ("partition die um", "%.3f x %.3f" % (part_width, part_height)),
+        ("partition utilization", (part["scan_area"] + part["macro_area"]) / part_core),
+        ("top cells", top["cells"]),
+        ("top flops", top["flops"]),
+        ("top cell area um2 (scan flops)", top["scan_area"]),
+        ("strip cells", top["strip_cells"]),
+        ("strip cell area um2", top["strip_area"]),
+        ("die um", "%.3f x %.3f" % (die_width, die_height)),
+        ("aspect", die_width / die_height),
+        ("band height um", band),
+        ("column width um", COLUMN),
+        ("channel width um", CHANNEL),
+        ("strip height um", STRIP),
+        ("band and column utilization",
+         (top["scan_area"] - top["strip_area"]) / (band_area + column_area)),
+        ("strip utilization", top["strip_area"] / strip_area),
+    ]
+
+    with open(args.report, "w") as report:
+        for name, value in figures:
+            text = "%.3f" % value if isinstance(value, float) else str(value)
+            report.write("%-40s %s\n" % (name, text))
+            print("outline: %-40s %s" % (name, text))
+
+    with open(args.out, "w") as out:
+        out.write("# Outline derived from the synthesized area by flow/scripts/outline.py\n")
+        values = {
+            "part_width": part_width, "part_height": part_height, "part_margin": PART_MARGIN,
+            "die_width": die_width, "die_height": die_height,
+            "margin_x": TOP_MARGIN_X, "margin_y": TOP_MARGIN_Y,
+            "column": COLUMN, "channel": CHANNEL, "strip": STRIP, "band": band,
+            "part_y": part_y,
+        }
+        for index, x in enumerate(part_x):
+            values["part_x%d" % index] = x
+        for name, value in values.items():
+            out.write("set ::outline(%s) %.3f\n" % (name, value))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,23 @@
+# Partition power grid
+
+# Join every supply pin to the partition's own rails
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails on M1 and M2 and straps on M5 and M6. The grid ends on M6,
+# whose straps become the partition's supply pins.
+define_pdn_grid -name core -voltage_domains {CORE} -pins {M6}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the macros' M4 rails to the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains {CORE} \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid macros -layers {M4 M5}

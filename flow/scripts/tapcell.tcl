@@ -1,0 +1,9 @@
+# Taps and end caps
+
+# The kit's tap cell also serves as the end cap, so every row piece that is
+# kept begins and ends with a tap.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
