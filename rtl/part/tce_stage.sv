@@ -64,12 +64,24 @@ module tce_stage (
 
   // Entry read out, waiting in the macro output and in these flops
   logic             held_valid;
-  logic [1:0]       held_group;
-  logic [9:0]       held_row;
-  logic             held_slot;
-  logic [5:0]       held_bytes;
-  logic             held_err;
-  logic [3:0]       held_bar;
+  logic [SIDE-1:0]  held_side;
+  logic             held_moves;
+
+  // Entry moved aside while the port is stalled
+  logic             skid_valid;
+  logic [SIDE-1:0]  skid_side;
+  logic [255:0]     skid_data;
+  logic             skid_load;
+
+  // Entry that the port loads next
+  logic             next_valid;
+  logic [255:0]     next_data;
+  logic [1:0]       next_group;
+  logic [9:0]       next_row;
+  logic             next_slot;
+  logic [5:0]       next_bytes;
+  logic             next_err;
+  logic [3:0]       next_bar;
 
   // Beat on the port
   logic             beat_valid;
@@ -82,12 +94,14 @@ module tce_stage (
   logic [31:0]      byte_on;
   logic [7:0]       bank_on;
 
-  // Advance the port and the entry behind it
-  // smem_ready arrives late, so it reaches only the load enables, the macro
-  // read enable and the pointer and count updates.
+  // Advance the port and the entries behind it
+  // smem_ready arrives late, so it reaches only the load enables of the port and
+  // the skid register. The macro is read while the port, the macro output and the
+  // skid register together hold at most two beats, which leaves room for the
+  // read whatever smem_ready does, and keeps one beat a cycle while it is high.
   assign beat_load   = !beat_valid || smem_ready;
   assign beat_taken  = beat_valid && smem_ready;
-  assign read_enable = (filled != 7'd0) && (!(held_valid && beat_valid) || smem_ready);
+  assign read_enable = (filled != 7'd0) && !(beat_valid && held_valid && skid_valid);
 
   // Select the memory test on the macro pins
   // The buffer is empty while the test runs, so the enables need only an OR,
@@ -147,6 +161,7 @@ module tce_stage (
       read_select   <= DEPTH'(1);
       filled        <= '0;
       held_valid    <= 1'b0;
+      skid_valid    <= 1'b0;
       crd_valid     <= 1'b0;
     end else begin
       if (in_valid) begin
@@ -157,7 +172,8 @@ module tce_stage (
         read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       filled     <= read_enable ? filled_read : filled_kept;
-      held_valid <= read_enable || (held_valid && !beat_load);
+      held_valid <= read_enable || (held_valid && !held_moves);
+      skid_valid <= skid_load ? held_valid : (skid_valid && !beat_load);
       crd_valid  <= read_enable;
     end
   end
@@ -174,18 +190,37 @@ module tce_stage (
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      {held_bar, held_err, held_bytes, held_slot, held_row, held_group} <= side_out;
+      held_side <= side_out;
     end
   end
+
+  // Move the macro output aside or to the port
+  // The macro output moves unless the skid register is full and the port is
+  // stalled. It goes to the skid register when the port is stalled, or when the
+  // port takes the skid register's beat.
+  assign held_moves = !(skid_valid && !beat_load);
+  assign skid_load  = skid_valid ? beat_load : !beat_load;
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_side <= held_side;
+      skid_data <= ram_rd_data;
+    end
+  end
+
+  // Choose the port's next beat, the skid register first
+  assign next_valid = skid_valid || held_valid;
+  assign next_data  = skid_valid ? skid_data : ram_rd_data;
+  assign {next_bar, next_err, next_bytes, next_slot, next_row, next_group} = skid_valid ? skid_side : held_side;
 
   // Expand the placement into strobes and bank valids
   // A placement of 32 bytes covers both chunks, and a smaller one covers the
   // leading bytes of the chunk in its slot.
   always_comb begin
     for (int position = 0; position < 32; position++) begin
-      byte_on[position] = held_valid && !held_err &&
-                          (held_bytes[5] ||
-                           ((position / 16 == int'(held_slot)) && (position % 16 < int'(held_bytes[4:0]))));
+      byte_on[position] = next_valid && !next_err &&
+                          (next_bytes[5] ||
+                           ((position / 16 == int'(next_slot)) && (position % 16 < int'(next_bytes[4:0]))));
     end
     for (int bank = 0; bank < 8; bank++) begin
       bank_on[bank] = |byte_on[4*bank +: 4];
@@ -204,24 +239,24 @@ module tce_stage (
       smem_data  <= '0;
       smem_strb  <= '0;
     end else if (beat_load) begin
-      beat_valid <= held_valid;
+      beat_valid <= next_valid;
       smem_valid <= bank_on;
-      smem_group <= held_valid ? held_group : 2'd0;
+      smem_group <= next_valid ? next_group : 2'd0;
       smem_strb  <= byte_on;
       for (int bank = 0; bank < 8; bank++) begin
-        smem_row[10*bank +: 10] <= bank_on[bank] ? held_row : 10'd0;
+        smem_row[10*bank +: 10] <= bank_on[bank] ? next_row : 10'd0;
       end
       for (int position = 0; position < 32; position++) begin
-        smem_data[8*position +: 8] <= byte_on[position] ? ram_rd_data[8*position +: 8] : 8'h00;
+        smem_data[8*position +: 8] <= byte_on[position] ? next_data[8*position +: 8] : 8'h00;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      beat_bar   <= held_bar;
-      beat_bytes <= held_bytes;
-      beat_err   <= held_err;
+      beat_bar   <= next_bar;
+      beat_bytes <= next_bytes;
+      beat_err   <= next_err;
     end
   end
 
@@ -246,7 +281,8 @@ module tce_stage (
       assert (!in_valid || (filled < 7'(DEPTH)));
       assert (!read_enable || (filled != 7'd0));
       assert (read_select == (DEPTH'(1) << read_pointer));
-      assert (!test_en || ((filled == 7'd0) && !in_valid && !held_valid));
+      assert (!test_en || ((filled == 7'd0) && !in_valid && !held_valid && !skid_valid));
+      assert (!skid_valid || beat_valid);
     end
   end
 
