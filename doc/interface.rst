@@ -98,7 +98,12 @@ port                 width  meaning
 ===================  =====  ==========================================================
 
 Once ``l2_req_valid`` is high, the request and its tag stay unchanged until the
-transfer. Tags are allocated in order 0, 1, 2, ... modulo ``TRACKER_DEPTH``, so
+transfer. Behind the request on the port, one more request can wait in the
+request unit, so while ``l2_req_ready`` is low the walk can finish a short
+descriptor and take the next one from the queue before any of the first one's
+requests is transferred. Up to seven accepted descriptors can then have no
+request transferred: four in the queue, one in the walk, and two of one sector
+each whose requests wait, one on the port and one behind it. Tags are allocated in order 0, 1, 2, ... modulo ``TRACKER_DEPTH``, so
 the tags of consecutive requests differ by one. A tag is free again once its
 sector has been released from the reorder buffer.
 
@@ -348,7 +353,11 @@ offset       name         access  fields
 0x01C        ``SECTORS``  RO      ``[31:0]`` sectors released, modulo 2^32
 ===========  ===========  ======  ============================================================
 
-``STATUS.idle`` is the drained condition of the power-off sequence. Power state
+``STATUS.idle`` is the drained condition of the power-off sequence.
+``STATUS`` tags in use counts tags from their allocation until they can be
+offered again. While ``l2_req_ready`` is low the request unit allocates one more
+tag for the request that waits behind the one on the port, so with one request
+offered and none transferred the count is 2. Power state
 codes are 0 ``OFF_WAIT``, 1 ``OFF``, 2 ``UP_WAIT``, 3 ``UP_RESET``, 4 ``ON``,
 5 ``DRAIN``, 6 ``DOWN_WAIT``, 7 ``LOST``.
 
@@ -434,7 +443,9 @@ edge or earlier is accepted and drained.
 If synchronized ``pwr_vddx_good`` falls in ``UP_RESET``, ``ON`` or ``DRAIN``,
 the clamps and the partition reset are asserted in the next cycle, ``pwr_vddx_en``
 falls, ``ERROR.vddx_lost`` is set and the sequencer enters ``LOST``. There it
-refuses descriptors and issues no L2 request. Sectors in flight are lost and
+refuses descriptors and offers no new L2 request. A request already offered when
+the sequencer enters ``LOST`` stays offered until it is transferred, as the
+request port's rule requires. Sectors in flight are lost and
 their barriers do not complete. Only a core reset leaves ``LOST``.
 
 While the clamps are asserted every partition output reads 0 at the top: the
@@ -549,8 +560,9 @@ bits       name   meaning
 
 A beat of one sector leaves every partition in the same cycle. A staging entry
 is freed, and ``crd_valid`` pulses, when it is read from the staging macro into
-the port's holding stage, so up to 66 sectors can be inside a partition: 64
-staged, one in the macro's output and one on the port. ``cmt_valid`` pulses in
+the port's holding stages, so up to 67 sectors can be inside a partition: 64
+staged, one in the macro's output, one in a skid register behind it and one on
+the port. ``cmt_valid`` pulses in
 the cycle after a beat was taken by ``smem_ready``, and ``cmt_bar``,
 ``cmt_bytes`` and ``cmt_err`` read 0 while it is low. While no beat is on the
 port every ``smem_`` output is 0. A beat with no valid bank shows its computed

@@ -288,7 +288,7 @@ module tce_req #(
 
   always_comb begin
     if (sized_mode == 2'd0) begin
-      sized_bytes = {2'd0, sized_last_sector + 10'(sized_tail[6]), sized_tail[5:0]};
+      sized_bytes = {1'b0, {1'b0, sized_last_sector} + 11'(sized_tail[6]), sized_tail[5:0]};
     end else if (sized_mode == 2'd1) begin
       sized_bytes = {sized_units + 12'd3, 6'd0};
     end else begin
