@@ -3,7 +3,6 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-TRACKER_DEPTH = 128
 SECTOR_BYTES = 64
 QUARTER_BYTES = 16
 PORT_BYTES = 32
@@ -173,9 +172,6 @@ class Beat:
         return bin(self.strb).count("1")
 
 
-IDLE_BEAT = Beat()
-
-
 def place_port(row, mask, chunks):
     # Each chunk is (logical chunk, 16 payload bytes or None, 16-bit strobe)
     valid = 0
@@ -184,8 +180,6 @@ def place_port(row, mask, chunks):
     groups = set()
     unknown = False
     for chunk, payload, strobes in chunks:
-        if strobes == 0:
-            continue
         physical = chunk ^ (row & mask)
         half = physical & 1
         groups.add(physical >> 1)
@@ -199,10 +193,12 @@ def place_port(row, mask, chunks):
         for bank in range(4):
             if (strobes >> (4 * bank)) & 0xF:
                 valid |= 1 << (4 * half + bank)
-    if valid == 0:
-        return IDLE_BEAT
     if len(groups) != 1:
         raise ModelError(f"port writes more than one bank group: {sorted(groups)}")
+
+    # Show the computed group on a port without a valid bank
+    if valid == 0:
+        return Beat(group=groups.pop())
     return Beat(valid, groups.pop(), row, None if unknown else bytes(data), strb)
 
 
@@ -233,13 +229,10 @@ def expand_quarter(quarter, indices, fmt):
 
 
 def sector_beats(sector, data, error=False, metadata=None):
-    # metadata: the covering metadata sector's 64 bytes, or None when unknown
+    # metadata holds the 64 bytes of the metadata buffer, or None when unknown
     desc = sector.descriptor
     row = sector.row
     mask = sector.mask
-    if error:
-        return [IDLE_BEAT] * PORTS
-
     beats = []
     for q in range(PORTS):
         quarter = data[QUARTER_BYTES * q:QUARTER_BYTES * (q + 1)]
@@ -255,11 +248,12 @@ def sector_beats(sector, data, error=False, metadata=None):
                 dense = expand_quarter(quarter, indices, desc.fmt)
             low = None if dense is None else dense[:QUARTER_BYTES]
             high = None if dense is None else dense[QUARTER_BYTES:]
-            chunks = [(2 * q, low, 0xFFFF), (2 * q + 1, high, 0xFFFF)]
+            strobes = 0 if error else 0xFFFF
+            chunks = [(2 * q, low, strobes), (2 * q + 1, high, strobes)]
 
         # Pass packed, dense and metadata quarters through unchanged
         else:
-            count = sector.port_bytes(q)
+            count = 0 if error else sector.port_bytes(q)
             chunk = 4 * (sector.index & 1) + q
             chunks = [(chunk, quarter, (1 << count) - 1)]
         beats.append(place_port(row, mask, chunks))
@@ -341,6 +335,9 @@ def run(descriptors, l2, errors=(), leave="early"):
     results = []
     position = 0
 
+    # The metadata buffer is kept across descriptors and starts unknown
+    metadata = None
+
     def commit_next():
         bar, count, error = pending.popleft()
         unit.commit(bar, count, error)
@@ -356,15 +353,15 @@ def run(descriptors, l2, errors=(), leave="early"):
                 commit_next()
         unit.leave(desc)
 
-        # Walk the sectors and keep the latest metadata for expansion
-        metadata = None
+        # Walk the sectors, loading the metadata buffer in mode 1 unless the
+        # metadata sector returned an error
         for sector in walk(desc):
             error = position in errors
             data = bytes(l2(sector.address))
             if len(data) != SECTOR_BYTES:
                 raise ModelError(f"L2 content of sector {sector.address:#x} is not 64 bytes")
-            if sector.metadata:
-                metadata = None if error else data
+            if sector.metadata and desc.walk_mode == MODE_EXPAND and not error:
+                metadata = data
             beats = sector_beats(sector, data, error, metadata)
             count = sum(sector.port_bytes(q) for q in range(PORTS))
             if not error and count != sum(beat.committed_bytes() for beat in beats):
