@@ -45,3 +45,27 @@ doc/images/%.png: $(BUILD)/%/3_3_place_gp.def scripts/draw_layout.tcl
 # Synthesize both levels and place the partition, with its checks
 ci-flow: synth-part synth-top place-part $(BUILD)/tce_part/flow_checks.ok
 	$(call check_floorplan,tce_part)
+
+# Sign-off runs of CI, each in its own folder
+COMMA := ,
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff_only = signoff run signoff/$(1).toml --only $(2) --out $(SIGNOFF_OUT)/$(1)-$(3)
+
+.PHONY: ci ci-model ci-bench ci-early
+
+# Check the reference model against its cases
+ci-model:
+	python3 -m pytest -q tests
+
+# Check the lock, the design description and the testbench at both levels
+ci-bench:
+	$(call signoff_only,tce_top,lock$(COMMA)design$(COMMA)bench,bench)
+	$(call signoff_only,tce_part,lock$(COMMA)design,design)
+
+# Hold each level's constraints to its limits before routing
+ci-early: place-part $(BUILD)/tce_part/tce_part_typical.lib
+	signoff run signoff/tce_part.toml --early $(BUILD)/tce_part/3_3_place_gp.def --out $(SIGNOFF_OUT)/tce_part-early
+	signoff run signoff/tce_top.toml --early $(BUILD)/tce_top/synth.v --out $(SIGNOFF_OUT)/tce_top-early
+
+# Everything that a landing must pass
+ci: ci-model ci-bench ci-flow eqcheck-part ci-early

@@ -37,7 +37,8 @@ Normal operation
 Descriptors
 ~~~~~~~~~~~
 
-A descriptor is transferred on ``desc_valid`` and ``desc_ready``. The engine
+A descriptor is transferred on ``desc_valid`` and ``desc_ready``. Once
+``desc_valid`` is high, the descriptor must stay unchanged until it is taken. The engine
 holds up to four accepted descriptors in its queue and walks them one at a time,
 in order of acceptance.
 
@@ -124,8 +125,10 @@ not come earlier than the cycle after the request's transfer edge. The L2's
 longest round trip is 512 cycles from transfer to return. Quarter ``q`` of the
 data (bits ``[128q+127:128q]``) goes to partition ``q``.
 
-A return whose tag is not awaiting a return (never requested, already returned,
-or already released) is dropped. It writes nothing, and sets ``ERROR.stray``.
+A return whose tag is awaiting a return is always taken as that request's
+return, so the L2 must never answer a request twice. A return whose tag is not
+awaiting a return (never requested, already returned, or already released) is
+dropped. It writes nothing, and sets ``ERROR.stray``.
 
 Full rate
 ~~~~~~~~~
@@ -296,6 +299,10 @@ the expected and committed counts, the armed bit and the error bit are cleared.
 ``bar_valid`` is high in the cycle after the second edge that follows the edge
 at which the beat was taken, and the barrier's counts, armed bit and error bit
 are clear one edge later (``ARMED`` reads 1 in the completion cycle).
+
+The compare uses the expected count and the armed bit as they stand before the
+edge, so an addition or an arming in the cycle of a commit counts from the next
+cycle on.
 
 A descriptor whose barrier is armed and not complete waits at the head of the
 queue, and the descriptors behind it wait too. It leaves the queue at the earliest

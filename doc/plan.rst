@@ -155,7 +155,10 @@ The partition has the modes ``func`` and ``shift``.
 Every register has a synchronous reset where it needs one, because no ASAP7 scan
 flop has an asynchronous reset. Every register that drives a partition output or
 a top output has a reset, and every clock gate is held open while its domain is
-in reset, so that a synchronous reset reaches gated registers. ``core_rst_n``
+in reset, so that a synchronous reset reaches gated registers. The staging
+buffer's side entries are the one gated bank without a reset. Their gates open
+only on writes, which is safe because an entry is read only after it has been
+written. ``core_rst_n``
 and ``hresetn`` are each synchronized in their own domain by two stages, and
 each is also synchronized into the other domain for the register handshake. The
 partitions' reset comes from the power sequencer. The passing bus has no reset.
@@ -196,6 +199,50 @@ quarter ``q`` above partition ``q``.
 Partitions route on M1 to M6 and the top on M1 to M7. The top's power grid is on
 M8 and M9. A partition's grid ends on M6, with its supply pins there.
 
+Derived sizes
+~~~~~~~~~~~~~
+
+The outline is derived from the synthesized netlists of both levels, with every
+flop counted at the area of its scan twin. The partition's core holds its cells
+and six macros at 54%. The top's logic, less the clamps of the shared-memory
+ports, fills the north band and the west column at 52%. The partitions' height
+is the one at which the band that a 1.6:1 die leaves above them holds the rest
+of the top's logic. The figures below are those of the synthesis after the
+staging skid register was added (run part-placed-2).
+
+===================================  ==================  ====================
+figure                               partition           top
+===================================  ==================  ====================
+cells                                8,673               17,249
+flops                                3,423               6,076
+cell area with scan flops            1,775 um2           3,310 um2
+macro area                           1,498 um2           four partitions
+outline                              53.57 x 117.45 um   233.28 x 145.80 um
+utilization at the outline           53.6%               50.6% band and column
+===================================  ==================  ====================
+
+=========================  ==========  ===================================================
+region of the top          size        sized by
+=========================  ==========  ===================================================
+north band                 22.95 um    the top's logic at 52% with the west column
+west column                8.21 um     west pins on M4 (the plan allows 10 um)
+channels                   3.02 um     the partitions' M7 straps and the mesh, no cells
+south strip                3.24 um     1,512 clamps (132 um2, 18% full) and port buffers
+=========================  ==========  ===================================================
+
+The first estimate of the plan, 24,000 cells a partition, was three times the
+synthesized figure. The staging buffer keeps each entry's placement in 24 bits
+of flops and expands it into bank valids, strobes and rows only at the port,
+which saves 3,584 flops a partition, and the partition's datapath is narrower
+than the estimate assumed. The die is therefore about 85% of the plan's first
+274 x 171 um. The partition is not padded to reach the estimate.
+
+The four 64x64 macros of a partition stand two stacked in each south corner
+rather than four in a row, because row pieces between four macros in a row
+would be shorter than 14 um and get no taps. Every macro pin is on the macro's
+west edge, so a macro against the partition's west side is mirrored (MY) and
+one against the east side keeps R0.
+
 Power
 -----
 
@@ -209,7 +256,10 @@ Test
 ----
 
 Full scan, with chains by clock domain, balanced within a level, none longer than
-about 1,000 flops and none ending on a synchronizer's first stage. Each partition
+about 1,000 flops (the floorplan check fails a chain of more than 1,100) and none
+ending on a synchronizer's first stage. The partition's six chains hold about
+570 flops each, the top's seven ``core_clk`` chains about 860 and its ``hclk``
+chain 57. Each partition
 has six chains, brought to top scan ports through the clamps. The top has seven
 ``core_clk`` chains and one ``hclk`` chain. Clock gates take their test enable
 from ``scan_en``. Memory BIST covers all 24 macros, started and read through the
