@@ -49,7 +49,8 @@ ci-flow: synth-part synth-top place-part $(BUILD)/tce_part/flow_checks.ok
 # Sign-off runs of CI, each in its own folder
 COMMA := ,
 SIGNOFF_OUT := $(BUILD)/signoff
-signoff_only = signoff run signoff/$(1).toml --only $(2) --out $(SIGNOFF_OUT)/$(1)-$(3)
+SIGNOFF_CORES ?= 8
+signoff_only = signoff run signoff/$(1).toml --only $(2) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)-$(3)
 
 .PHONY: ci ci-model ci-bench ci-early
 
@@ -57,13 +58,13 @@ signoff_only = signoff run signoff/$(1).toml --only $(2) --out $(SIGNOFF_OUT)/$(
 ci-model:
 	python3 -m pytest -q tests
 
-# Check the lock, the design description and the testbench at both levels
+# Check the lock, the design description, the testbench and its mutants
 ci-bench:
-	$(call signoff_only,tce_top,lock$(COMMA)design$(COMMA)bench,bench)
+	$(call signoff_only,tce_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,bench)
 	$(call signoff_only,tce_part,lock$(COMMA)design,design)
 
 # Hold each level's constraints to its limits before routing
-ci-early: place-part $(BUILD)/tce_part/tce_part_typical.lib
+ci-early: place-part $(PART_VIEWS)
 	signoff run signoff/tce_part.toml --early $(BUILD)/tce_part/3_3_place_gp.def --out $(SIGNOFF_OUT)/tce_part-early
 	signoff run signoff/tce_top.toml --early $(BUILD)/tce_top/synth.v --out $(SIGNOFF_OUT)/tce_top-early
 

@@ -252,6 +252,12 @@ times peak power is 2.4% at peak. That is shared as 1.6% at the top and 0.8% in
 a partition. Bumps stand on a 50 um grid, VDDX and VSS over the partitions and
 VDD and VSS elsewhere, and they are the sources of the IR-drop analysis.
 
+At the top the partitions are hardened blocks whose timing views hold no power,
+so the top's analysis would put almost no current on VDDX. Each partition's peak
+power, measured in its own sign-off on the BF16 workload, is therefore entered as
+the partition's draw in the top's power settings, and the top's VDDX current must
+equal the four partitions' sum. This check waits for the routed partition.
+
 Test
 ----
 
