@@ -37,6 +37,7 @@
   "bench": {
     "top": "tce_tb",
     "files": [
+      "rtl/models/fakeregfile_fault_pkg.sv",
       "tb/tce_tb_pkg.sv",
       "tb/tce_tb.sv"
     ],

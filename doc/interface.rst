@@ -318,8 +318,9 @@ Errors
 An L2 return with ``l2_ret_error`` set is released in order like any other. Its
 beats show no valid bank and no strobe, it commits its bytes, the barrier's
 error bit is set, and ``L2ERR`` counts it. In mode 1 an error on a metadata
-sector leaves unknown indices for the value sectors that it covers. They are
-still written, and the barrier reports the error.
+sector leaves the previous indices for the value sectors that it covers, as
+given under the partition ports. They are still written, and the barrier
+reports the error.
 
 Passing bus
 -----------
@@ -372,6 +373,8 @@ A write of 1 to an ``ERROR`` bit in the same cycle in which the hardware sets it
 leaves the bit set. ``BIST.done`` and the fail bits clear when a new BIST starts.
 A BIST start is taken only in power state ``ON`` with the engine idle, and
 ``desc_ready`` stays low while BIST is busy. A start at another time is ignored.
+A descriptor transferred at the edge that registers a start is accepted, and
+none of its L2 requests is offered until the test has ended.
 
 AHB-Lite port
 ~~~~~~~~~~~~~
@@ -581,3 +584,5 @@ start. The top sends no return or release while a test runs.
 
 In mode 1 a metadata sector that returned an L2 error is not loaded into the
 metadata buffer, so the value sectors that it covers use the previous indices.
+The partition reset clears the buffer, so until the first metadata sector is
+loaded after it every index is 0.

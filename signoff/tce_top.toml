@@ -22,13 +22,13 @@ sdc = ["constraints/tce_top.sdc"]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["rtl/models/fakeregfile_fault_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["rtl/models/fakeregfile_64x64.sv"]
+model = ["rtl/models/fakeregfile_fault_pkg.sv", "rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "tce_part"

@@ -13,6 +13,12 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] mem [0:63];
+  int          macro_index;
+
+  // Take a number for fault injection
+  initial begin
+    macro_index = fakeregfile_fault_pkg::register_macro();
+  end
 
   // Write masked bits
   always_ff @(posedge wclk) begin
@@ -22,10 +28,15 @@ module fakeregfile_64x64 (
   end
 
   // A read in the cycle of a write to the same word returns the old word,
-  // and the output holds while no read is enabled.
+  // and the output holds while no read is enabled. A stuck bit reads as its
+  // stuck value whatever was written.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      if (macro_index == fakeregfile_fault_pkg::stuck_macro &&
+          int'(raddr_in) == fakeregfile_fault_pkg::stuck_word) begin
+        rdata_out[fakeregfile_fault_pkg::stuck_bit] <= fakeregfile_fault_pkg::stuck_value;
+      end
     end
   end
 
