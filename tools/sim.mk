@@ -9,8 +9,10 @@ BENCH_SEED ?= 1
 
 # Take the files and runs from the design description, one run a word
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_MODELS := $(sort $(wildcard rtl/models/*.sv))
+# Put the fault package ahead of the models that import it, once
+BENCH_FAULT_PKG := rtl/models/fakeregfile_fault_pkg.sv
+BENCH_SOURCES := $(filter-out $(BENCH_FAULT_PKG),$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'))
+BENCH_MODELS := $(BENCH_FAULT_PKG) $(filter-out $(BENCH_FAULT_PKG),$(sort $(wildcard rtl/models/*.sv)))
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 STDCELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
