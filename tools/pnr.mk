@@ -27,14 +27,15 @@ $(BUILD)/flow/outline.tcl: $(BUILD)/flow/outline.hash
 
 # One stage of a level: its hash, its run and a DEF of its result. The
 # constraints count as an input of every stage, since the database holds none.
-# $(1) level, $(2) stage, $(3) stage before it, $(4) scripts of the stage
+# $(1) level, $(2) stage, $(3) stage before it, $(4) scripts of the stage,
+# $(5) the stock flow's targets of the stage, if not do-$(2) alone
 define flow_stage
 $(BUILD)/$(1)/$(2).hash: $(call results,$(1))/$(3).odb $(BUILD)/$(1)/synth.sdc flow/$(1)/config.mk $(FLOW_COMMON) $(4) FORCE
 	$$(hash_inputs)
 
 $(call results,$(1))/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@echo "layout: $(1) $(2)"
-	$$(call orfs,$(1)) do-$(2)
+	$$(call orfs,$(1)) $(if $(5),$(5),do-$(2))
 	ODB_FILE=$$@ DEF_FILE=$(BUILD)/$(1)/$(2).def $(LAYPNR) -no_init -no_splash -exit \
 	  flow/scripts/export_def.tcl > $(BUILD)/$(1)/$(2).def.log 2>&1
 
@@ -111,3 +112,48 @@ $(BUILD)/$(1)/flow_checks.ok: $(call results,$(1))/3_3_place_gp.odb tools/flow_c
 endef
 
 $(foreach level,tce_part tce_top,$(eval $(call flow_checks,$(level))))
+
+# Partition from global placement to GDS. Each stage of the stock flow that
+# copies its database to the name that the next one reads runs that copy too.
+PART_TREE = flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
+PART_ROUTE = flow/scripts/pin_access.tcl
+PART_FINAL = flow/scripts/report_final.tcl
+
+$(eval $(call flow_stage,tce_part,3_4_place_resized,3_3_place_gp,))
+$(eval $(call flow_stage,tce_part,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,tce_part,4_1_cts,3_5_place_dp,$(PART_TREE),do-4_1_cts do-4_cts))
+$(eval $(call flow_stage,tce_part,5_1_grt,4_1_cts,$(PART_ROUTE)))
+$(eval $(call flow_stage,tce_part,5_2_route,5_1_grt,))
+$(eval $(call flow_stage,tce_part,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,tce_part,6_final,5_3_fillcell,$(PART_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# Stream the routed partition with the macros' empty views, from the DEF that
+# the final stage wrote before extraction
+$(BUILD)/tce_part/6_gds.hash: $(call results,tce_part)/6_final.odb flow/tce_part/config.mk FORCE
+	$(hash_inputs)
+
+$(call results,tce_part)/6_final.gds: $(BUILD)/tce_part/6_gds.hash
+	@echo "layout: tce_part gds"
+	$(call orfs,tce_part) do-gds
+
+$(BUILD)/tce_part/final.gds: $(call results,tce_part)/6_final.gds
+	cp $< $@
+
+$(BUILD)/tce_part/final.def: $(call results,tce_part)/6_final.odb
+	cp $(call results,tce_part)/6_final.def $@
+
+# Views of the routed partition, one corner a session, on its extracted wires
+PART_ROUTED_DIR = $(BUILD)/tce_part/routed
+PART_ROUTED_INPUTS = $(call results,tce_part)/6_final.odb flow/scripts/abstract_routed.tcl $(BUILD)/tce_part/synth.sdc
+
+$(PART_ROUTED_DIR)/tce_part.lef $(PART_ROUTED_DIR)/tce_part_slow.lib &: $(PART_ROUTED_INPUTS)
+	@mkdir -p $(PART_ROUTED_DIR)
+	$(call orfs,tce_part) run RUN_SCRIPT=$(abspath flow/scripts/abstract_routed.tcl) RUN_LOG_NAME_STEM=abstract_routed_slow \
+	  CORNERS=slow VIEW_DIR=$(abspath $(PART_ROUTED_DIR))
+
+$(PART_ROUTED_DIR)/tce_part_%.lib: $(PART_ROUTED_INPUTS)
+	@mkdir -p $(PART_ROUTED_DIR)
+	$(call orfs,tce_part) run RUN_SCRIPT=$(abspath flow/scripts/abstract_routed.tcl) RUN_LOG_NAME_STEM=abstract_routed_$* \
+	  CORNERS=$* VIEW_DIR=$(abspath $(PART_ROUTED_DIR))
+
+PART_ROUTED_VIEWS = $(PART_ROUTED_DIR)/tce_part.lef $(foreach corner,slow typical fast,$(PART_ROUTED_DIR)/tce_part_$(corner).lib)
