@@ -7,7 +7,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
-.PHONY: all synth-part synth-top place-part place-top ci-flow check-floorplan images FORCE
+.PHONY: all synth-part synth-top place-part place-top route-part ci-flow check-floorplan images FORCE
 
 all: place-top
 
@@ -27,6 +27,9 @@ synth-top: $(BUILD)/tce_top/synth.v
 place-part: $(BUILD)/tce_part/3_3_place_gp.def $(BUILD)/tce_part/placed_timing.rpt
 place-top: $(BUILD)/tce_top/3_3_place_gp.def $(BUILD)/tce_top/placed_timing.rpt
 
+# Route the partition, stream it and write its views from the routed database
+route-part: $(BUILD)/tce_part/final.def $(BUILD)/tce_part/final.gds $(PART_ROUTED_VIEWS)
+
 # Check the placed levels against the floorplan and scan targets
 check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -40,6 +43,12 @@ images: doc/images/tce_part.png doc/images/tce_top.png
 doc/images/%.png: $(BUILD)/%/3_3_place_gp.def scripts/draw_layout.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=$* BUILD_DIR=$(BUILD) \
+	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
+
+# Draw the routed partition
+doc/images/tce_part_routed.png: $(BUILD)/tce_part/final.def scripts/draw_layout.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=tce_part BUILD_DIR=$(BUILD) \
 	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
 
 # Synthesize both levels and place the partition, with its checks
@@ -58,10 +67,10 @@ signoff_only = signoff run signoff/$(1).toml --only $(2) -j $(SIGNOFF_CORES) --o
 ci-model:
 	python3 -m pytest -q tests
 
-# Check the lock, the design description, the testbench and its mutants
+# Check the lock, the design description, the testbench, its coverage and its mutants
 ci-bench:
-	$(call signoff_only,tce_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,bench)
-	$(call signoff_only,tce_part,lock$(COMMA)design,design)
+	$(call signoff_only,tce_top,lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants,bench)
+	$(call signoff_only,tce_part,lock$(COMMA)design$(COMMA)bench,bench)
 
 # Hold each level's constraints to its limits before routing
 ci-early: place-part $(PART_VIEWS)

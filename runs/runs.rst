@@ -4,7 +4,10 @@ Runs
 Each row is one layout run that decided something. Slacks are in ps at the slow
 corner (SS, 5% OCV, 3% setup uncertainty), hold at the fast corner, all with
 ideal clocks and placement parasitics unless the stage says otherwise. Overflow
-and DRC count are given once global and detailed routing have run.
+and DRC count are given once global and detailed routing have run. From the
+clock tree on, clocks are propagated. A global-route row is timed on the global
+routes, and a sign-off row gives the sign-off command's figures on the extracted
+layout, with the router's own marker count after the sign-off count.
 
 ============================  =========  ===========  ======  =======  ======  ========  =====  ==============  ==============================
 run                           level      stage        WNS     TNS      hold    overflow  DRC    area (um2)      record
@@ -13,4 +16,8 @@ part-placed-1                 tce_part   3_3 place    -78.0   -323.2   -18.9   n
 part-placed-2                 tce_part   3_3 place    +12.8   0.0      -18.9   not run   not    3,419 (56%)     Staging read on smem_ready
 top-placed-1                  tce_top    3_3 place    -37.9   -51.7    -8.2    not run   not    27,337 (86%)    Top placement
 top-placed-2                  tce_top    3_3 place    -37.8   -135.7   -9.4    not run   not    28,690 (86%)    Top placement
+part-grt-1                    tce_part   5_1 grt      +11.7   0.0      +10.6   0         not    3,634 (60%)     First route of the partition
+part-route-1                  tce_part   5_2 route    not     not      not     0         426    3,634 (60%)     First route of the partition
+part-route-2                  tce_part   sign-off     +18.2   0.0      +3.2    0         0, 2   3,634 (59%)     First route of the partition
+part-route-3                  tce_part   sign-off     +19.8   0.0      +10.5   0         0, 2   3,606 (59%)     First route of the partition
 ============================  =========  ===========  ======  =======  ======  ========  =====  ==============  ==============================

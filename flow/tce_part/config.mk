@@ -45,3 +45,20 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+
+# Clock tree. Timing is repaired in the hook after the tree, once the
+# constraints are read again and the port budgets count from the tree.
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/clock_tree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+
+# Repair hold 10 ps past the 8 ps of uncertainty, since flat timing at the
+# top reads a block's hold a few picoseconds worse than the block alone
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/pin_access.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/report_final.tcl
