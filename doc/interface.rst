@@ -516,7 +516,9 @@ Chains 0 to 23 are the partitions' (six for each, partition ``p`` on chains
 ``6p`` to ``6p + 5``), chains 24 to 30 the top's ``core_clk`` registers and chain
 31 its ``hclk`` registers. While ``scan_mode`` is 1 the clamps are open,
 ``pwr_vddx_en`` is high and the partition reset follows the synchronized
-``core_rst_n``. Scan needs VDDX on.
+``core_rst_n``. The synchronizer's flops are on a chain, so during shift the
+partition reset carries shifted bits, which does no harm because every scan flop
+takes its scan input while ``scan_en`` is 1. Scan needs VDDX on.
 
 Partition ports
 ---------------
