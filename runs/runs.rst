@@ -20,4 +20,7 @@ part-grt-1                    tce_part   5_1 grt      +11.7   0.0      +10.6   0
 part-route-1                  tce_part   5_2 route    not     not      not     0         426    3,634 (60%)     First route of the partition
 part-route-2                  tce_part   sign-off     +18.2   0.0      +3.2    0         0, 2   3,634 (59%)     First route of the partition
 part-route-3                  tce_part   sign-off     +19.8   0.0      +10.5   0         0, 2   3,606 (59%)     First route of the partition
+part-grt-2                    tce_part   5_1 grt      +27.0   0.0      +10.9   0         not    3,658 (60%)     IR drop at the register files
+part-ir-1                     tce_part   sign-off ir  not     not      not     0         0      3,658 (60%)     IR drop at the register files
+part-route-4                  tce_part   sign-off     +26.5   0.0      +10.3   0         0, 0   3,669 (60%)     IR drop at the register files
 ============================  =========  ===========  ======  =======  ======  ========  =====  ==============  ==============================

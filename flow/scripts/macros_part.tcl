@@ -55,6 +55,20 @@ if {[llength $stage] != 4} {
   error "macros: expected 4 fakeregfile_64x64, found [llength $stage]"
 }
 set west [place_one [lindex $stage 0] $core_left $core_bottom MY]
-place_one [lindex $stage 1] $core_left [lindex $west 3] MY
 set east [place_one [lindex $stage 2] [expr {$core_right - $stage_width}] $core_bottom R0]
-place_one [lindex $stage 3] [expr {$core_right - $stage_width}] [lindex $east 3] R0
+
+# Stack the second macro of each side above the first. The whole macro is an
+# M4 obstruction, and wide M4 wants 72 nm of space, so the macros keep two M4
+# pitches (0.096 um) apart. The request adds half a pitch, because place_macro
+# snaps the macro to the nearest M4 track.
+set stack_gap 0.096
+set upper_west [place_one [lindex $stage 1] $core_left [expr {[lindex $west 3] + $stack_gap + 0.024}] MY]
+set upper_east [place_one [lindex $stage 3] [expr {$core_right - $stage_width}] \
+  [expr {[lindex $east 3] + $stack_gap + 0.024}] R0]
+
+# Check both gaps after the snap
+foreach {lower upper} [list $west $upper_west $east $upper_east] {
+  if {[lindex $upper 1] - [lindex $lower 3] < $stack_gap - 0.0005} {
+    error "macros: stacked macros [format %.3f [expr {[lindex $upper 1] - [lindex $lower 3]}]] um apart"
+  }
+}

@@ -17,7 +17,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 rails to the M5 straps that cross them
+# Strap the register files' M4 rails with M5 pairs of their own at 1.08 um,
+# which the core's M6 straps cross. Seven pairs span 6 x 1.08 + 0.312 um, so
+# an offset of 0.784 um centres them on the 8.36 um macro and keeps them clear
+# of its pin edge.
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains {CORE} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo {0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.784 \
+  -number_of_straps 7
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

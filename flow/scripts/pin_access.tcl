@@ -4,7 +4,9 @@
 # pins of a macro mirrored against the west side, so the router drops vias on
 # them whose M4 pads break the spacing to the 128x64's power stripes, which
 # end 24 nm from its pins. Without M5 there the pins are reached along M4, as
-# on the unmirrored macros.
+# on the unmirrored macros. The macros stay against the core's west side, which
+# the floorplan check holds to 10 nm, rather than 32 nm east of it, where their
+# pins would clear the M5 tracks as the east ones do.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer M5]
