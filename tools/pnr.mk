@@ -53,7 +53,10 @@ $(BUILD)/tce_part/tce_part_%.lib: $(PART_VIEW_INPUTS)
 	$(call orfs,tce_part) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* VIEW_DIR=$(abspath $(BUILD)/tce_part)
 
-PART_VIEWS = $(BUILD)/tce_part/tce_part.lef $(foreach corner,slow typical fast,$(BUILD)/tce_part/tce_part_$(corner).lib)
+# The top reads the views of the routed partition
+PART_ROUTED_DIR = $(BUILD)/tce_part/routed
+PART_ROUTED_VIEWS = $(PART_ROUTED_DIR)/tce_part.lef $(foreach corner,slow typical fast,$(PART_ROUTED_DIR)/tce_part_$(corner).lib)
+PART_VIEWS = $(PART_ROUTED_VIEWS)
 
 # Read the netlist into a database
 define flow_synth
@@ -143,7 +146,6 @@ $(BUILD)/tce_part/final.def: $(call results,tce_part)/6_final.odb
 	cp $(call results,tce_part)/6_final.def $@
 
 # Views of the routed partition, one corner a session, on its extracted wires
-PART_ROUTED_DIR = $(BUILD)/tce_part/routed
 PART_ROUTED_INPUTS = $(call results,tce_part)/6_final.odb flow/scripts/abstract_routed.tcl $(BUILD)/tce_part/synth.sdc
 
 $(PART_ROUTED_DIR)/tce_part.lef $(PART_ROUTED_DIR)/tce_part_slow.lib &: $(PART_ROUTED_INPUTS)
@@ -156,4 +158,29 @@ $(PART_ROUTED_DIR)/tce_part_%.lib: $(PART_ROUTED_INPUTS)
 	$(call orfs,tce_part) run RUN_SCRIPT=$(abspath flow/scripts/abstract_routed.tcl) RUN_LOG_NAME_STEM=abstract_routed_$* \
 	  CORNERS=$* VIEW_DIR=$(abspath $(PART_ROUTED_DIR))
 
-PART_ROUTED_VIEWS = $(PART_ROUTED_DIR)/tce_part.lef $(foreach corner,slow typical fast,$(PART_ROUTED_DIR)/tce_part_$(corner).lib)
+
+# Top from global placement to GDS, with the same stages as the partition
+TOP_TREE = flow/scripts/clock_tree_top.tcl flow/scripts/post_cts_top.tcl
+TOP_FINAL = flow/scripts/report_final.tcl
+
+$(eval $(call flow_stage,tce_top,3_4_place_resized,3_3_place_gp,))
+$(eval $(call flow_stage,tce_top,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,tce_top,4_1_cts,3_5_place_dp,$(TOP_TREE),do-4_1_cts do-4_cts))
+$(eval $(call flow_stage,tce_top,5_1_grt,4_1_cts,))
+$(eval $(call flow_stage,tce_top,5_2_route,5_1_grt,))
+$(eval $(call flow_stage,tce_top,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,tce_top,6_final,5_3_fillcell,$(TOP_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# Stream the routed top with the routed partition's GDS
+$(BUILD)/tce_top/6_gds.hash: $(call results,tce_top)/6_final.odb flow/tce_top/config.mk $(BUILD)/tce_part/final.gds FORCE
+	$(hash_inputs)
+
+$(call results,tce_top)/6_final.gds: $(BUILD)/tce_top/6_gds.hash
+	@echo "layout: tce_top gds"
+	$(call orfs,tce_top) do-gds
+
+$(BUILD)/tce_top/final.gds: $(call results,tce_top)/6_final.gds
+	cp $< $@
+
+$(BUILD)/tce_top/final.def: $(call results,tce_top)/6_final.odb
+	cp $(call results,tce_top)/6_final.def $@
