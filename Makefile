@@ -7,7 +7,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
-.PHONY: all synth-part synth-top place-part place-top route-part ci-flow check-floorplan images FORCE
+.PHONY: all synth-part synth-top place-part place-top route-part route-top ci-flow check-floorplan images FORCE
 
 all: place-top
 
@@ -30,6 +30,9 @@ place-top: $(BUILD)/tce_top/3_3_place_gp.def $(BUILD)/tce_top/placed_timing.rpt
 # Route the partition, stream it and write its views from the routed database
 route-part: $(BUILD)/tce_part/final.def $(BUILD)/tce_part/final.gds $(PART_ROUTED_VIEWS)
 
+# Route and stream the top on the routed partition's views
+route-top: $(BUILD)/tce_top/final.def $(BUILD)/tce_top/final.gds
+
 # Check the placed levels against the floorplan and scan targets
 check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -49,6 +52,12 @@ doc/images/%.png: $(BUILD)/%/3_3_place_gp.def scripts/draw_layout.tcl
 doc/images/tce_part_routed.png: $(BUILD)/tce_part/final.def scripts/draw_layout.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=tce_part BUILD_DIR=$(BUILD) \
+	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
+
+# Draw the routed top
+doc/images/tce_top_routed.png: $(BUILD)/tce_top/final.def scripts/draw_layout.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=tce_top BUILD_DIR=$(BUILD) \
 	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
 
 # Synthesize both levels and place the partition, with its checks

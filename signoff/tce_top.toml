@@ -32,9 +32,41 @@ model = ["rtl/models/fakeregfile_fault_pkg.sv", "rtl/models/fakeregfile_64x64.sv
 
 [[macro]]
 name = "tce_part"
-lef = "build/tce_part/tce_part.lef"
+lef = "build/tce_part/routed/tce_part.lef"
 gds = "build/tce_part/final.gds"
-lib = { slow = "build/tce_part/tce_part_slow.lib", typical = "build/tce_part/tce_part_typical.lib", fast = "build/tce_part/tce_part_fast.lib" }
+lib = { slow = "build/tce_part/routed/tce_part_slow.lib", typical = "build/tce_part/routed/tce_part_typical.lib", fast = "build/tce_part/routed/tce_part_fast.lib" }
+
+# Bumps on a 50 um grid centred on the die, in rows at y = 33.2 and 83.2 um
+# over the partitions and 133.2 um in the band, and in columns from
+# x = 16.64 um. VSS alternates with VDDX over the partitions and with VDD in
+# the band. Each bump feeds its net's M9 straps under a 16 um pad, at its
+# centre row and 6 um above and below.
+[power]
+sources.VDDX = [
+    ["M9", 18.864, 27.2], ["M9", 18.864, 33.2], ["M9", 18.864, 39.2],
+    ["M9", 116.064, 27.2], ["M9", 116.064, 33.2], ["M9", 116.064, 39.2],
+    ["M9", 213.264, 27.2], ["M9", 213.264, 33.2], ["M9", 213.264, 39.2], ["M9", 224.064, 27.2], ["M9", 224.064, 33.2], ["M9", 224.064, 39.2],
+    ["M9", 62.064, 77.2], ["M9", 62.064, 83.2], ["M9", 62.064, 89.2], ["M9", 72.864, 77.2], ["M9", 72.864, 83.2], ["M9", 72.864, 89.2],
+    ["M9", 159.264, 77.2], ["M9", 159.264, 83.2], ["M9", 159.264, 89.2], ["M9", 170.064, 77.2], ["M9", 170.064, 83.2], ["M9", 170.064, 89.2],
+]
+sources.VDD = [
+    ["M9", 16.264, 127.2], ["M9", 16.264, 133.2], ["M9", 16.264, 139.2],
+    ["M9", 113.464, 127.2], ["M9", 113.464, 133.2], ["M9", 113.464, 139.2], ["M9", 124.264, 127.2], ["M9", 124.264, 133.2], ["M9", 124.264, 139.2],
+    ["M9", 210.664, 127.2], ["M9", 210.664, 133.2], ["M9", 210.664, 139.2], ["M9", 221.464, 127.2], ["M9", 221.464, 133.2], ["M9", 221.464, 139.2],
+]
+sources.VSS = [
+    ["M9", 67.664, 27.2], ["M9", 67.664, 33.2], ["M9", 67.664, 39.2],
+    ["M9", 164.864, 27.2], ["M9", 164.864, 33.2], ["M9", 164.864, 39.2],
+    ["M9", 13.664, 77.2], ["M9", 13.664, 83.2], ["M9", 13.664, 89.2], ["M9", 24.464, 77.2], ["M9", 24.464, 83.2], ["M9", 24.464, 89.2],
+    ["M9", 110.864, 77.2], ["M9", 110.864, 83.2], ["M9", 110.864, 89.2], ["M9", 121.664, 77.2], ["M9", 121.664, 83.2], ["M9", 121.664, 89.2],
+    ["M9", 218.864, 77.2], ["M9", 218.864, 83.2], ["M9", 218.864, 89.2],
+    ["M9", 67.664, 127.2], ["M9", 67.664, 133.2], ["M9", 67.664, 139.2],
+    ["M9", 164.864, 127.2], ["M9", 164.864, 133.2], ["M9", 164.864, 139.2],
+]
+
+# Peak power of one partition, from the partition's first passing whole
+# sign-off on its routed layout (power_mw 52.94 on the workload)
+macro_mw.tce_part = 52.94
 
 # Functional ports in shift, at the budgets of the functional modes
 [[timing.port]]

@@ -8,15 +8,18 @@ export NUM_CORES = 4
 export SYNTH_NETLIST_FILES = $(DESIGN_DIR)/../../build/tce_top/synth.v
 export SDC_FILE = $(DESIGN_DIR)/../../build/tce_top/synth.sdc
 
-# Cells, the placed partition's views and corners
+# Cells, the routed partition's views and corners
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(DESIGN_DIR)/../../build/tce_part/tce_part.lef
-export ADDITIONAL_LIBS = $(DESIGN_DIR)/../../build/tce_part/tce_part_slow.lib
+export PART_VIEW_DIR = $(DESIGN_DIR)/../../build/tce_part/routed
+export ADDITIONAL_LEFS = $(PART_VIEW_DIR)/tce_part.lef
+export ADDITIONAL_LIBS = $(PART_VIEW_DIR)/tce_part_slow.lib
+export ADDITIONAL_GDS = $(DESIGN_DIR)/../../build/tce_part/final.gds
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DESIGN_DIR)/../../build/tce_part/tce_part_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DESIGN_DIR)/../../build/tce_part/tce_part_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEW_DIR)/tce_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEW_DIR)/tce_part_fast.lib
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../scripts/parasitics.tcl
+export GDS_ALLOW_EMPTY = fake.*
 
 # The platform sets this list after reading the design's settings, so only an
 # override keeps the flops without a scan twin out.
@@ -42,3 +45,24 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+
+# Clock tree. The builder balances the registers against the insertion delay
+# that the partitions' views give their clock pins. Timing is repaired in the
+# hook after the tree, once the constraints are read again.
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/clock_tree_top.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts_top.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing. The band is short of horizontal tracks for the wires that cross
+# it, so global routing ends with overflow for now. It is let through, without
+# the repair on global routes that adds to it, and detailed routing stops
+# after ten passes, so that the top reaches a first sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 10
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/report_final.tcl
