@@ -166,13 +166,13 @@ written by port ``smem<q>_``. Chunks are the 16-byte units of a row. Chunk ``c``
 Where sectors land
 ~~~~~~~~~~~~~~~~~~
 
-==============================  =========================  =========  ===========  ============
-sector                          row                        bytes out  chunks       swizzle mask
-==============================  =========================  =========  ===========  ============
-value ``k``, mode 1 (expand)    ``desc_row + k``           128        ``2q, 2q+1``  ``W``
-value ``k``, modes 0 and 2      ``desc_row + (k >> 1)``    64         ``4h + q``   ``W``
-metadata ``m``, modes 1 and 2   ``desc_meta_row + (m >> 1)`` 64       ``4h + q``   7
-==============================  =========================  =========  ===========  ============
+=============================  ============================  =========  ============  ============
+sector                         row                           bytes out  chunks        swizzle mask
+=============================  ============================  =========  ============  ============
+value ``k``, mode 1 (expand)   ``desc_row + k``              128        ``2q, 2q+1``  ``W``
+value ``k``, modes 0 and 2     ``desc_row + (k >> 1)``       64         ``4h + q``    ``W``
+metadata ``m``, modes 1 and 2  ``desc_meta_row + (m >> 1)``  64         ``4h + q``    7
+=============================  ============================  =========  ============  ============
 
 Here ``h`` is ``k & 1`` (or ``m & 1``), rows are modulo 1024, and ``W`` is 0, 1,
 3 or 7 for ``desc_swz`` 0 to 3. A chunk ``c`` of row ``r`` is written at chunk

@@ -16,14 +16,14 @@ need to verify the block.
 Levels
 ------
 
-=========  ===========  ====================  ================================
-level      module       instances             memories
-=========  ===========  ====================  ================================
-partition  ``tce_part``  ``u_part0`` to       2 x fakeregfile_128x64 (reorder
-                        ``u_part3``           buffer), 4 x fakeregfile_64x64
-                                              (staging buffer)
-top        ``tce_top``  one                   none
-=========  ===========  ====================  ================================
+=========  ============  ====================  ================================
+level      module        instances             memories
+=========  ============  ====================  ================================
+partition  ``tce_part``  ``u_part0`` to        2 x fakeregfile_128x64 (reorder
+                         ``u_part3``           buffer), 4 x fakeregfile_64x64
+                                               (staging buffer)
+top        ``tce_top``   one                   none
+=========  ============  ====================  ================================
 
 The partition takes no parameter override, so its number arrives on
 ``part_id``, tied at the top. All four copies stand in orientation N.
