@@ -54,6 +54,7 @@ module tce_rob_ctl #(
   logic                     capture_enable;
   logic                     gclk_tag;
   logic                     tag_awaited;
+  logic                     tag_awaited_next;
   logic                     accept;
 
   logic [TRACKER_DEPTH-1:0] requested;
@@ -134,10 +135,30 @@ module tce_rob_ctl #(
   end
 
   // Drop a return whose tag awaits none
-  // A tag past the depth can only come from a faulty L2, and it is dropped
-  // like any other stray return.
-  assign tag_awaited = (int'(capture_tag) < TRACKER_DEPTH) && pending[capture_tag];
-  assign accept      = capture_valid && tag_awaited;
+  // The tag is looked up a cycle ahead, at the port, in the value that the
+  // pending bits take at the capturing edge: the request of this cycle sets
+  // the bit and the accepted return of this cycle clears it. The registered
+  // result then equals pending[capture_tag] whenever capture_valid is set, so
+  // the 96-way select no longer lies between the capture and the partitions'
+  // ret_valid. A tag past the depth can only come from a faulty L2, and it is
+  // dropped like any other stray return.
+  always_comb begin
+    tag_awaited_next = 1'b0;
+    if (int'(l2_ret_tag) < TRACKER_DEPTH) begin
+      tag_awaited_next = (xfer_valid && (xfer_tag == l2_ret_tag)) ||
+                         (pending[l2_ret_tag] && !(accept && (capture_tag == l2_ret_tag)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_awaited <= 1'b0;
+    end else begin
+      tag_awaited <= tag_awaited_next;
+    end
+  end
+
+  assign accept = capture_valid && tag_awaited;
 
   assign ret_valid = accept;
   assign ret_tag   = capture_tag;
