@@ -3,6 +3,7 @@
 module tce_iso (
   input  logic              clamp,
   input  logic              clamp_n,
+  input  logic [3:0]        port_clamp_n,
 
   // Partition outputs
   input  logic [3:0][7:0]   part_smem_valid,
@@ -66,7 +67,7 @@ module tce_iso (
     for (genvar i = 0; i < PORT_BITS; i++) begin : g_port
       tce_iso_and u_clamp (
         .in    (port_in[i]),
-        .iso_n (clamp_n),
+        .iso_n (port_clamp_n[p]),
         .out   (port_out[i])
       );
     end

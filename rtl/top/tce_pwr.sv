@@ -18,6 +18,7 @@ module tce_pwr (
   // Switched domain
   output logic       clamp,
   output logic       clamp_n,
+  output logic [3:0] port_clamp_n,
   output logic       part_rst_n,
   output logic       part_run,
 
@@ -41,7 +42,7 @@ module tce_pwr (
   logic [2:0] state_q;
   logic [2:0] state_d;
   logic [3:0] reset_count;
-  logic       clamp_q;
+  logic [4:0] clamp_q;
   logic       enable_q;
   logic       lost_q;
 
@@ -89,16 +90,19 @@ module tce_pwr (
 
   // Register the state and its outputs
   // The clamps and the partition reset follow one register, because the state
-  // table opens the clamps in exactly the states that release the reset.
+  // table opens the clamps in exactly the states that release the reset. The
+  // register has five copies with the same next state: one for the
+  // shared-memory clamps of each partition, which stands in the south strip
+  // below them, and one for the rest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q  <= OFF_WAIT;
-      clamp_q  <= 1'b1;
+      clamp_q  <= '1;
       enable_q <= 1'b0;
       lost_q   <= 1'b0;
     end else begin
       state_q  <= state_d;
-      clamp_q  <= (state_d != ON) && (state_d != DRAIN);
+      clamp_q  <= {5{(state_d != ON) && (state_d != DRAIN)}};
       enable_q <= (state_d == UP_WAIT) || (state_d == UP_RESET) ||
                   (state_d == ON) || (state_d == DRAIN);
       lost_q   <= (state_d == LOST) && (state_q != LOST);
@@ -108,12 +112,13 @@ module tce_pwr (
   // Force the outputs in test mode
   // The partition reset also follows the synchronized core reset directly,
   // so that it is asserted one edge before the state register is reset.
-  assign clamp       = clamp_q && !scan_mode;
-  assign clamp_n     = !clamp;
-  assign pwr_vddx_en = enable_q || scan_mode;
-  assign part_rst_n  = rst_n && (scan_mode || !clamp_q);
+  assign clamp        = clamp_q[4] && !scan_mode;
+  assign clamp_n      = !clamp;
+  assign port_clamp_n = ~(clamp_q[3:0] & {4{!scan_mode}});
+  assign pwr_vddx_en  = enable_q || scan_mode;
+  assign part_rst_n   = rst_n && (scan_mode || !clamp_q[4]);
 
-  assign part_run = !clamp_q;
+  assign part_run = !clamp_q[4];
   assign state    = state_q;
   assign on_next  = (state_d == ON);
   assign run_next = (state_d == ON) || (state_d == DRAIN);

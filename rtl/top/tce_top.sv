@@ -168,6 +168,7 @@ module tce_top #(
   logic                      bist_busy_next;
   logic                      clamp;
   logic                      clamp_n;
+  logic [3:0]                port_clamp_n;
   logic                      part_rst_n;
   logic                      part_run;
   logic [2:0]                power_state;
@@ -413,6 +414,7 @@ module tce_top #(
     .idle          (engine_idle),
     .clamp         (clamp),
     .clamp_n       (clamp_n),
+    .port_clamp_n  (port_clamp_n),
     .part_rst_n    (part_rst_n),
     .part_run      (part_run),
     .state         (power_state),
@@ -553,6 +555,7 @@ module tce_top #(
   tce_iso u_iso (
     .clamp           (clamp),
     .clamp_n         (clamp_n),
+    .port_clamp_n    (port_clamp_n),
     .part_smem_valid (part_smem_valid),
     .part_smem_group (part_smem_group),
     .part_smem_row   (part_smem_row),
