@@ -61,6 +61,7 @@ module tce_rob_ctl #(
   logic [TRACKER_DEPTH-1:0] answered;
   logic [TRACKER_DEPTH-1:0] released;
   logic [TRACKER_DEPTH-1:0] pending;
+  logic [TRACKER_DEPTH-1:0] pending_next;
   logic [TRACKER_DEPTH-1:0] returned;
   logic [TRACKER_DEPTH-1:0] failed;
 
@@ -111,33 +112,38 @@ module tce_rob_ctl #(
     end
   end
 
-  // Each quarter of the data sits above its partition with its own gate
+  // Each quarter of the data sits above its partition. Every 32 bits have a
+  // gate of their own, so that each gate drives a small tree and is clocked
+  // late enough to take the enable from the port within its budget.
   for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic         gclk;
-    logic [127:0] data;
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic        gclk;
+      logic [31:0] data;
 
-    tce_clkgate u_clkgate (
-      .clk     (clk),
-      .en      (capture_enable),
-      .test_en (scan_en),
-      .gclk    (gclk)
-    );
+      tce_clkgate u_clkgate (
+        .clk     (clk),
+        .en      (capture_enable),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
 
-    always_ff @(posedge gclk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= l2_ret_data[128*q +: 128];
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          data <= '0;
+        end else begin
+          data <= l2_ret_data[128*q + 32*s +: 32];
+        end
       end
-    end
 
-    assign ret_data[128*q +: 128] = data;
+      assign ret_data[128*q + 32*s +: 32] = data;
+    end
   end
 
   // Drop a return whose tag awaits none
   // The tag is looked up a cycle ahead, at the port, in the value that the
-  // pending bits take at the capturing edge: the request of this cycle sets
-  // the bit and the accepted return of this cycle clears it. The registered
+  // pending bits take at the capturing edge, in which the request of this
+  // cycle has set the bit and the accepted return of this cycle has cleared
+  // it. The select comes from the port last, after the bits. The registered
   // result then equals pending[capture_tag] whenever capture_valid is set, so
   // the 96-way select no longer lies between the capture and the partitions'
   // ret_valid. A tag past the depth can only come from a faulty L2, and it is
@@ -145,8 +151,7 @@ module tce_rob_ctl #(
   always_comb begin
     tag_awaited_next = 1'b0;
     if (int'(l2_ret_tag) < TRACKER_DEPTH) begin
-      tag_awaited_next = (xfer_valid && (xfer_tag == l2_ret_tag)) ||
-                         (pending[l2_ret_tag] && !(accept && (capture_tag == l2_ret_tag)));
+      tag_awaited_next = pending_next[l2_ret_tag];
     end
   end
 
@@ -176,13 +181,15 @@ module tce_rob_ctl #(
     assign released[i]  = release_now && (head_q == TAG_WIDTH'(i));
   end
 
+  assign pending_next = requested | (pending & ~answered);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending  <= '0;
       returned <= '0;
       failed   <= '0;
     end else begin
-      pending  <= requested | (pending & ~answered);
+      pending  <= pending_next;
       returned <= answered | (returned & ~released);
       failed   <= (answered & {TRACKER_DEPTH{capture_error}}) | (failed & ~answered);
     end
