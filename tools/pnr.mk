@@ -78,6 +78,9 @@ $(BUILD)/$(1)/placed_timing.rpt: $(call results,$(1))/3_3_place_gp.odb flow/scri
 	  RUN_LOG_NAME_STEM=3_3_report REPORT_FILE=$(abspath $$@)
 endef
 
+PLACE_HOOKS_tce_top = flow/scripts/port_buffers.tcl flow/scripts/strip_columns.tcl
+RESIZE_HOOKS_tce_top = flow/scripts/release_tree.tcl
+
 FLOOR_COMMON = flow/scripts/outline.tcl flow/scripts/edge_pins.tcl flow/scripts/scan_swap.tcl $(BUILD)/flow/outline.tcl
 
 $(eval $(call flow_synth,tce_part,))
@@ -89,7 +92,7 @@ $(foreach level,tce_part tce_top, \
   $(eval $(call flow_stage,$(level),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/pdn_$(subst tce_,,$(level)).tcl)) \
   $(eval $(call flow_stage,$(level),3_1_place_gp_skip_io,2_floorplan,flow/scripts/scan_stitch.tcl)) \
   $(eval $(call flow_stage,$(level),3_2_place_iop,3_1_place_gp_skip_io,)) \
-  $(eval $(call flow_stage,$(level),3_3_place_gp,3_2_place_iop,)))
+  $(eval $(call flow_stage,$(level),3_3_place_gp,3_2_place_iop,$(PLACE_HOOKS_$(level)))))
 
 # Check the placed level's constraints in each mode, and its supplies, at the
 # slow corner alone. The run record ends the run with 0 only if every check
@@ -163,7 +166,7 @@ $(PART_ROUTED_DIR)/tce_part_%.lib: $(PART_ROUTED_INPUTS)
 TOP_TREE = flow/scripts/clock_tree_top.tcl flow/scripts/post_cts_top.tcl
 TOP_FINAL = flow/scripts/report_final.tcl
 
-$(eval $(call flow_stage,tce_top,3_4_place_resized,3_3_place_gp,))
+$(eval $(call flow_stage,tce_top,3_4_place_resized,3_3_place_gp,$(RESIZE_HOOKS_tce_top)))
 $(eval $(call flow_stage,tce_top,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call flow_stage,tce_top,4_1_cts,3_5_place_dp,$(TOP_TREE),do-4_1_cts do-4_cts))
 $(eval $(call flow_stage,tce_top,5_1_grt,4_1_cts,))
