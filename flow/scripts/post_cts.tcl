@@ -3,8 +3,35 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the leaf nets of the tree, which clock ungated registers straight from
-# a buffer or inverter of the tree
+# Tell whether a cell of the tree reaches the clock port through buffers
+# alone, so that no clock gate or inverter lies between them
+proc on_free_tree {inst} {
+  while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set driver "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          return 1
+        }
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            set driver [$load getInst]
+          }
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# Find the leaf nets of the free tree, which clock registers straight from a
+# buffer that the clock port reaches through buffers alone. A leaf behind a
+# clock gate would stop the macro's clock with the gate.
 set leaves {}
 foreach net [$block getNets] {
   set driver "NULL"
@@ -20,7 +47,7 @@ foreach net [$block getNets] {
   if {$registers == 0 || $driver eq "NULL"} {
     continue
   }
-  if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+  if {![on_free_tree $driver]} {
     continue
   }
   lappend leaves $driver
