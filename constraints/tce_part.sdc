@@ -24,16 +24,21 @@ set_clock_uncertainty -setup $core_setup [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test mode
-if {$mode eq "shift"} {
-    # Hold the scan muxes and the clock gates' test enables on for shift.
-    set_case_analysis 1 [get_ports scan_en]
-    # Hold test mode on, as the top does in shift.
-    set_case_analysis 1 [get_ports scan_mode]
+# The timing views leave both test inputs free, so that one view of each
+# corner has the scan arcs for the top's shift mode and the functional arcs
+# for its other modes. The top holds these pins through its own ports.
+if {[info exists ::env(SDC_FOR_VIEWS)]} {
+    set test_value ""
+} elseif {$mode eq "shift"} {
+    set test_value 1
 } else {
-    # Hold the scan muxes and test enables off, so that only functional paths are timed.
-    set_case_analysis 0 [get_ports scan_en]
-    # Hold test mode off, as the top does in its functional modes.
-    set_case_analysis 0 [get_ports scan_mode]
+    set test_value 0
+}
+if {$test_value ne ""} {
+    # Hold the scan muxes and the clock gates' test enables in the mode's state.
+    set_case_analysis $test_value [get_ports scan_en]
+    # Hold test mode as the top does in this mode.
+    set_case_analysis $test_value [get_ports scan_mode]
 }
 
 # Drivers and loads
