@@ -6,9 +6,6 @@ set project [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set longest_chain 1100
-set utilization_target [expr {$level eq "tce_part" ? 0.54 : 0.52}]
-set utilization_low [expr {$utilization_target - 0.03}]
-set utilization_high [expr {$utilization_target + 0.08}]
 
 set passed 0
 set failed 0
@@ -33,6 +30,9 @@ while {[gets $config line] >= 0} {
 }
 close $config
 source $build/flow/outline.tcl
+set utilization_target [expr {$level eq "tce_part" ? $::outline(part_utilization) : $::outline(top_utilization)}]
+set utilization_low [expr {$utilization_target - 0.03}]
+set utilization_high [expr {$utilization_target + 0.08}]
 
 # Read the placed level
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -7,7 +7,10 @@ import re
 import sys
 
 PART_UTILIZATION = 0.54
-TOP_UTILIZATION = 0.52
+
+# The band at 52% was 22.95 um tall, and global routing found 1,276 nets
+# crossing it for 1,128 horizontal tracks. At 38% it is 31.3 um tall.
+TOP_UTILIZATION = 0.38
 ASPECT = 1.6
 
 # x on the common grid of sites (0.054) and M5 tracks (0.048), y on rows
@@ -182,6 +185,7 @@ def main():
             "margin_x": TOP_MARGIN_X, "margin_y": TOP_MARGIN_Y,
             "column": COLUMN, "channel": CHANNEL, "strip": STRIP, "band": band,
             "part_y": part_y,
+            "part_utilization": PART_UTILIZATION, "top_utilization": TOP_UTILIZATION,
         }
         for index, x in enumerate(part_x):
             values["part_x%d" % index] = x
