@@ -36,32 +36,48 @@ lef = "build/tce_part/routed/tce_part.lef"
 gds = "build/tce_part/final.gds"
 lib = { slow = "build/tce_part/routed/tce_part_slow.lib", typical = "build/tce_part/routed/tce_part_typical.lib", fast = "build/tce_part/routed/tce_part_fast.lib" }
 
-# Bumps on a 50 um grid centred on the die, in rows at y = 33.2 and 83.2 um
-# over the partitions and 133.2 um in the band, and in columns from
-# x = 16.64 um. VSS alternates with VDDX over the partitions and with VDD in
-# the band. Each bump feeds its net's M9 straps under a 16 um pad, at its
-# centre row and 6 um above and below.
+# Bumps on a 50 um grid, centred on the die. VSS alternates with VDDX
+# over the partitions and with VDD elsewhere. Each bump feeds every M9 strap
+# of its net under a 16 um pad, at its centre row and 6 um above and below.
+# This section is written by scripts/bump_sources.py from the power grid.
 [power]
 sources.VDDX = [
-    ["M9", 18.864, 27.2], ["M9", 18.864, 33.2], ["M9", 18.864, 39.2],
-    ["M9", 116.064, 27.2], ["M9", 116.064, 33.2], ["M9", 116.064, 39.2],
-    ["M9", 213.264, 27.2], ["M9", 213.264, 33.2], ["M9", 213.264, 39.2], ["M9", 224.064, 27.2], ["M9", 224.064, 33.2], ["M9", 224.064, 39.2],
-    ["M9", 62.064, 77.2], ["M9", 62.064, 83.2], ["M9", 62.064, 89.2], ["M9", 72.864, 77.2], ["M9", 72.864, 83.2], ["M9", 72.864, 89.2],
-    ["M9", 159.264, 77.2], ["M9", 159.264, 83.2], ["M9", 159.264, 89.2], ["M9", 170.064, 77.2], ["M9", 170.064, 83.2], ["M9", 170.064, 89.2],
+    ["M9", 22.464, 19.060], ["M9", 22.464, 25.060], ["M9", 22.464, 31.060],
+    ["M9", 28.064, 19.060], ["M9", 28.064, 25.060], ["M9", 28.064, 31.060],
+    ["M9", 123.264, 19.060], ["M9", 123.264, 25.060], ["M9", 123.264, 31.060],
+    ["M9", 212.864, 19.060], ["M9", 212.864, 25.060], ["M9", 212.864, 31.060],
+    ["M9", 224.064, 19.060], ["M9", 224.064, 25.060], ["M9", 224.064, 31.060],
+    ["M9", 72.864, 69.060], ["M9", 72.864, 75.060], ["M9", 72.864, 81.060],
+    ["M9", 162.464, 69.060], ["M9", 162.464, 75.060], ["M9", 162.464, 81.060],
+    ["M9", 173.664, 69.060], ["M9", 173.664, 75.060], ["M9", 173.664, 81.060],
 ]
 sources.VDD = [
-    ["M9", 16.264, 127.2], ["M9", 16.264, 133.2], ["M9", 16.264, 139.2],
-    ["M9", 113.464, 127.2], ["M9", 113.464, 133.2], ["M9", 113.464, 139.2], ["M9", 124.264, 127.2], ["M9", 124.264, 133.2], ["M9", 124.264, 139.2],
-    ["M9", 210.664, 127.2], ["M9", 210.664, 133.2], ["M9", 210.664, 139.2], ["M9", 221.464, 127.2], ["M9", 221.464, 133.2], ["M9", 221.464, 139.2],
+    ["M9", 16.864, 119.060], ["M9", 16.864, 125.060], ["M9", 16.864, 131.060],
+    ["M9", 117.664, 119.060], ["M9", 117.664, 125.060], ["M9", 117.664, 131.060],
+    ["M9", 218.464, 119.060], ["M9", 218.464, 125.060], ["M9", 218.464, 131.060],
 ]
 sources.VSS = [
-    ["M9", 67.664, 27.2], ["M9", 67.664, 33.2], ["M9", 67.664, 39.2],
-    ["M9", 164.864, 27.2], ["M9", 164.864, 33.2], ["M9", 164.864, 39.2],
-    ["M9", 13.664, 77.2], ["M9", 13.664, 83.2], ["M9", 13.664, 89.2], ["M9", 24.464, 77.2], ["M9", 24.464, 83.2], ["M9", 24.464, 89.2],
-    ["M9", 110.864, 77.2], ["M9", 110.864, 83.2], ["M9", 110.864, 89.2], ["M9", 121.664, 77.2], ["M9", 121.664, 83.2], ["M9", 121.664, 89.2],
-    ["M9", 218.864, 77.2], ["M9", 218.864, 83.2], ["M9", 218.864, 89.2],
-    ["M9", 67.664, 127.2], ["M9", 67.664, 133.2], ["M9", 67.664, 139.2],
-    ["M9", 164.864, 127.2], ["M9", 164.864, 133.2], ["M9", 164.864, 139.2],
+    ["M9", 64.464, 19.060], ["M9", 64.464, 25.060], ["M9", 64.464, 31.060],
+    ["M9", 70.064, 19.060], ["M9", 70.064, 25.060], ["M9", 70.064, 31.060],
+    ["M9", 75.664, 19.060], ["M9", 75.664, 25.060], ["M9", 75.664, 31.060],
+    ["M9", 165.264, 19.060], ["M9", 165.264, 25.060], ["M9", 165.264, 31.060],
+    ["M9", 170.864, 19.060], ["M9", 170.864, 25.060], ["M9", 170.864, 31.060],
+    ["M9", 176.464, 19.060], ["M9", 176.464, 25.060], ["M9", 176.464, 31.060],
+    ["M9", 14.064, 69.060], ["M9", 14.064, 75.060], ["M9", 14.064, 81.060],
+    ["M9", 19.664, 69.060], ["M9", 19.664, 75.060], ["M9", 19.664, 81.060],
+    ["M9", 25.264, 69.060], ["M9", 25.264, 75.060], ["M9", 25.264, 81.060],
+    ["M9", 114.864, 69.060], ["M9", 114.864, 75.060], ["M9", 114.864, 81.060],
+    ["M9", 120.464, 69.060], ["M9", 120.464, 75.060], ["M9", 120.464, 81.060],
+    ["M9", 126.064, 69.060], ["M9", 126.064, 75.060], ["M9", 126.064, 81.060],
+    ["M9", 215.664, 69.060], ["M9", 215.664, 75.060], ["M9", 215.664, 81.060],
+    ["M9", 221.264, 69.060], ["M9", 221.264, 75.060], ["M9", 221.264, 81.060],
+    ["M9", 226.864, 69.060], ["M9", 226.864, 75.060], ["M9", 226.864, 81.060],
+    ["M9", 64.464, 119.060], ["M9", 64.464, 125.060], ["M9", 64.464, 131.060],
+    ["M9", 70.064, 119.060], ["M9", 70.064, 125.060], ["M9", 70.064, 131.060],
+    ["M9", 75.664, 119.060], ["M9", 75.664, 125.060], ["M9", 75.664, 131.060],
+    ["M9", 165.264, 119.060], ["M9", 165.264, 125.060], ["M9", 165.264, 131.060],
+    ["M9", 170.864, 119.060], ["M9", 170.864, 125.060], ["M9", 170.864, 131.060],
+    ["M9", 176.464, 119.060], ["M9", 176.464, 125.060], ["M9", 176.464, 131.060],
 ]
 
 # Peak power of one partition, from the partition's first passing whole

@@ -1,5 +1,7 @@
 # Top power grid
 
+set project [file normalize [file dirname [info script]]/../..]
+source $project/build/flow/outline.tcl
 set block [ord::get_db_block]
 
 # Join the partitions' supply to VDDX and every other cell to VDD, with one VSS
@@ -13,22 +15,37 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDX
 
-# Build the top's rails and M5 straps, and a mesh on M8 and M9 that carries
-# VDD and VSS for the top's cells and VDDX for the partitions below it
+# Build the rails and M5 straps of the top's rows
 define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -nets {VSS VDD VDDX}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -nets {VSS VDD VDDX}
+
+# Lay M8 straps of VDDX and VSS over the partitions' row, and of VDD and VSS
+# over the south strip and the band. The row's straps run through the
+# channels and join the partitions' VDDX.
+set core_y [lindex [ord::get_core_area] 1]
+set row_offset [expr {$::outline(part_y) - $core_y + 1.0}]
+set row_straps [expr {int(($::outline(part_height) - 2.0) / 5.6)}]
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset $row_offset -number_of_straps $row_straps -nets {VSS VDDX}
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset 0.4 -number_of_straps 1 -nets {VSS VDD}
+set band_offset [expr {$::outline(part_y) + $::outline(part_height) - $core_y + 0.5}]
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $band_offset -nets {VSS VDD}
+
+# Run M9 straps over the whole die with every supply, so that VSS is joined
+# across the regions and VDD reaches the band's bumps. VDDX carries most of
+# the current and gets two straps to VDD's one.
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 16.8 -offset 2.0 -nets {VSS VDDX VSS VDDX VSS VDD}
+
+# Keep each via stack from M5 to M8 to a few rows of cuts, because its M6 pad
+# otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join each partition's M6 pins to the mesh through M7 straps over it. The
-# via arrays between M6 and M7 need the wider cut pitch of the rules.
+# Join each partition's M6 pins to the M8 straps through M7 straps over it
 define_pdn_grid -name partitions -macro -cells {tce_part} -voltage_domains {CORE} -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 1.0 -nets {VDDX VSS}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0 -nets {VDDX VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
