@@ -49,9 +49,9 @@ if {$mode eq "shift"} {
 
 # Clamps with VDDX off
 if {$mode eq "vddx_off"} {
-    # Hold the sequencer's clamp-enable register (u_pwr.clamp_q) at 1, its clamping
-    # value, to keep every path from leaving a partition while its rail is down. The
-    # register drives QN alone, which is therefore held at 0.
+    # Hold the sequencer's clamp-enable register (u_pwr.clamp_q, five copies) at 1,
+    # its clamping value, to keep every path from leaving a partition while its rail
+    # is down. Each copy drives QN alone, which is therefore held at 0.
     set_case_analysis 0 [get_pins {u_pwr.clamp_q*/QN}]
 }
 

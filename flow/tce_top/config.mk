@@ -33,7 +33,9 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/macros_top.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 1
+# One row between the partitions and the top's rows, so that the south strip
+# keeps 11 of its 12 rows for the clamps and port buffers below the pins
+export MACRO_ROWS_HALO_Y = 0.27
 export TAPCELL_TCL = $(DESIGN_DIR)/../scripts/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/../scripts/pdn_top.tcl
 
@@ -43,8 +45,15 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
-export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+
+# Ports are buffered by the hook before global placement, which fences the
+# shared-memory buffers into the south strip with their clamps. The stock
+# step would leave them free.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/strip_columns.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/../scripts/release_tree.tcl
 
 # Clock tree. The builder balances the registers against the insertion delay
 # that the partitions' views give their clock pins. Timing is repaired in the
@@ -56,13 +65,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
-# Routing. The band is short of horizontal tracks for the wires that cross
-# it, so global routing ends with overflow for now. It is let through, without
-# the repair on global routes that adds to it, and detailed routing stops
-# after ten passes, so that the top reaches a first sign-off.
+# Routing. Global routing may end with a few gcell edges over the capacity
+# that the layer adjustments leave, as long as every one of them still has
+# free tracks, so it is let through and the router's report is read.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/report_final.tcl

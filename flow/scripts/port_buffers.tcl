@@ -1,0 +1,58 @@
+# Top port buffers
+
+set block [ord::get_db_block]
+set buffer_cell BUFx2_ASAP7_75t_R
+
+# Buffer every port
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# Buffer the inputs that the last step leaves out because the constraints
+# hold them by case analysis (scan_en and scan_mode), except the clocks and
+# the unread bus inputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
+  puts "ports: buffered [$bterm getName], which is held by case analysis"
+}
+
+# Fence each shared-memory output's buffer into the south strip with its
+# clamp, and keep every port buffer through the placer's buffer removal
+set strip [$block findGroup strip_clamps]
+set fenced 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr kept
+    if {[regexp {^smem[0-3]_} [$bterm getName]] && [$iterm isOutputSignal]} {
+      $strip addInst $inst
+      incr fenced
+    }
+  }
+}
+puts "ports: $kept port buffers kept, $fenced of them fenced into the south strip"
