@@ -7,7 +7,8 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
-.PHONY: all synth-part synth-top place-part place-top route-part route-top ci-flow check-floorplan images FORCE
+.PHONY: all synth-part synth-top place-part place-top route-part route-top ci-flow check-floorplan images \
+        signoff bumps FORCE
 
 all: place-top
 
@@ -88,3 +89,21 @@ ci-early: place-part $(PART_VIEWS)
 
 # Everything that a landing must pass
 ci: ci-model ci-bench ci-flow eqcheck-part ci-early
+
+# Write the bump sources of the top's IR analysis from its power grid
+bumps: $(BUILD)/tce_top/2_4_floorplan_pdn.def
+	python3 scripts/bump_sources.py --outline $(BUILD)/flow/outline.tcl --def $< --toml signoff/tce_top.toml
+
+# Rebuild both levels to GDS, sign each off and run the project's own checks
+# of the layout. Every step runs to its end before the target fails.
+signoff: route-part route-top
+	@status=0; \
+	signoff run signoff/tce_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tce_part-full || status=1; \
+	$(MAKE) --no-print-directory scan-part || status=1; \
+	python3 scripts/bump_sources.py --outline $(BUILD)/flow/outline.tcl --def $(BUILD)/tce_top/2_4_floorplan_pdn.def \
+	  --toml signoff/tce_top.toml --check || status=1; \
+	signoff run signoff/tce_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tce_top-full || status=1; \
+	$(MAKE) --no-print-directory scan-top || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; fi; \
+	exit $$status
