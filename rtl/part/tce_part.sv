@@ -243,10 +243,22 @@ module tce_part (
   assign scan_out = 6'd0;
 
   // Check that the test runs only on an idle partition
+  // The check starts once a reset has cleared the registers, as in the
+  // staging buffer.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n && test_en) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && reset_seen && test_en) begin
       assert (!ret_valid && !rel_valid && !read_valid && !placed_valid);
     end
   end
+`endif
 
 endmodule

@@ -276,8 +276,20 @@ module tce_stage (
   end
 
   // Check the credit bound and the idle test
+  // The checks start once a reset has cleared the registers. Before the
+  // first one, as at power-up, the registers and the reset itself may hold
+  // any value.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!in_valid || (filled < 7'(DEPTH)));
       assert (!read_enable || (filled != 7'd0));
       assert (read_select == (DEPTH'(1) << read_pointer));
@@ -285,5 +297,6 @@ module tce_stage (
       assert (!skid_valid || beat_valid);
     end
   end
+`endif
 
 endmodule
