@@ -78,6 +78,7 @@ $(BUILD)/$(1)/placed_timing.rpt: $(call results,$(1))/3_3_place_gp.odb flow/scri
 	  RUN_LOG_NAME_STEM=3_3_report REPORT_FILE=$(abspath $$@)
 endef
 
+PDN_HOOKS_tce_top = flow/scripts/pdn_split.tcl
 PLACE_HOOKS_tce_top = flow/scripts/port_buffers.tcl flow/scripts/strip_columns.tcl
 RESIZE_HOOKS_tce_top = flow/scripts/release_tree.tcl
 
@@ -89,7 +90,7 @@ $(foreach level,tce_part tce_top, \
   $(eval $(call flow_stage,$(level),2_1_floorplan,1_synth,$(FLOOR_COMMON) flow/scripts/pins_$(subst tce_,,$(level)).tcl)) \
   $(eval $(call flow_stage,$(level),2_2_floorplan_macro,2_1_floorplan,flow/scripts/macros_$(subst tce_,,$(level)).tcl)) \
   $(eval $(call flow_stage,$(level),2_3_floorplan_tapcell,2_2_floorplan_macro,flow/scripts/tapcell.tcl)) \
-  $(eval $(call flow_stage,$(level),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/pdn_$(subst tce_,,$(level)).tcl)) \
+  $(eval $(call flow_stage,$(level),2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/scripts/pdn_$(subst tce_,,$(level)).tcl $(PDN_HOOKS_$(level)))) \
   $(eval $(call flow_stage,$(level),3_1_place_gp_skip_io,2_floorplan,flow/scripts/scan_stitch.tcl)) \
   $(eval $(call flow_stage,$(level),3_2_place_iop,3_1_place_gp_skip_io,)) \
   $(eval $(call flow_stage,$(level),3_3_place_gp,3_2_place_iop,$(PLACE_HOOKS_$(level)))))
