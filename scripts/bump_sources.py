@@ -44,10 +44,12 @@ def read_straps(path):
                     net = match.group(1)
                 match = STRAP.search(line)
                 if match and match.group(2) == match.group(4):
-                    straps.setdefault(net, set()).add(int(match.group(2)))
+                    low, high = sorted((int(match.group(3)), int(match.group(5))))
+                    straps.setdefault(net, set()).add((int(match.group(2)), low, high))
     if units is None:
         sys.exit("bump_sources: no UNITS line in %s" % path)
-    return {net: sorted(x / units for x in xs) for net, xs in straps.items()}
+    return {net: sorted((x / units, low / units, high / units) for x, low, high in boxes)
+            for net, boxes in straps.items()}
 
 
 def main():
@@ -90,7 +92,8 @@ def main():
                 net = "VSS"
             else:
                 net = "VDDX" if over_partitions else "VDD"
-            under = [strap for strap in straps[net] if abs(strap - x) <= PAD / 2]
+            under = [strap for strap, low, high in straps[net]
+                     if abs(strap - x) <= PAD / 2 and low <= y + min(ROW_OFFSETS) and y + max(ROW_OFFSETS) <= high]
             if not under:
                 sys.exit("bump_sources: no %s strap under the bump at (%.2f, %.2f)" % (net, x, y))
             lines.append("# bump (%.2f, %.2f) %s on %d straps" % (x, y, net, len(under)))

@@ -10,7 +10,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 if {$level eq "tce_top"} {
-  read_lef $::env(BUILD_DIR)/tce_part/tce_part.lef
+  read_lef $::env(BUILD_DIR)/tce_part/routed/tce_part.lef
 }
 read_def $::env(DEF_FILE)
 puts "draw: $level from $::env(DEF_FILE)"

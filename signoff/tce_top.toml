@@ -42,19 +42,29 @@ lib = { slow = "build/tce_part/routed/tce_part_slow.lib", typical = "build/tce_p
 # This section is written by scripts/bump_sources.py from the power grid.
 [power]
 sources.VDDX = [
+    ["M9", 16.864, 19.060], ["M9", 16.864, 25.060], ["M9", 16.864, 31.060],
     ["M9", 22.464, 19.060], ["M9", 22.464, 25.060], ["M9", 22.464, 31.060],
     ["M9", 28.064, 19.060], ["M9", 28.064, 25.060], ["M9", 28.064, 31.060],
+    ["M9", 117.664, 19.060], ["M9", 117.664, 25.060], ["M9", 117.664, 31.060],
     ["M9", 123.264, 19.060], ["M9", 123.264, 25.060], ["M9", 123.264, 31.060],
     ["M9", 212.864, 19.060], ["M9", 212.864, 25.060], ["M9", 212.864, 31.060],
+    ["M9", 218.464, 19.060], ["M9", 218.464, 25.060], ["M9", 218.464, 31.060],
     ["M9", 224.064, 19.060], ["M9", 224.064, 25.060], ["M9", 224.064, 31.060],
+    ["M9", 67.264, 69.060], ["M9", 67.264, 75.060], ["M9", 67.264, 81.060],
     ["M9", 72.864, 69.060], ["M9", 72.864, 75.060], ["M9", 72.864, 81.060],
     ["M9", 162.464, 69.060], ["M9", 162.464, 75.060], ["M9", 162.464, 81.060],
+    ["M9", 168.064, 69.060], ["M9", 168.064, 75.060], ["M9", 168.064, 81.060],
     ["M9", 173.664, 69.060], ["M9", 173.664, 75.060], ["M9", 173.664, 81.060],
 ]
 sources.VDD = [
     ["M9", 16.864, 119.060], ["M9", 16.864, 125.060], ["M9", 16.864, 131.060],
+    ["M9", 22.464, 119.060], ["M9", 22.464, 125.060], ["M9", 22.464, 131.060],
+    ["M9", 28.064, 119.060], ["M9", 28.064, 125.060], ["M9", 28.064, 131.060],
     ["M9", 117.664, 119.060], ["M9", 117.664, 125.060], ["M9", 117.664, 131.060],
+    ["M9", 123.264, 119.060], ["M9", 123.264, 125.060], ["M9", 123.264, 131.060],
+    ["M9", 212.864, 119.060], ["M9", 212.864, 125.060], ["M9", 212.864, 131.060],
     ["M9", 218.464, 119.060], ["M9", 218.464, 125.060], ["M9", 218.464, 131.060],
+    ["M9", 224.064, 119.060], ["M9", 224.064, 125.060], ["M9", 224.064, 131.060],
 ]
 sources.VSS = [
     ["M9", 64.464, 19.060], ["M9", 64.464, 25.060], ["M9", 64.464, 31.060],
@@ -80,9 +90,9 @@ sources.VSS = [
     ["M9", 176.464, 119.060], ["M9", 176.464, 125.060], ["M9", 176.464, 131.060],
 ]
 
-# Peak power of one partition, from the partition's first passing whole
-# sign-off on its routed layout (power_mw 52.94 on the workload)
-macro_mw.tce_part = 52.94
+# Peak power of one partition, from the partition's whole sign-off on its
+# routed layout (run part-route-7, power_mw 52.74 on the workload)
+macro_mw.tce_part = 52.74
 
 # Functional ports in shift, at the budgets of the functional modes
 [[timing.port]]

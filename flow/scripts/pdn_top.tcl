@@ -15,8 +15,9 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDX
 
-# Build the rails and M5 straps of the top's rows
-define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
+# Build the rails and M5 straps of the top's rows. The supply pins are made
+# after the grid, on the M9 straps.
+define_pdn_grid -name core -voltage_domains {CORE}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 -nets {VDD VSS}
@@ -32,10 +33,9 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset 0
 set band_offset [expr {$::outline(part_y) + $::outline(part_height) - $core_y + 0.5}]
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $band_offset -nets {VSS VDD}
 
-# Run M9 straps over the whole die with every supply, so that VSS is joined
-# across the regions and VDD reaches the band's bumps. VDDX carries most of
-# the current and gets two straps to VDD's one.
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 16.8 -offset 2.0 -nets {VSS VDDX VSS VDDX VSS VDD}
+# Run M9 straps of VSS and VDDX over the whole die. The step after the grid
+# gives VDD the VDDX straps' part over the band and the west column.
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0 -nets {VSS VDDX}
 
 # Keep each via stack from M5 to M8 to a few rows of cuts, because its M6 pad
 # otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um
@@ -44,8 +44,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join each partition's M6 pins to the M8 straps through M7 straps over it
+# Join each partition's M6 pins to the M8 straps through dense M7 straps
+# over it. The timer of the drop analysis draws a partition's current at one
+# point, and the M7 straps spread it.
 define_pdn_grid -name partitions -macro -cells {tce_part} -voltage_domains {CORE} -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0 -nets {VDDX VSS}
+add_pdn_stripe -grid partitions -layer M7 -width 0.6 -spacing 0.075 -pitch 1.35 -offset 1.0 -nets {VDDX VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}

@@ -6,9 +6,9 @@ set buffer_cell BUFx2_ASAP7_75t_R
 # Buffer every port
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
-# Buffer the inputs that the last step leaves out because the constraints
-# hold them by case analysis (scan_en and scan_mode), except the clocks and
-# the unread bus inputs
+# Buffer the ports that the last step leaves out because the constraints
+# hold them by case analysis (scan_en and scan_mode, and the scan outputs
+# that scan_mode gates), except the clocks and the unread bus inputs
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -17,15 +17,14 @@ foreach clock [all_clocks] {
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-      || [$bterm getName] in $clock_ports} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
     continue
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
+  set cells [$net getITerms]
+  if {[llength $cells] == 0} {
     continue
   }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
     continue
   }
   insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer

@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 0.27
 export TAPCELL_TCL = $(DESIGN_DIR)/../scripts/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/../scripts/pdn_top.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/pdn_split.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
