@@ -155,7 +155,7 @@ def endpoints(module, net, inverted, through_gate, depth=0, seen=None):
             found.extend(endpoints(module, net_key(output), inverted, through_gate, depth + 1, seen))
         elif output and INVERTER.match(cell):
             found.extend(endpoints(module, net_key(output), not inverted, through_gate, depth + 1, seen))
-        elif output and GATE.match(cell) and depth < 8:
+        elif output and GATE.match(cell) and depth < 24:
             found.extend(endpoints(module, net_key(output), inverted, True, depth + 1, seen))
     return found
 
