@@ -43,14 +43,11 @@ lib = { slow = "build/tce_part/routed/tce_part_slow.lib", typical = "build/tce_p
 [power]
 sources.VDDX = [
     ["M9", 16.864, 19.060], ["M9", 16.864, 25.060], ["M9", 16.864, 31.060],
-    ["M9", 22.464, 19.060], ["M9", 22.464, 25.060], ["M9", 22.464, 31.060],
     ["M9", 28.064, 19.060], ["M9", 28.064, 25.060], ["M9", 28.064, 31.060],
     ["M9", 117.664, 19.060], ["M9", 117.664, 25.060], ["M9", 117.664, 31.060],
     ["M9", 123.264, 19.060], ["M9", 123.264, 25.060], ["M9", 123.264, 31.060],
     ["M9", 212.864, 19.060], ["M9", 212.864, 25.060], ["M9", 212.864, 31.060],
     ["M9", 218.464, 19.060], ["M9", 218.464, 25.060], ["M9", 218.464, 31.060],
-    ["M9", 224.064, 19.060], ["M9", 224.064, 25.060], ["M9", 224.064, 31.060],
-    ["M9", 67.264, 69.060], ["M9", 67.264, 75.060], ["M9", 67.264, 81.060],
     ["M9", 72.864, 69.060], ["M9", 72.864, 75.060], ["M9", 72.864, 81.060],
     ["M9", 162.464, 69.060], ["M9", 162.464, 75.060], ["M9", 162.464, 81.060],
     ["M9", 168.064, 69.060], ["M9", 168.064, 75.060], ["M9", 168.064, 81.060],

@@ -33,9 +33,11 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset 0
 set band_offset [expr {$::outline(part_y) + $::outline(part_height) - $core_y + 0.5}]
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $band_offset -nets {VSS VDD}
 
-# Run M9 straps of VSS and VDDX over the whole die. The step after the grid
-# gives VDD the VDDX straps' part over the band and the west column.
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0 -nets {VSS VDDX}
+# Run M9 straps over the whole die, three of VDDX and one of VDD to four of
+# VSS. The VDD straps cross the partitions to feed the south strip, which has
+# no bump. The step after the grid gives VDD the VDDX straps' part over the
+# band and the west column too.
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 22.4 -offset 2.0 -nets {VSS VDDX VSS VDDX VSS VDDX VSS VDD}
 
 # Keep each via stack from M5 to M8 to a few rows of cuts, because its M6 pad
 # otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um

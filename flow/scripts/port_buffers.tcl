@@ -9,6 +9,9 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 # Buffer the ports that the last step leaves out because the constraints
 # hold them by case analysis (scan_en and scan_mode, and the scan outputs
 # that scan_mode gates), except the clocks and the unread bus inputs
+# These buffers stand between a gate deep in the band and a port at the die's
+# edge, and design repair may not size them, so they are stronger
+set strong_buffer_cell BUFx4f_ASAP7_75t_R
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -27,7 +30,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
     continue
   }
-  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
+  insert_buffer -buffer_cell $strong_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
   puts "ports: buffered [$bterm getName], which is held by case analysis"
 }
 
