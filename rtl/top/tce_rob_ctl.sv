@@ -148,11 +148,26 @@ module tce_rob_ctl #(
   // the 96-way select no longer lies between the capture and the partitions'
   // ret_valid. A tag past the depth can only come from a faulty L2, and it is
   // dropped like any other stray return.
+  // Select in two steps: within each group of eight tags by the tag's low
+  // bits, then among the groups by its high bits. Each step is a decoded
+  // AND-OR, which stays shallow, since the port's tag comes last.
+  localparam int GROUPS = (TRACKER_DEPTH + 7) / 8;
+  localparam int HIGH   = 1 << (TAG_WIDTH - 3);
+
+  logic [7:0]          tag_low_hot;
+  logic [HIGH-1:0]     tag_high_hot;
+  logic [GROUPS-1:0]   group_awaited;
+  logic [GROUPS*8-1:0] pending_groups;
+
+  assign tag_low_hot    = 8'(1) << l2_ret_tag[2:0];
+  assign tag_high_hot   = HIGH'(1) << l2_ret_tag[TAG_WIDTH-1:3];
+  assign pending_groups = (GROUPS*8)'(pending_next);
+
   always_comb begin
-    tag_awaited_next = 1'b0;
-    if (int'(l2_ret_tag) < TRACKER_DEPTH) begin
-      tag_awaited_next = pending_next[l2_ret_tag];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_awaited[g] = |(pending_groups[8*g +: 8] & tag_low_hot);
     end
+    tag_awaited_next = |(group_awaited & tag_high_hot[GROUPS-1:0]);
   end
 
   always_ff @(posedge clk) begin
