@@ -76,3 +76,31 @@ S6    serious   After an unexpected loss of VDDX the plan had no exit. A        
                 power-off waited for lost sectors to drain and never ended.     request, clamps and partition reset asserted. Only a core       while on)
                                                                                 reset leaves it.
 ====  ========  ==============================================================  ==============================================================  ================================
+
+Changes from the first full pass
+--------------------------------
+
+The first layout of both levels to GDS and its sign-off (runs top-route-1 and
+top-route-2) called for these changes to the plan. Each row gives the report
+line or figure that showed the case.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  The band and column are sized at 38%, which gives a band of     global route of the top (no
+                it on 1,128 horizontal tracks (GRT-1285, overflow 6,589, 22     31.32 um. The requirement's 52% is not met, and the plan says   gcell edge without a free
+                shorts after routing).                                          so (Derived sizes).                                             track), top ``routing``
+L2    serious   The stray-return check selected the pending bit of the          The lookup is made a cycle ahead from the port's tag, in the    top ``slack``, bench ``errors``
+                captured tag through a 96-way select into the partitions'       pending bits' next value, by a decoded AND-OR in two steps,
+                ``ret_valid`` (-173.8 ps).                                      and registered, so ``ret_valid`` is an AND of two registers.
+                                                                                The latency stays 11 cycles.
+L3    serious   One clamp register drove all 1,512 shared-memory clamps along   The sequencer keeps a copy of the clamp register for each       top ``slack``, bench ``power``
+                the 240 um strip (-264 ps to ``smem3_data``).                   partition's shared-memory clamps, standing above them, with
+                                                                                the same next state.
+L4    serious   The M8 and M9 mesh carried VDD over the partitions, and the     Over the partitions M8 and M9 carry VDDX and VSS alone, with    top ``ir`` (open, see the
+                west column's VDD had no strap above M5 (VDDX 5.91%, then       dense M7 over each partition. VDD takes the VDDX straps' part   pending list)
+                VDD 9.50%).                                                     over the band and the west column.
+L5    minor     A return-data clock gate of 128 registers was clocked 160 ps    Each quarter has four gates of 32 registers.                    top ``slack``
+                before them, and its enable from the port missed its gating
+                check (-42 ps).
+====  ========  ==============================================================  ==============================================================  ================================

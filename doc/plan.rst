@@ -166,6 +166,51 @@ partitions' reset comes from the power sequencer. The passing bus has no reset.
 The minimum reset lengths and what a reset of each domain alone does are given
 in the interface document (Resets).
 
+Clock trees
+-----------
+
+``core_clk`` enters each level at the middle of its north edge. In the
+partition the tree builder drives the registers and clock gates, with clock
+wires estimated as M5, on which the tree runs. The six register files' clock
+pins are taken off the clock while the tree is built, because the builder would
+give them a tree of their own well ahead of the registers. Each is then hung on
+a buffer of its own beside the nearest leaf buffer that the clock port reaches
+through buffers alone, so that no clock gate lies ahead of a register file.
+
+At the top the tree runs from the port at the north centre through the band to
+the top's registers, the copies of the clamp register and the four partitions'
+clock pins. The partitions' timing views give the insertion delay from each
+pin to its registers, and the builder balances the top's registers against it.
+``hclk`` enters on the west edge and clocks the AHB-Lite side in the column.
+
+The project's clock report (``make clock-report``) measures both levels flat, on
+the final netlists and the sign-off's parasitics (run top-route-5, partition
+part-route-7). Latencies are means over the registers. The slew is held to 60 ps
+at TT, as the sign-off holds it.
+
+============  ======  ==============  ==================  ======  ==============
+clock         corner  top registers   partition           skew    clock slew
+                                      registers
+============  ======  ==============  ==================  ======  ==============
+``core_clk``  SS      356 ps          317 ps              57 ps   84 ps
+``core_clk``  TT      252 ps          227 ps              41 ps   56 ps
+``core_clk``  FF      192 ps          176 ps              34 ps   41 ps
+``hclk``      SS      85 ps           none                1 ps    19 ps
+``hclk``      TT      59 ps           none                1 ps    14 ps
+``hclk``      FF      45 ps           none                1 ps    11 ps
+============  ======  ==============  ==================  ======  ==============
+
+The flat skew of ``core_clk`` is the spread over the top's and the partitions'
+registers together. Within the partition alone the sign-off measures 16.7 ps,
+and within the top alone, on the partitions' views, 16.3 ps (top-route-5). The
+partitions' registers are reached about 39 ps before the top's at SS, because
+the tree builder balances the top's registers against the insertion delay of
+the partitions' views, which is shorter than the partitions' own tree in the
+routed layout. Read flat, the mean clock arrival that the port budgets count
+from includes the partitions' registers and moves earlier, and the flat timing
+misses setup by 5.5 ps at SS on shared-memory outputs (top-route-5), which the
+pending list gives.
+
 Switched domain
 ---------------
 
@@ -205,29 +250,37 @@ Derived sizes
 The outline is derived from the synthesized netlists of both levels, with every
 flop counted at the area of its scan twin. The partition's core holds its cells
 and six macros at 54%. The top's logic, less the clamps of the shared-memory
-ports, fills the north band and the west column at 52%. The partitions' height
+ports, fills the north band and the west column at 38%. The partitions' height
 is the one at which the band that a 1.6:1 die leaves above them holds the rest
-of the top's logic. The figures below are those of the synthesis after the
-staging skid register was added (run part-placed-2).
+of the top's logic.
+
+The requirement asks for 52% in the band and column. At 52% the band was
+22.95 um tall, and global routing of the first full pass found 1,276 nets
+crossing it for 1,128 horizontal tracks. The tracker's 96 entries spread along
+the band, the nets from the west column and the request unit reach across them,
+the passing bus crosses every cut with 256 bits, and the band has only M2, M4
+and M6 for horizontal wires. At 38% the band is 31.32 um tall, and global
+routing leaves no gcell edge without a free track. The figures below are those
+of the synthesis with the clamp-register copies (run top-route-2).
 
 ===================================  ==================  ====================
 figure                               partition           top
 ===================================  ==================  ====================
-cells                                8,673               17,249
-flops                                3,423               6,076
-cell area with scan flops            1,775 um2           3,310 um2
+cells                                8,673               17,260
+flops                                3,423               6,081
+cell area with scan flops            1,775 um2           3,308 um2
 macro area                           1,498 um2           four partitions
-outline                              53.57 x 117.45 um   233.28 x 145.80 um
-utilization at the outline           53.6%               50.6% band and column
+outline                              55.30 x 113.40 um   240.19 x 150.12 um
+utilization at the outline           53.6%               37.8% band and column
 ===================================  ==================  ====================
 
 =========================  ==========  ===================================================
 region of the top          size        sized by
 =========================  ==========  ===================================================
-north band                 22.95 um    the top's logic at 52% with the west column
+north band                 31.32 um    the top's logic at 38% with the west column
 west column                8.21 um     west pins on M4 (the plan allows 10 um)
-channels                   3.02 um     the partitions' M7 straps and the mesh, no cells
-south strip                3.24 um     1,512 clamps (132 um2, 18% full) and port buffers
+channels                   3.02 um     the partitions' grid and the mesh, no cells
+south strip                3.24 um     1,512 clamps and their port buffers, 12 rows
 =========================  ==========  ===================================================
 
 The first estimate of the plan, 24,000 cells a partition, was three times the
@@ -255,8 +308,16 @@ VDD and VSS elsewhere, and they are the sources of the IR-drop analysis.
 At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
 power, measured in its own sign-off on the BF16 workload, is therefore entered as
-the partition's draw in the top's power settings, and the top's VDDX current must
-equal the four partitions' sum. This check waits for the routed partition.
+the partition's draw in the top's power settings (52.74 mW, run part-route-7),
+and the top's VDDX current must equal the four partitions' sum.
+
+Over the partitions the top's M8 and M9 carry VDDX and VSS alone, and dense M7
+straps join each partition's M6 pins to them. VDD has M8 and M9 straps over the
+band and the west column. Straps of 1 um or more must stand 1 um apart on M8 and
+M9, so two supplies can have at most a third of a layer each. The four
+partitions draw about 300 mA through five VDDX bumps, and the spread from each
+bump across the mesh takes most of the top's share. The flow's notes give the
+widths and pitches (Top).
 
 Test
 ----
@@ -270,3 +331,16 @@ has six chains, brought to top scan ports through the clamps. The top has seven
 ``core_clk`` chains and one ``hclk`` chain. Clock gates take their test enable
 from ``scan_en``. Memory BIST covers all 24 macros, started and read through the
 ``BIST`` register.
+
+The project's scan shift check (``make scan-part``, ``make scan-top``) shifts
+zeros, ones and a random pattern through every chain of the final netlists,
+with random bits in the sequencer's chain. On the routed layouts of this pass
+all 6 chains of the partition and all 32 of the top pass.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dc5f84e. After it, a change under ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit message.
+The testbench covers 99.1% of the RTL's lines and 98.6% of its branches at the
+top (run top-route-3), and CI holds coverage to 90% of each.

@@ -27,4 +27,16 @@ top-grt-1                     tce_top    4_1 cts      -668.3  -298,670  +1.5    
 top-grt-2                     tce_top    4_1 cts      -461.0  -108,662  +7.0    6,325     not       not             First route of the top
 top-grt-3                     tce_top    4_1 cts      -167.4  -11,245   +6.6    6,589     not       not             First route of the top
 top-route-1                   tce_top    sign-off     -173.8  -2,614    +4.2    6,589     250, 243  3,866 (87%)     First route of the top
+part-route-5                  tce_part   sign-off     +28.5   0.0       +8.1    0         0, 0      3,609 (59%)     Second route of the top
+part-route-6                  tce_part   sign-off     +29.4   0.0       +9.8    0         0, 0      3,584 (59%)     Second route of the top
+part-route-7                  tce_part   sign-off     +29.4   0.0       +9.8    0         0, 0      3,584 (59%)     Second route of the top
+top-grt-4                     tce_top    4_1 cts      -277.4  -124,082  +9.8    4,290     not       not             Second route of the top
+top-grt-5                     tce_top    4_1 cts      -79.4   -6,575    +5.3    374       not       not             Second route of the top
+top-grt-6                     tce_top    4_1 cts      -149.7  -93,044   +7.5    457       not       not             Second route of the top
+top-grt-7                     tce_top    4_1 cts      -405.8  -294,089  +8.1    675       not       not             Second route of the top
+top-grt-8                     tce_top    5_1 grt      -33.1   not       +8.7    327       not       not             Second route of the top
+top-route-2                   tce_top    sign-off     +9.3    0.0       +9.2    327       0, 0      4,361 (83%)     Second route of the top
+top-route-3                   tce_top    sign-off     +5.8    0.0       +9.4    263       0, 0      4,364 (83%)     Second route of the top
+top-route-4                   tce_top    sign-off     -22.6   -22.6     not     not       not run   not             Second route of the top
+top-route-5                   tce_top    sign-off     +5.1    0.0       +8.8    374       0, 0      4,409 (84%)     Second route of the top
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
