@@ -208,8 +208,8 @@ the tree builder balances the top's registers against the insertion delay of
 the partitions' views, which is shorter than the partitions' own tree in the
 routed layout. Read flat, the mean clock arrival that the port budgets count
 from includes the partitions' registers and moves earlier, and the flat timing
-misses setup by 5.5 ps at SS on shared-memory outputs (top-route-5), which the
-pending list gives.
+misses setup by 5.5 ps at SS on shared-memory outputs (top-route-5). The README
+lists this miss. The sign-off's pending list takes only its own checks.
 
 Switched domain
 ---------------
