@@ -177,16 +177,6 @@ foreach text $problems {
 close $report
 
 # Write the figures as JSON
-proc json_value {value} {
-  if {[string is double -strict $value]} {
-    return $value
-  }
-  if {$value eq "none"} {
-    return null
-  }
-  return "\"[string map {\\ \\\\ \" \\\"} $value]\""
-}
-
 set json [open $out_dir/$name.json w]
 puts $json "\{"
 puts $json "  \"mode\": \"$mode\", \"corner\": \"$corner\", \"status\": \"$status\","

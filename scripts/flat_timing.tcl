@@ -29,15 +29,6 @@ proc worst_of {side how pins} {
   return [ps [[lindex $ends 0] slack]]
 }
 
-proc json_value {value} {
-  if {[string is double -strict $value]} {
-    return $value
-  }
-  if {$value eq "none"} {
-    return null
-  }
-  return "\"[string map {\\ \\\\ \" \\\"} $value]\""
-}
 
 set figures {}
 if {$session_ready} {

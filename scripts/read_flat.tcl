@@ -19,6 +19,17 @@ proc progress {text} {
   puts "$::tag: $::mode $::corner: $text"
 }
 
+# Write a value for a JSON file
+proc json_value {value} {
+  if {[string is double -strict $value]} {
+    return $value
+  }
+  if {$value eq "none"} {
+    return null
+  }
+  return "\"[string map {\\ \\\\ \" \\\"} $value]\""
+}
+
 # Check that every input is there
 set standard_libs $::env(LIBS_$corner)
 set macro_libs $::env(MACRO_LIBS)
