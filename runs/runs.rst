@@ -40,4 +40,5 @@ top-route-3                   tce_top    sign-off     +5.8    0.0       +9.4    
 top-route-4                   tce_top    sign-off     -22.6   -22.6     not     not       not run   not             Second route of the top
 top-route-5                   tce_top    sign-off     +5.1    0.0       +8.8    374       0, 0      4,409 (84%)     Second route of the top
 part-route-8                  tce_part   sign-off     +29.4   0.0       +9.8    0         0, 0      3,584 (59%)     Second route of the top
+top-route-6                   tce_top    sign-off     +5.1    0.0       +8.8    374       0, 0      4,409 (84%)     Second route of the top
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

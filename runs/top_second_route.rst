@@ -170,8 +170,12 @@ checks failed                      8                       2 (ir, levels)
 
 The vddx_off mode has the figures of func at every corner. ``levels`` failed
 because the partition's passing sign-off (part-route-7) had been made before
-the last change of the top's RTL, which its testbench reads. The IR drop of
-VDDX and VSS stays open (``signoff/pending``).
+the last change of the top's RTL, which its testbench reads. After the
+partition's sign-off was repeated (part-route-8, SIGNOFF PASS, the same
+figures), the top's sign-off of the same layout (top-route-6, excerpt in
+``runs/top_sixth_route_signoff.txt``) passed 28 checks with the same figures
+and ended SIGNOFF OPEN on the IR drop of VDDX and VSS, which
+``signoff/pending`` lists.
 
 The project's own checks on the same layout: every chain of both final
 netlists shifts (``make scan-part``, ``make scan-top``). Flat timing meets
