@@ -21,6 +21,7 @@ define hash_inputs
 endef
 
 include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard scripts/*.mk))
 -include model/model.mk
 
 synth-part: $(BUILD)/tce_part/synth.v
@@ -94,6 +95,19 @@ ci: ci-model ci-bench ci-flow eqcheck-part ci-early
 bumps: $(BUILD)/tce_top/2_4_floorplan_pdn.def
 	python3 scripts/bump_sources.py --outline $(BUILD)/flow/outline.tcl --def $< --toml signoff/tce_top.toml
 
+# Check the clamps of the final top netlist against the power intent. Add
+# --allow-buffers to ISOLATION_FLAGS to accept buffers ahead of a clamp.
+.PHONY: check-isolation
+ISOLATION_NETLIST ?= $(BUILD)/tce_top/results/asap7/tce_top/base/6_final.v
+ISOLATION_UPF ?= constraints/tce_top.upf
+ISOLATION_LEFS ?= $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(BUILD)/tce_part/routed/tce_part.lef
+ISOLATION_FLAGS ?=
+
+check-isolation:
+	python3 scripts/check_isolation.py --netlist $(ISOLATION_NETLIST) --upf $(ISOLATION_UPF) \
+	  --lef $(ISOLATION_LEFS) $(ISOLATION_FLAGS)
+
 # Rebuild both levels to GDS, sign each off and run the project's own checks
 # of the layout. Every step runs to its end before the target fails.
 signoff: route-part route-top
@@ -105,5 +119,7 @@ signoff: route-part route-top
 	signoff run signoff/tce_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tce_top-full || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	$(MAKE) --no-print-directory check-isolation || status=1; \
+	$(MAKE) --no-print-directory gl-bist || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; fi; \
 	exit $$status
