@@ -1,0 +1,444 @@
+Rubirizi-TCE integration notes
+==============================
+
+Rubirizi-TCE is the sparse tile copy engine of one GPU shader core. It reads
+FP8 and BF16 tiles from L2 in 64-byte sectors, puts the returns back in request
+order, expands 2:4 sparse data or keeps it packed, and writes 32 bytes a cycle
+per partition into shared memory. You place it as one hard block, ``tce_top``,
+which contains four copies of the hardened partition ``tce_part`` (``u_part0``
+to ``u_part3`` from west to east, all in orientation N). The top is always on,
+on VDD. The partitions are on VDDX, which the board switches off for dense-only
+work. The kit is ASAP7, and the block is timed for ``core_clk`` at 1.1 GHz at
+the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
+
+The ports, registers and their rules are specified in the Rubirizi-TCE
+interface document, and the structure in the plan. The partition is signed off.
+The top is not, and its open items are listed at the end of these notes.
+
+Pins and edges
+--------------
+
+The die is a 1.6:1 rectangle, wider than tall. The partitions stand in one row
+along the south edge, with an always-on band along the north edge, a column
+along the west edge beside partition 0 and a strip below the partitions for the
+shared-memory clamps and port buffers (the plan, Floorplan). The die size and
+outline are given in the README, Targets and results.
+The pin placement finds the partitions' pins by query and stands the return
+quarters and the shared-memory ports straight above and below them, so every
+group below keeps its edge and layer on a new outline while its coordinates
+move with it.
+
+================================================================  =====  ================================================  =====
+ports                                                             pins   edge and place                                    layer
+================================================================  =====  ================================================  =====
+``l2_ret_data``                                                   512    north, quarter q above partition q                M5
+``l2_req_*``, ``l2_ret_valid``, ``l2_ret_tag``, ``l2_ret_error``  52     north, west of the first return quarter           M5
+``core_clk``                                                      1      north, at the centre                              M7
+``smem<p>_*``                                                     1,512  south, below the port of partition p              M5
+``smem_ready``                                                    1      south, in the channel between partitions 1 and 2  M5
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``             66     west, beside partition 0                          M4
+``pwr_vddx_en``, ``pwr_vddx_good``                                2      west, beside partition 0                          M4
+``core_rst_n``, ``hresetn``, ``hclk``                             3      west, beside partition 0                          M4
+``ahb_*``                                                         114    west, beside partition 0                          M4
+``bar_*``                                                         6      west, beside partition 0                          M4
+``desc_*``                                                        116    west, beside partition 0                          M4
+``pass_in_*``                                                     257    west end of the band                              M6
+``pass_out_*``                                                    257    east end of the band                              M6
+================================================================  =====  ================================================  =====
+
+The west groups are spread over the height of the partitions' row in the order
+of the table, from south to north. The passing bus spans the height of the
+band at both ends. The supply pins of VDD, VDDX and VSS are the top's M9
+straps. The top's signals route on M2 to M7, and its grid uses M1, M2, M5 and
+M7 to M9, so keep your own wires off the block's area.
+
+Inside the block each partition has its ports to the top on its north edge on
+M5, with ``core_clk`` at the centre, and its shared-memory port and
+``smem_ready`` on its south edge on M5. Its signals route on M1 to M6, and its
+grid ends on M6, whose straps are its supply pins.
+
+Port timing
+~~~~~~~~~~~
+
+Each figure is the time that the outside of the block may take, given as the
+maximum input or output delay against the mean clock arrival at the top's
+registers. Minimum delays are 0. The constraints take every input as driven by a
+``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF.
+
+========================================  ==========  ==================  ==================
+ports                                     clock       input (ps)          output (ps)
+========================================  ==========  ==================  ==================
+``l2_ret_*``                              core_clk    500                 none
+``l2_req_*``                              core_clk    450                 450
+``desc_*``                                core_clk    360                 360
+``bar_*``                                 core_clk    none                360
+``smem<p>_*``, ``smem_ready``             core_clk    410                 410
+``pass_in_*``, ``pass_out_*``             core_clk    450                 450
+``ahb_*``                                 hclk        820                 820
+``scan_in``, ``scan_out`` 0 to 30         core_clk    40% of the period   40% of the period
+``scan_in``, ``scan_out`` 31              hclk        40% of the period   40% of the period
+========================================  ==========  ==================  ==================
+
+``core_rst_n``, ``hresetn`` and ``pwr_vddx_good`` are asynchronous. Their
+wires from the port to the first synchronizer stage are bounded to 909 ps, and
+hold is not checked on them. The path from the sequencer's register to
+``pwr_vddx_en`` is bounded to 909 ps in the same way, because the board samples
+it on its own time. Inside the block every path between ``hclk`` and
+``core_clk`` is bounded by one ``core_clk`` period, with hold cut, and no clock
+groups are declared.
+
+Supplies and bumps
+------------------
+
+=======  ===============================================  ===================  ===========================================
+supply   feeds                                            switched             grid at the top
+=======  ===============================================  ===================  ===========================================
+VDD      every cell of the top, the clamps and the        never                M8 and M9 over the band and the west
+         passing bus included                                                  column, M8 over the south strip, and M9
+                                                                               straps across the partitions to the strip
+VDDX     the four partitions                              by the board         M8 and M9 over the partitions' row, dense
+                                                                               M7 over each partition to its M6 pins
+VSS      both levels                                      never                M8 and M9 over the whole die
+=======  ===============================================  ===================  ===========================================
+
+There is no power switch on the die, because the board switches VDDX, and
+there are no level shifters, because VDD and VDDX are at the same voltage. The
+partition's own supply pin is named VDD, and the top joins it to VDDX. The
+clamps are library AND and OR cells in the top's always-on rows, on every
+partition output. The strap widths and pitches are in the layout flow notes
+(Power grid, and Top).
+
+The top's IR-drop analysis takes its sources from bumps on a 50 um grid,
+centred on the die, with as many columns and rows as fit with a 16 um pad
+inside the die. The bumps alternate in a checkerboard. A bump whose row and
+column numbers add up to an odd number is VSS. The others are VDDX where they
+stand over the partitions' row and VDD elsewhere. Each bump feeds every M9
+strap of its net under its pad, at its centre row and 6 um above and below.
+``make bumps`` writes these sources from the grid and prints every bump with
+its position and net, and ``make signoff`` fails when the sources no longer
+match the grid. Your package must put its bumps at these positions, or the
+top's IR analysis must be run again on yours.
+
+Peak power is BF16 expansion of random data, with 2.0 mW counted for each
+128x64 register file and 1.4 mW for each 64x64.
+
+=============================================  ==============  =====================================
+draw                                           figure          source
+=============================================  ==============  =====================================
+one partition at peak, on VDDX                 52.74 mW        partition sign-off, part-route-7
+four partitions, on VDDX                       about 300 mA    the plan, Power
+whole engine on the workload at TT             224.4 mW        top sign-off, top-route-6
+=============================================  ==============  =====================================
+
+The top's timing views of the partitions hold no power, so the top's analysis
+enters the partition's measured peak as its draw. The power of the register
+files rests on their Liberty and the figures above, so every power and IR-drop
+figure is an estimate. The whole engine's figure comes from the top at 38% (top-route-6). The specification allows a static
+drop of 3% at 1.25 times peak power, which is 2.4% at peak, divided into 1.6% at
+the top and 0.8% in a partition. For the measured drops see the README,
+Targets and results.
+
+Clocks
+------
+
+=============  ======================  =======================  ===========  ===========
+clock          port                    ``func``, ``vddx_off``   ``shift``    registers
+=============  ======================  =======================  ===========  ===========
+``core_clk``   north centre, M7        909 ps (1.1 GHz)         10 ns        both levels
+``hclk``       west, M4                1818 ps (550 MHz)        10 ns        AHB-Lite side
+                                       asynchronous to core
+=============  ======================  =======================  ===========  ===========
+
+Setup uncertainty is 3% of each period (27.3 ps and 54.6 ps), 300 ps in
+``shift``, and hold uncertainty is 8 ps. On-chip variation is derated by 5%
+early and late.
+
+The latencies below are means over the registers from the clock port, measured
+flat on the final netlists with the sign-off's parasitics by ``make
+clock-report`` (the plan, Clock trees, on top-route-5 and part-route-7). The
+skew is the spread over the top's and the partitions' registers together, and
+the slew is the worst at a register clock pin.
+
+============  ======  ==============  ==================  ======  ==========
+clock         corner  top registers   partition           skew    clock slew
+                                      registers
+============  ======  ==============  ==================  ======  ==========
+``core_clk``  SS      356 ps          317 ps              57 ps   84 ps
+``core_clk``  TT      252 ps          227 ps              41 ps   56 ps
+``core_clk``  FF      192 ps          176 ps              34 ps   41 ps
+``hclk``      SS      85 ps           none                1 ps    19 ps
+``hclk``      TT      59 ps           none                1 ps    14 ps
+``hclk``      FF      45 ps           none                1 ps    11 ps
+============  ======  ==============  ==================  ======  ==========
+
+Take the top registers' figures as the block's insertion delay when you
+balance your tree to its clock ports, because the port budgets count from the
+mean arrival at the top's registers. The partitions' registers are reached
+about 39 ps earlier at SS, because the top's tree was balanced against the
+insertion delay of the partitions' timing views. The clock slew is held to
+60 ps at TT. The top's tree changes with every new layout, so take these
+figures again from ``make clock-report`` once the top is laid out anew.
+
+Modes
+~~~~~
+
+The top's constraints have three modes, set by case analysis:
+
+==============  ===========  =============  ==============================================================
+mode            ``scan_en``  ``scan_mode``  also held
+==============  ===========  =============  ==============================================================
+``func``        0            0              nothing
+``vddx_off``    0            0              the sequencer's clamp register ``u_pwr.clamp_q`` (five copies)
+                                            at 1, its clamping value, with each copy's ``QN`` at 0
+``shift``       1            1              nothing, and ``scan_mode`` forces the sequencer's outputs
+==============  ===========  =============  ==============================================================
+
+``vddx_off`` times the top with every partition output clamped, so no path
+from a partition whose rail is down is timed, while the passing bus and the
+rest of the top are timed as in ``func``. The partition's constraints have
+``func`` and ``shift``. Its timing views leave ``scan_en`` and ``scan_mode``
+free, so one view of each corner serves every mode of the top, which holds
+these pins at its own ports.
+
+In the repository one constraints file of each level serves all of its modes,
+chosen by the environment variable ``SIGNOFF_MODE``. It reads the sign-off
+command's own Tcl file, which places each port budget against the mean clock
+arrival of the layout's registers.
+
+Power sequence
+--------------
+
+The power sequencer (``tce_pwr``) drains the engine, clamps the partitions,
+holds their reset and asks the board for VDDX. Its handshake with the board has
+two ports:
+
+=====================  =========  ==================================================================
+port                   direction  meaning
+=====================  =========  ==================================================================
+``pwr_vddx_en``        output     the engine wants VDDX on
+``pwr_vddx_good``      input      the board's acknowledge for this engine, asynchronous, synchronized
+                                  by two stages in ``core_clk``
+=====================  =========  ==================================================================
+
+The acknowledge belongs to each engine, not to the rail. After
+``pwr_vddx_en`` falls, your board logic must lower ``pwr_vddx_good`` within
+512 ``core_clk`` cycles, whether or not the rail is switched off, because
+other engines may keep it on. After ``pwr_vddx_en`` rises, it raises
+``pwr_vddx_good`` once VDDX is on and stable. VDDX must never be removed while
+any engine's ``pwr_vddx_good`` is high. A fall of ``pwr_vddx_good`` while
+``pwr_vddx_en`` is high is taken as a loss of the rail.
+
+Software powers the partitions down by writing 0 to ``CTRL.vddx_on`` (offset
+0x004), and the engine goes through these steps:
+
+====  =============  ============================================  ==========================================
+step  state          what happens                                  the state ends when
+====  =============  ============================================  ==========================================
+1     ``ON``         normal operation, until software writes 0 to  the write is registered on the core side,
+                     ``CTRL.vddx_on``                              and descriptors are refused from the next
+                                                                   cycle
+2     ``DRAIN``      clamps open, the partitions finish the        the engine is drained (``STATUS.idle``)
+                     accepted work
+3     ``DOWN_WAIT``  clamps and partition reset asserted and       the synchronized ``pwr_vddx_good`` is low,
+                     ``pwr_vddx_en`` low, all in the same cycle    which the board gives within 512 cycles
+4     ``OFF``        partitions clamped and in reset, VDDX may be  software writes 1 to ``CTRL.vddx_on``
+                     off
+====  =============  ============================================  ==========================================
+
+The engine is drained when the descriptor queue and the sector walk are empty,
+no tag is in use, every partition holds all 64 staging credits, and every
+released sector's commit has been counted by the barrier unit. The L2 must
+therefore answer every request and ``smem_ready`` must let the staged beats
+out before the clamps are asserted.
+
+Power-on is taken only from ``OFF``:
+
+====  ============  ===========================================  ==========================================
+step  state         what happens                                 the state ends when
+====  ============  ===========================================  ==========================================
+1     ``UP_WAIT``   ``pwr_vddx_en`` high, clamps and partition   the synchronized ``pwr_vddx_good`` is high
+                    reset still asserted
+2     ``UP_RESET``  the partitions are held in reset with VDDX   after 16 ``core_clk`` cycles
+                    on
+3     ``ON``        clamps open and partition reset released in  software writes 0 to ``CTRL.vddx_on``
+                    the same cycle
+====  ============  ===========================================  ==========================================
+
+The sequencer resets to ``OFF_WAIT``, with the clamps and the partition reset
+asserted and ``pwr_vddx_en`` low, and waits there for the synchronized
+acknowledge to be low. ``CTRL.vddx_on`` resets to 1, so the engine then powers
+up without software. A write of 1 during power-off lets the power-off finish,
+and the engine then powers up again. ``STATUS[2:0]`` (offset 0x008) reads the
+state as 0 ``OFF_WAIT``, 1 ``OFF``, 2 ``UP_WAIT``, 3 ``UP_RESET``, 4 ``ON``,
+5 ``DRAIN``, 6 ``DOWN_WAIT`` and 7 ``LOST``.
+
+If the synchronized acknowledge falls in ``UP_RESET``, ``ON`` or ``DRAIN``,
+the clamps and the partition reset are asserted in the next cycle,
+``pwr_vddx_en`` falls, ``ERROR.vddx_lost`` is set and the sequencer enters
+``LOST``. Sectors in flight are lost and their barriers do not complete. Only
+a core reset leaves ``LOST``.
+
+While VDDX is off the top keeps running on VDD. Every partition output is
+clamped to 0 at the top, except each partition's BIST fail, which is clamped
+to 1, and the passing bus of the texture block flows as usual. The
+details are in the interface document (Power and the switched domain).
+
+Resets
+------
+
+=================================  ========================  ===============================================
+reset                              minimum length            covers
+=================================  ========================  ===============================================
+``core_rst_n``, active low         1,024 ``core_clk``        the L2's longest round trip (512 cycles) and
+                                   cycles                    the board's acknowledge (512 cycles)
+``hresetn``, active low            16 ``hclk`` cycles        the round trip of the register handshake
+partition reset, from the          16 ``core_clk`` cycles    the partition's pipeline
+sequencer
+=================================  ========================  ===============================================
+
+Both reset ports are asynchronous. Each is synchronized by two stages in its
+own clock, and again in the other clock for the register handshake, and takes
+effect at the third edge of its clock after it falls. The registers have
+synchronous resets, so both clocks must run while a reset is asserted.
+
+A core reset alone resets the whole ``core_clk`` domain and power-cycles the
+partitions, since the sequencer's reset state lowers ``pwr_vddx_en``. Its
+minimum length lets the board's acknowledge fall before it ends. While it is
+asserted, ``desc_ready``, ``l2_req_valid`` and ``bar_valid`` are low, AHB-Lite
+transfers get the ERROR response, and returns from the L2 are dropped.
+``hresetn`` alone resets the AHB-Lite slave and its half of the handshake, and
+``ahb_hreadyout`` stays high during it. The passing bus has no reset and flows
+through every reset. In the first cycle after any reset ends, the ports behind
+it take transfers as in normal operation.
+
+Scan and test
+-------------
+
+The block has full scan, with 32 chains on ``scan_in[31:0]`` and
+``scan_out[31:0]``:
+
+===========  ============  ==========================================  ===================
+chains       clock         registers                                   flops per chain
+===========  ============  ==========================================  ===================
+0 to 23      ``core_clk``  partition p on chains 6p to 6p + 5          570 or 571
+24 to 30     ``core_clk``  the top                                     about 860
+31           ``hclk``      the top's AHB-Lite side                     57
+===========  ============  ==========================================  ===================
+
+The chains of a clock domain differ by at most one flop. Shift at 10 ns
+(100 MHz) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The
+constraints give the tester 40% of the period on each side of a chain, which is
+4,000 ps at 10 ns. ``scan_en`` is also the test enable of every clock gate.
+
+``scan_mode`` is the test mode. While it is 1 the clamps are open,
+``pwr_vddx_en`` is high and the partition reset follows the synchronized
+``core_rst_n``, so scan needs VDDX on. While it is 0 every ``scan_out`` reads
+0. The scan flops have only an inverting output, so each stage inverts, and a
+chain with an odd number of flops returns the complement of what was shifted
+in. Take each chain's length and polarity from the final netlist.
+
+``make scan-top`` shifts zeros, ones and a random pattern through all 32
+chains of the top's final netlist, with random bits in the sequencer's chain,
+and ``make scan-part`` does the same for the partition's six. Both passed on
+the layouts of top-route-5 and part-route-7.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each partition has a March test of its six register files, so the block tests
+all 24. You start and read it over AHB-Lite through the ``BIST`` register at
+offset 0x014:
+
+======  ==========  ==============================================================
+bits    field       meaning
+======  ==========  ==============================================================
+[0]     start       write 1 to start, reads 0
+[1]     busy        the test is running
+[2]     done        the test has ended, cleared at the next start
+[7:4]   fail        partitions 0 to 3, 1 where a register file failed
+======  ==========  ==============================================================
+
+To run it:
+
+1. Check that ``STATUS[2:0]`` reads 4 (``ON``) and ``STATUS[3]`` (idle) reads 1.
+   A start at any other time is ignored.
+2. Write 1 to ``BIST[0]``.
+3. Read ``BIST`` until ``busy`` is 0 and ``done`` is 1.
+4. Read the four ``fail`` bits. A partition passed when its bit is 0.
+
+``desc_ready`` stays low while the test runs. A descriptor taken at the edge
+that registers the start is accepted, and none of its L2 requests is offered
+until the test has ended. Clamping the partitions ends a test, and a clamped
+partition's fail bit reads 1. The registers take word accesses only, and each
+access has wait states of about 3 ``hclk`` and 3 ``core_clk`` cycles, because
+it crosses to ``core_clk`` and back.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of both levels from their routed layouts
+into ``build/handoff/``:
+
+====================================  =======================  =======================  ==================
+view                                  ``tce_top``              ``tce_part``             corners or modes
+====================================  =======================  =======================  ==================
+GDS                                   merged, partitions and   the partition alone      none
+                                      kit cells included
+LEF abstract                          yes                      yes                      none
+Liberty timing view                   yes                      yes                      SS, TT, FF
+netlist with physical cells (taps     yes                      yes                      none
+and fill), for LVS
+netlist without physical cells, for   yes                      yes                      none
+simulation and timing
+SPEF                                  yes                      yes                      SS, TT, FF
+SDC                                   yes                      yes                      each mode of the
+                                                                                        level
+UPF (``constraints/tce_top.upf``)     yes                      none                     none
+static IR-drop map                    VDD, VDDX and VSS        VDD and VSS              one map a rail
+====================================  =======================  =======================  ==================
+
+The folder also holds a manifest that lists every file with its checksum.
+Check the files against it after you copy them.
+
+The timing of every path through a register file rests on the kit's typical
+model alone, derated by 10% early and late, so those figures are estimates. The
+kit has one set of RC rules, which serves the slow and the fast corner alike.
+Until the top is signed off, its views come from its last routed layout, which
+the README names in its Status.
+
+Open items
+----------
+
+=======================================  =================================================  ===================================
+item                                     state                                              figures
+=======================================  =================================================  ===================================
+static IR drop of VDDX at the top, over  open in the sign-off's pending list. The spread    see the README, Targets and results
+the top's 1.6% share                     from each VDDX bump across the mesh takes most of
+                                         the share, and each supply has at most a third of
+                                         M8 and M9
+static IR drop of VSS at the top, over   open in the sign-off's pending list, for the same  see the README, Targets and results
+the top's 1.6% share                     cause, with the partitions' return current
+setup of the flat timing of both levels  open in the README, Status. The sign-off, which    see the README, Targets and results
+at SS in ``func``, on shared-memory      times the top on the partitions' views, meets it
+outputs                                  (the plan, Clock trees)
+top outline at 38% in the band and       open in the sign-off's pending list (goals)         see the README, Targets and results
+column                                   (the plan, Derived sizes)
+sign-off of the top                      SIGNOFF OPEN on the IR drop (top-route-6)          see the README, Status
+=======================================  =================================================  ===================================
+
+The die size, outline, IR drops and slacks of the top change with its
+outline, and the README gives the current ones. The ports, clocks,
+modes, reset lengths, scan structure and bump pitch above stay as they are.
+
+Some checks are not made by the sign-off, or only in part:
+
+- DRC runs on a sample of the die's windows.
+- The kit has no LVS deck, so the GDS's metal and vias are traced to the
+  cells' pins with no device extracted, and the top does not look inside the
+  partitions.
+- The kit has no antenna rules.
+- Equivalence of the netlists with the RTL is proved with ``scan_en`` and
+  ``scan_mode`` at 0 only.
+- No mode holds ``scan_mode`` at 1 with ``scan_en`` at 0, so a capture cycle
+  in test mode is not timed.
+- The clock slew limit is held at TT only.
