@@ -41,4 +41,7 @@ top-route-4                   tce_top    sign-off     -22.6   -22.6     not     
 top-route-5                   tce_top    sign-off     +5.1    0.0       +8.8    374       0, 0      4,409 (84%)     Second route of the top
 part-route-8                  tce_part   sign-off     +29.4   0.0       +9.8    0         0, 0      3,584 (59%)     Second route of the top
 top-route-6                   tce_top    sign-off     +5.1    0.0       +8.8    374       0, 0      4,409 (84%)     Second route of the top
+outline52-part                tce_part   6 final      +25.3   0.0       not     0         not, 0    not read        Top at 52%
+outline52-a0                  tce_top    5_1 grt      not     not       not     4,781     not       not             Top at 52%
+outline52-a1                  tce_top    5_1 grt      not     not       not     2,718     not       not             Top at 52%
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
