@@ -44,4 +44,5 @@ top-route-6                   tce_top    sign-off     +5.1    0.0       +8.8    
 outline52-part                tce_part   6 final      +25.3   0.0       not     0         not, 0    not read        Top at 52%
 outline52-a0                  tce_top    5_1 grt      not     not       not     4,781     not       not             Top at 52%
 outline52-a1                  tce_top    5_1 grt      not     not       not     2,718     not       not             Top at 52%
+outline52-a2                  tce_top    5_1 grt      not     not       not     787,062   not       not             Top at 52%
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

@@ -33,8 +33,8 @@ figure                      top-route-6   outline52-a0     outline52-a1         
 ==========================  ============  ===============  =====================  =====================
 band and column             38%           52%              52%                    52%
 change                      none          none             band grid thinned      placement by data
-                                                                                  flow, not finished
-overflow, tracks (M2, M4,   0 short       4,781 (1,402,    2,718 (671, 936,       not reached
+                                                                                  flow in regions
+overflow, tracks (M2, M4,   0 short       4,781 (1,402,    2,718 (671, 936,       787,062
 M6)                                       1,859, 1,506)    1,104)
 tightest gcell area         under 100%    120%, 3.1% of    113%, 2.7% of the die
                                           the die over     over 100%
@@ -81,8 +81,15 @@ outline52-a2, placement by data flow
   barrier unit, each slice as wide as its cells need, with each quarter's
   return registers in the band's lowest rows over its partition. The placer
   keeps every other cell out of a region, so the unnamed logic joins the
-  slice of most of its neighbours. The run was started in this pass and had
-  not reached global routing when the pass ended, so it has no figure.
+  slice of most of its neighbours. The run failed, and not on the crossings.
+  The regions covered the band but for six rows under the north edge, so the
+  cells that join no region (the tree's and repair's buffers, about 2,400 hold
+  buffers among them) had only those rows, the column and the channels. Hold
+  repair found no room, detailed placement failed 78,426 sites short
+  (DPL-0036), and global routing of the overlapping cells overflowed by
+  787,062 tracks. The idea is therefore not measured. A second try needs the
+  regions to leave a share of each slice free, or to give the tree's and
+  repair's buffers to the region of their loads.
 
 The picture ``doc/images/tce_top_outline52_grid.png`` shows outline52-a1
 after global routing.
@@ -91,7 +98,8 @@ What is open
 ------------
 
 Two attempts, both well founded and both short of a clean global route, are
-recorded. The third, placement by data flow, is written but unmeasured, so the
+recorded. The third, placement by data flow, failed on its own regions and
+measured nothing about the crossings, so the
 top's die area stays a pending item with the best figure (2,718 tracks of
 overflow at 52%) rather than a settled miss. The crossing buses themselves
 (the barrier unit's commit and completion nets and the reorder control's
