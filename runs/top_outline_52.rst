@@ -6,7 +6,7 @@ in the band and column, with the netlists frozen at RTL freeze. The outline
 script then gives a die of 233.28 x 145.80 um (34,012 um2, 1.600), partitions
 of 53.568 x 117.45 um (6,291.6 um2, 53.6%), a band of 22.95 um and a column of
 8.21 um. The partition was routed in that shape and its views written. The top
-was taken to global routing twice, and each run was judged there. Neither
+was taken to global routing three times, and each run was judged there. None
 reached a route without overflow, so the top stays at 38% for this pass and
 the die area is listed in the sign-off's pending list.
 
