@@ -122,5 +122,6 @@ signoff: route-part route-top
 	$(MAKE) --no-print-directory check-isolation || status=1; \
 	$(MAKE) --no-print-directory flat-ir || status=1; \
 	$(MAKE) --no-print-directory gl-bist || status=1; \
+	$(MAKE) --no-print-directory gl-power gl-reset-top gl-reset-part || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; fi; \
 	exit $$status
