@@ -132,7 +132,7 @@ $(eval $(call flow_stage,tce_part,4_1_cts,3_5_place_dp,$(PART_TREE),do-4_1_cts d
 $(eval $(call flow_stage,tce_part,5_1_grt,4_1_cts,$(PART_ROUTE)))
 $(eval $(call flow_stage,tce_part,5_2_route,5_1_grt,))
 $(eval $(call flow_stage,tce_part,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_stage,tce_part,6_final,5_3_fillcell,$(PART_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call flow_stage,tce_part,6_final,6_1_fill,$(PART_FINAL),do-6_final.sdc do-6_report))
 
 # Stream the routed partition with the macros' empty views, from the DEF that
 # the final stage wrote before extraction
@@ -152,7 +152,7 @@ $(BUILD)/tce_part/final.def: $(call results,tce_part)/6_final.odb
 # Views of the routed partition, one corner a session, on its extracted wires
 PART_ROUTED_INPUTS = $(call results,tce_part)/6_final.odb flow/scripts/abstract_routed.tcl $(BUILD)/tce_part/synth.sdc
 
-$(PART_ROUTED_DIR)/tce_part.lef $(PART_ROUTED_DIR)/tce_part_slow.lib &: $(PART_ROUTED_INPUTS)
+$(PART_ROUTED_DIR)/tce_part.lef $(PART_ROUTED_DIR)/tce_part_slow.lib $(PART_ROUTED_DIR)/tce_part_latency_slow.tcl &: $(PART_ROUTED_INPUTS)
 	@mkdir -p $(PART_ROUTED_DIR)
 	$(call orfs,tce_part) run RUN_SCRIPT=$(abspath flow/scripts/abstract_routed.tcl) RUN_LOG_NAME_STEM=abstract_routed_slow \
 	  CORNERS=slow VIEW_DIR=$(abspath $(PART_ROUTED_DIR))
@@ -173,7 +173,7 @@ $(eval $(call flow_stage,tce_top,4_1_cts,3_5_place_dp,$(TOP_TREE),do-4_1_cts do-
 $(eval $(call flow_stage,tce_top,5_1_grt,4_1_cts,))
 $(eval $(call flow_stage,tce_top,5_2_route,5_1_grt,))
 $(eval $(call flow_stage,tce_top,5_3_fillcell,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_stage,tce_top,6_final,5_3_fillcell,$(TOP_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call flow_stage,tce_top,6_final,6_1_fill,$(TOP_FINAL),do-6_final.sdc do-6_report))
 
 # Stream the routed top with the routed partition's GDS
 $(BUILD)/tce_top/6_gds.hash: $(call results,tce_top)/6_final.odb flow/tce_top/config.mk $(BUILD)/tce_part/final.gds FORCE
