@@ -1,0 +1,516 @@
+# Routed database ECO
+
+set started [clock seconds]
+
+# Remove the last result and report, so that a failed run leaves none behind
+set report_file $::env(ECO_REPORT)
+file delete $report_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc \
+  $::env(RESULTS_DIR)/6_1_eco-failed.odb
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Take the router's own repair settings, if the tools give any
+if {[env_var_exists_and_non_empty ECO_TOOL_TCL]} {
+  source $::env(ECO_TOOL_TCL)
+}
+
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2}]
+set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set spef_file $::env(OBJECTS_DIR)/6_1_eco.spef
+set marker_index 0
+puts "eco: margins setup $setup_margin and hold $hold_margin, at most $rounds rounds"
+
+# Count the ends of one corner and side whose slack is under a margin
+proc ends_under {side corner margin} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property $path slack] < $margin} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Find the hardened partitions, whose registers the top clocks behind their
+# clock pins at the latency that the routed partition gives
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tce_part"} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions] > 0} {
+  source $::env(PART_VIEW_DIR)/tce_part_latency_slow.tcl
+  puts "eco: [llength $partitions] partitions, registers [format %.2f $::partition_latency(slow)] ps behind the clock pin at slow"
+}
+set clock_tolerance 18.0
+set delay_cell BUFx2_ASAP7_75t_R
+
+# A register on a port path must be clocked within 30 ps of the mean, and a
+# stage of the delay cell on its clock pin gives about 20 ps at the slow
+# corner, so a register clocked up to 5 ps after the mean may take one
+set skew_early -5.0
+set skew_room 60.0
+set skew_limit 200
+
+# Give the mean late arrival at the top's own core_clk registers, and how much
+# earlier each partition's registers are clocked
+proc clock_shortfall {} {
+  global block partitions
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set top_mean [expr {$sum / $count}]
+  set short {}
+  foreach inst $partitions {
+    set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+    dict set short [$inst getName] [expr {$top_mean - $arrival - $::partition_latency(slow)}]
+  }
+  return [list $top_mean $short]
+}
+
+# Extract the wires, time them at every corner and check the routing. The
+# result is a dict of figures and a list of the misses.
+proc measure {} {
+  global block spef_file setup_margin hold_margin marker_index partitions clock_tolerance
+
+  # Read the constraints again on the extracted wires, so that the port
+  # budgets count from the registers' mean clock arrival there, as
+  # sign-off's do, and not from the register that the tree step chose. The
+  # constraints set the ports' loads, which are timed only once the wires
+  # are read again.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(TREE_SDC_FILE)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+
+  set figures {}
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    dict set figures setup_$corner $setup
+    dict set figures hold_$corner $hold
+    dict set figures setup_ends_$corner [ends_under max $corner $setup_margin]
+    dict set figures hold_ends_$corner [ends_under min $corner $hold_margin]
+    if {$setup < $setup_margin} {
+      lappend misses [format "setup at %s %.2f under %s" $corner $setup $setup_margin]
+    }
+    if {$hold < $hold_margin} {
+      lappend misses [format "hold at %s %.2f under %s" $corner $hold $hold_margin]
+    }
+  }
+
+  # Compare the partitions' registers with the top's at the slow corner
+  if {[llength $partitions] > 0} {
+    lassign [clock_shortfall] top_mean short
+    dict set figures top_clock $top_mean
+    dict for {name value} $short {
+      dict set figures clock_$name $value
+      puts [format "eco: %s registers %.1f ps before the top's mean of %.1f ps" $name $value $top_mean]
+      if {$value > $clock_tolerance} {
+        lappend misses [format "%s registers clocked %.1f ps early" $name $value]
+      }
+    }
+  }
+
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [sta::max_fanout_violation_count]
+  foreach limit {slew capacitance fanout} {
+    if {[dict get $figures $limit] > 0} {
+      lappend misses "[dict get $figures $limit] $limit violators"
+    }
+  }
+
+  # Check the routing with the router's own rules, under a marker
+  # category of its own for each call
+  incr marker_index
+  set category eco_$marker_index
+  drt::check_drc -output_file $::env(REPORTS_DIR)/6_1_eco_drc_$marker_index.rpt -marker_name $category
+  set markers [[$block findMarkerCategory $category] getMarkerCount]
+  dict set figures markers $markers
+  if {$markers > 0} {
+    lappend misses "$markers router markers"
+  }
+  set antennas [check_antennas]
+  dict set figures antennas $antennas
+  if {$antennas > 0} {
+    lappend misses "$antennas antenna violations"
+  }
+  if {![design_is_routed]} {
+    lappend misses "unrouted nets"
+  }
+
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %s setup %.2f hold %.2f" $corner [dict get $figures setup_$corner] [dict get $figures hold_$corner]]
+  }
+  puts "eco: [llength $misses] misses[expr {[llength $misses] ? ": [join $misses {, }]" : ""}]"
+  return [list $figures $misses]
+}
+
+# Record each cell's master and place, and each signal net's pins and wire
+proc snapshot {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [net_pins $net]
+    dict set wires [$net getName] [wire_outline $net]
+  }
+  return [list $cells $nets $wires]
+}
+
+# Sum up a net's wire by its length, its entries and its extent
+proc wire_outline {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Record what must stay as it is. Legalization may still move a kept cell
+# by a site, which changes neither its function nor its nets.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set kept_cells [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set kept_nets [$net getName] [net_pins $net]
+  }
+}
+puts "eco: [dict size $kept_cells] cells and [dict size $kept_nets] nets are dont_touch"
+
+# Measure the routed database
+define_process_corner -ext_model_index 0 X
+lassign [measure] before misses
+set after $before
+
+# Route settings of the stock detailed route
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set end_args [list -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt]
+if {"-allow_congestion" in [env_var_or_empty GLOBAL_ROUTE_ARGS]} {
+  lappend end_args -allow_congestion
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+set clock_stages 0
+set skew_stages 0
+set added 0
+set resized 0
+set removed 0
+set rerouted 0
+set moved 0
+set round 0
+while {[llength $misses] > 0 && $round < $rounds} {
+  incr round
+  puts "eco: round $round"
+
+  # Take the fillers out and open an incremental route
+  remove_fillers
+  lassign [snapshot] cells nets wires
+  global_route -start_incremental
+
+  # Repair what misses
+  set limits [expr {[dict get $after slew] + [dict get $after capacitance] + [dict get $after fanout]}]
+  set setup_miss 0
+  set hold_miss 0
+  foreach corner $::env(CORNERS) {
+    if {[dict get $after setup_$corner] < $setup_margin} {
+      set setup_miss 1
+    }
+    if {[dict get $after hold_$corner] < $hold_margin} {
+      set hold_miss 1
+    }
+  }
+
+  # Delay each early partition's clock pin by one stage a round
+  foreach inst $partitions {
+    if {[dict get $after clock_[$inst getName]] > $clock_tolerance} {
+      incr clock_stages
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$inst getName]/core_clk] \
+        -buffer_name [$inst getName]_clock_delay_$clock_stages -net_name [$inst getName]_clock_delay_$clock_stages
+      puts "eco: delayed the clock pin of [$inst getName] by a stage of $delay_cell"
+    }
+  }
+
+  # Delay the clock of each register that misses setup where its tree
+  # reaches it well before the mean and its own paths have room, since
+  # repair finds nothing more on such a path
+  if {$setup_miss} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    set mean [expr {$sum / $count}]
+    set skewed {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                    -group_path_count $skew_limit -endpoint_path_count 1] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      set inst [expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $skewed [get_full_name $cell]]} {
+        continue
+      }
+      set clock_pin ""
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+          set clock_pin $pin
+        }
+      }
+      if {$clock_pin eq ""} {
+        continue
+      }
+      set early [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+      set launch [find_timing_paths -path_delay max -corner slow -from $cell]
+      set room [expr {$launch eq "" ? 1e9 : [get_property [lindex $launch 0] slack]}]
+      puts [format "eco: %s misses setup, clocked %.1f ps before the mean, %.1f ps of room after it" \
+        [get_full_name $cell] $early $room]
+      if {$early > $skew_early && $room > $skew_room} {
+        incr skew_stages
+        insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
+          -buffer_name clock_skew_$skew_stages -net_name clock_skew_$skew_stages
+        dict set skewed [get_full_name $cell] 1
+        puts "eco: delayed the clock of [get_full_name $cell] by a stage of $delay_cell"
+      }
+    }
+  }
+
+  if {$limits > 0} {
+    repair_design_helper
+  }
+  if {$setup_miss} {
+    repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS]
+  }
+  if {$hold_miss} {
+    repair_timing_helper -hold {*}[env_var_or_empty ECO_HOLD_ARGS]
+  }
+
+  # Legalize the new and resized cells alone, with every other cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $cells $name] master location orient
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the cells that are new, resized or moved
+  set changed {}
+  set round_added 0
+  set round_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr round_added
+      dict set changed $name 1
+      continue
+    }
+    lassign [dict get $cells $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+      incr round_resized
+      dict set changed $name 1
+    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      dict set changed $name 1
+    }
+  }
+  set round_removed 0
+  dict for {name record} $cells {
+    if {[$block findInst $name] eq "NULL"} {
+      incr round_removed
+    }
+  }
+
+  # Take the wires off every net whose pins changed or moved, counting
+  # those that the repair has already taken off
+  set round_rerouted 0
+  set taken {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+    if {!$touched && [$net getWire] eq "NULL" && [dict get $wires $name] ne {}} {
+      set touched 1
+    }
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set taken $name 1
+      incr round_rerouted
+    }
+  }
+  puts "eco: round $round added $round_added cells, resized $round_resized, removed $round_removed, rerouting $round_rerouted nets"
+  incr added $round_added
+  incr resized $round_resized
+  incr removed $round_removed
+  incr rerouted $round_rerouted
+
+  # Check that no dont_touch cell or net was changed
+  dict for {name record} $kept_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $record} {
+      set now [expr {$inst eq "NULL" ? "removed" : [[$inst getMaster] getName]}]
+      error "eco: dont_touch cell $name was changed from $record to $now"
+    }
+  }
+  dict for {name pins} $kept_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_pins $net] ne $pins} {
+      error "eco: dont_touch net $name was changed"
+    }
+  }
+
+  # Route the changed nets
+  global_route -end_incremental {*}$end_args
+  detailed_route {*}$route_args
+
+  # Count the other nets that the router wired anew to make way
+  set round_moved 0
+  dict for {name outline} $wires {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $taken $name] && [wire_outline $net] ne $outline} {
+      incr round_moved
+    }
+  }
+  puts "eco: round $round the router also rewired $round_moved nets that the ECO left"
+  incr moved $round_moved
+
+  # Fill the rows again and join the new cells to the supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  lassign [measure] after misses
+}
+
+# Lay density fill where the level asks for it, as the stock fill step does
+if {$::env(USE_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
+
+# Write the report
+set lines [list "ECO of $::env(DESIGN_NAME) on 5_route.odb" ""]
+lappend lines "Margins: setup $setup_margin ps, hold $hold_margin ps. Rounds run: $round of at most $rounds." ""
+lappend lines [format "%-32s %10s %10s" figure before after]
+foreach corner $::env(CORNERS) {
+  foreach side {setup hold} {
+    lappend lines [format "%-32s %10.2f %10.2f" "worst $side slack $corner (ps)" \
+      [dict get $before ${side}_$corner] [dict get $after ${side}_$corner]]
+  }
+}
+foreach corner $::env(CORNERS) {
+  foreach side {setup hold} {
+    lappend lines [format "%-32s %10d %10d" "$side ends under margin $corner" \
+      [dict get $before ${side}_ends_$corner] [dict get $after ${side}_ends_$corner]]
+  }
+}
+foreach {key label} {slew "slew violators" capacitance "capacitance violators" fanout "fanout violators" \
+                     markers "router markers" antennas "antenna violations"} {
+  lappend lines [format "%-32s %10d %10d" $label [dict get $before $key] [dict get $after $key]]
+}
+if {[llength $partitions] > 0} {
+  lappend lines [format "%-32s %10.2f %10.2f" "top registers' mean clock (ps)" [dict get $before top_clock] [dict get $after top_clock]]
+  foreach inst $partitions {
+    set key clock_[$inst getName]
+    lappend lines [format "%-32s %10.2f %10.2f" "[$inst getName] registers early (ps)" [dict get $before $key] [dict get $after $key]]
+  }
+}
+lappend lines "" "Clock delay stages added $clock_stages at partition pins and $skew_stages at registers."
+lappend lines "" "Cells added $added, resized $resized, removed $removed. Nets rerouted $rerouted, and other nets rewired by the router $moved."
+if {[llength $misses] > 0} {
+  lappend lines "Result: FAILED after round $round, still missing: [join $misses {, }]."
+} elseif {$round == 0} {
+  lappend lines "Result: no violation, so 6_1_fill.odb is 5_route.odb unchanged."
+} else {
+  lappend lines "Result: clean after round $round, written as 6_1_fill.odb."
+}
+lappend lines "Run time: [expr {[clock seconds] - $started}] s."
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+# Write the result under the names that the final report reads
+if {[llength $misses] > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_eco-failed.odb
+  error "eco: [join $misses {, }]"
+}
+if {$round == 0 && !$::env(USE_FILL)} {
+  exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+exec cp $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: wrote 6_1_fill.odb and 6_1_fill.sdc"
