@@ -52,3 +52,75 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "partitions: $fenced clamps fenced into the south strip"
+
+# Fence the sequencer's clamp registers of the shared-memory ports into the
+# strip with their clamps, so that each register's enable tree stays in the
+# strip and only its own input crosses the die
+set registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pwr\.clamp_q\\?\[[0-3]\\?\]} [$inst getName]]} {
+    $clamps addInst $inst
+    incr registers
+  }
+}
+if {$registers != 4} {
+  error "partitions: found $registers clamp registers of the shared-memory ports, not 4"
+}
+puts "partitions: $registers clamp registers fenced into the south strip"
+
+# Fence each partition's other clamps into the band's two lowest rows above
+# the partition's output pins. Their input nets are kept from repair, so a
+# clamp that placement pulls towards its loads leaves a long unbuffered wire
+# from the partition.
+set band_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y >= $high} {
+    lappend band_rows $row_y
+  }
+}
+set band_rows [lsort -integer -unique $band_rows]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round(4.0 * $dbu)}]
+foreach name $partitions {
+  set inst [$block findInst $name]
+  set members {}
+  set pin_low ""
+  set pin_high ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set clamp [$load getInst]
+      if {$clamp eq $inst || [$clamp getGroup] ne "NULL"} {
+        continue
+      }
+      lappend members $clamp
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "partitions: no place for pin [$iterm getName]"
+      }
+      if {$pin_low eq "" || $pin_x < $pin_low} {
+        set pin_low $pin_x
+      }
+      if {$pin_high eq "" || $pin_x > $pin_high} {
+        set pin_high $pin_x
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "partitions: no clamp of $name outside the south strip"
+  }
+  set region [odb::dbRegion_create $block ${name}_clamps]
+  odb::dbBox_create $region [expr {$pin_low - $reach}] [lindex $band_rows 0] \
+    [expr {$pin_high + $reach}] [expr {[lindex $band_rows 0] + 2 * $row_height}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_clamps]
+  foreach clamp $members {
+    $group addInst $clamp
+  }
+  puts [format "partitions: %d clamps of %s fenced from x %.1f to %.1f um above its pins" \
+    [llength $members] $name [expr {($pin_low - $reach) / double($dbu)}] [expr {($pin_high + $reach) / double($dbu)}]]
+}

@@ -58,3 +58,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "ports: $kept port buffers kept, $fenced of them fenced into the south strip"
+
+# Keep each partition output's net and its clamp as synthesis left them.
+# A buffer that repair puts on such a net stands on VDD with its input
+# floating while VDDX is off, and a clamp merged into other logic leaves the
+# output without its isolation cell.
+set kept_nets 0
+set kept_clamps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tce_part"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept_nets
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        [$load getInst] setDoNotTouch 1
+        incr kept_clamps
+      }
+    }
+  }
+}
+puts "ports: $kept_nets partition outputs and $kept_clamps clamps kept from repair"
