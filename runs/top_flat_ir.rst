@@ -25,3 +25,42 @@ The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
 the bump points. With the VDDX M9 straps over u_part1 removed the same
 analysis gave 4.50%, and with its M7 straps removed it found the grid open and
 failed without a solution. The bump plan was not changed after this run.
+
+Grid aligned with the bumps
+---------------------------
+
+In top-route-6 the M9 pattern (a pitch of 22.4 um, three VDDX, one VDD and
+four VSS straps) took no account of the bumps, so a VDDX pad covered two
+straps of its net on average and the pad near (70, 75) one, and VDD held three
+of the fifteen pads for 13 mW. Each change below was judged by ``make flat-ir``
+on the placed and routed cells of top-route-6 with that run's power, with only
+the grid and the bump sources replaced by those of a new floorplan (the top's
+``2_4_floorplan_pdn`` in a scratch folder, its supply nets, pins and vias
+spliced into the routed DEF). The partitions' cells and power are those of
+part-route-8, and of part-route-9 from the fifth row.
+
+==  ================================================  ======  ======  ======  ==============================
+#   grid and bumps                                    VDDX    VSS     VDD     worst point
+==  ================================================  ======  ======  ======  ==============================
+0   top-route-6                                       2.70%   2.34%   1.36%   VDDX, u_part0 north-west
+1   17 straps of 1.8 um a 50 um column, the five      1.99%   2.76%   2.37%   VSS, u_part3 south-east macro
+    under each pad on its net, rows centred on the
+    partitions, band VDD pads in columns 1 and 3
+2   1.94 um straps, one VDD strap a column, band      1.96%   2.39%   2.27%   VSS, u_part3 south-east macro
+    VDD pads in columns 0 and 3
+3   as 2, VDD strap moved to the column's east        2.12%   2.39%   2.14%   VSS, u_part3 south-east macro
+    side, rows 5.1 um lower
+4   as 3 with the rows centred again and seven VSS,   2.01%   2.37%   2.13%   VSS, u_part3 south-east macro
+    four VDDX straps between pads
+5   as 4 with the bump columns centred on the         2.02%   2.44%   2.29%   VSS, u_part3 south-east macro
+    partitions' row (4 um east), part-route-9
+==  ================================================  ======  ======  ======  ==============================
+
+Row 4 is the grid of the flow. Lowering the rows (row 3) cost VDDX at the
+partitions' north ends and gave VSS nothing, and moving the columns east
+(row 5) took the VSS strap off the south-east macro of u_part3. The worst VSS
+point stays that macro, 66 um from the nearest VSS pads, with about 15 mV
+already at the cells beside it. Narrower straps were not tried: the deck's
+spacing for M8 and M9 depends on the length of the facing edges (1 um for
+edges of 1 um or more), so a long strap needs 1 um whatever its width and a
+narrower one gives its net less of the layer.

@@ -5,8 +5,6 @@ import argparse
 import re
 import sys
 
-PITCH = 50.0
-PAD = 16.0
 ROW_OFFSETS = (-6.0, 0.0, 6.0)
 BEGIN = "# Bumps on a 50 um grid"
 END = "# Peak power of one partition"
@@ -19,6 +17,10 @@ def read_outline(path):
     outline = {}
     with open(path) as text:
         for line in text:
+            match = re.match(r"set ::outline\((\w+)\) \{([\d ]*)\}$", line.strip())
+            if match:
+                outline[match.group(1)] = [int(word) for word in match.group(2).split()]
+                continue
             match = re.match(r"set ::outline\((\w+)\) (\S+)", line)
             if match:
                 outline[match.group(1)] = float(match.group(2))
@@ -68,36 +70,46 @@ def main():
             sys.exit("bump_sources: no M9 straps of %s in %s" % (net, args.def_file))
         print("bump_sources: %d M9 straps of %s" % (len(straps[net]), net))
 
-    # Centre the grid on the die, with every pad inside it
-    width = outline["die_width"]
-    height = outline["die_height"]
-    columns = int((width - PAD) // PITCH) + 1
-    rows = int((height - PAD) // PITCH) + 1
-    x0 = (width - (columns - 1) * PITCH) / 2
-    y0 = (height - (rows - 1) * PITCH) / 2
+    # Take the bump grid of the outline
+    pitch = outline["bump_pitch"]
+    pad = outline["bump_pad"]
+    columns = round(outline["bump_columns"])
+    x0 = outline["bump_x0"]
+    y0 = outline["bump_y0"]
     row_low = outline["part_y"]
     row_high = outline["part_y"] + outline["part_height"]
     part_low = outline["part_x0"]
     part_high = outline["part_x3"] + outline["part_width"]
+    rows = int((outline["die_height"] - y0 - pad / 2) // pitch) + 1
 
-    # Give each bump its net and the straps of that net under its pad
+    # Give each bump its net and the straps of that net under its pad. Over
+    # the partitions VDDX alternates with VSS, and elsewhere VSS with VDD.
     sources = {"VDD": [], "VDDX": [], "VSS": []}
     lines = []
     for row in range(rows):
-        y = y0 + row * PITCH
+        y = y0 + row * pitch
         for column in range(columns):
-            x = x0 + column * PITCH
+            x = x0 + column * pitch
             over_partitions = part_low <= x <= part_high and row_low <= y <= row_high
-            if (row + column) % 2:
-                net = "VSS"
+            if over_partitions:
+                net = "VSS" if (row + column) % 2 else "VDDX"
             else:
-                net = "VDDX" if over_partitions else "VDD"
-            under = [strap for strap, low, high in straps[net]
-                     if abs(strap - x) <= PAD / 2 and low <= y + min(ROW_OFFSETS) and y + max(ROW_OFFSETS) <= high]
-            if not under:
-                sys.exit("bump_sources: no %s strap under the bump at (%.2f, %.2f)" % (net, x, y))
-            lines.append("# bump (%.2f, %.2f) %s on %d straps" % (x, y, net, len(under)))
-            for strap in under:
+                net = "VDD" if column in outline["band_vdd_columns"] else "VSS"
+            reach = [y + min(ROW_OFFSETS), y + max(ROW_OFFSETS)]
+            under = {}
+            for name, boxes in straps.items():
+                for strap, low, high in boxes:
+                    if abs(strap - x) <= pad / 2 and low <= reach[1] and reach[0] <= high:
+                        under.setdefault(name, []).append((strap, low, high))
+            if set(under) != {net}:
+                sys.exit("bump_sources: the pad of %s at (%.2f, %.2f) covers M9 straps of %s"
+                         % (net, x, y, ", ".join(sorted(under)) or "no net"))
+            whole = [strap for strap, low, high in under[net] if low <= reach[0] and reach[1] <= high]
+            if len(whole) != len(under[net]):
+                sys.exit("bump_sources: a %s strap under the pad at (%.2f, %.2f) ends within the pad's rows"
+                         % (net, x, y))
+            lines.append("# bump (%.2f, %.2f) %s on %d straps" % (x, y, net, len(whole)))
+            for strap in whole:
                 for offset in ROW_OFFSETS:
                     sources[net].append('["M9", %.3f, %.3f]' % (strap, y + offset))
     for line in lines:
@@ -105,9 +117,10 @@ def main():
 
     # Write the section into the configuration
     section = [
-        BEGIN + ", centred on the die. VSS alternates with VDDX",
-        "# over the partitions and with VDD elsewhere. Each bump feeds every M9 strap",
-        "# of its net under a 16 um pad, at its centre row and 6 um above and below.",
+        BEGIN + ", two rows over the partitions and one in the band.",
+        "# VSS alternates with VDDX over the partitions and with VDD in the band, and",
+        "# each pad covers five M9 straps of its own net. Each bump feeds every strap",
+        "# under its 16 um pad, at its centre row and 6 um above and below.",
         "# This section is written by scripts/bump_sources.py from the power grid.",
         "[power]",
     ]

@@ -36,55 +36,92 @@ lef = "build/tce_part/routed/tce_part.lef"
 gds = "build/tce_part/final.gds"
 lib = { slow = "build/tce_part/routed/tce_part_slow.lib", typical = "build/tce_part/routed/tce_part_typical.lib", fast = "build/tce_part/routed/tce_part_fast.lib" }
 
-# Bumps on a 50 um grid, centred on the die. VSS alternates with VDDX
-# over the partitions and with VDD elsewhere. Each bump feeds every M9 strap
-# of its net under a 16 um pad, at its centre row and 6 um above and below.
+# Bumps on a 50 um grid, two rows over the partitions and one in the band.
+# VSS alternates with VDDX over the partitions and with VDD in the band, and
+# each pad covers five M9 straps of its own net. Each bump feeds every strap
+# under its 16 um pad, at its centre row and 6 um above and below.
 # This section is written by scripts/bump_sources.py from the power grid.
 [power]
 sources.VDDX = [
-    ["M9", 16.864, 19.060], ["M9", 16.864, 25.060], ["M9", 16.864, 31.060],
-    ["M9", 28.064, 19.060], ["M9", 28.064, 25.060], ["M9", 28.064, 31.060],
-    ["M9", 117.664, 19.060], ["M9", 117.664, 25.060], ["M9", 117.664, 31.060],
-    ["M9", 123.264, 19.060], ["M9", 123.264, 25.060], ["M9", 123.264, 31.060],
-    ["M9", 212.864, 19.060], ["M9", 212.864, 25.060], ["M9", 212.864, 31.060],
-    ["M9", 218.464, 19.060], ["M9", 218.464, 25.060], ["M9", 218.464, 31.060],
-    ["M9", 72.864, 69.060], ["M9", 72.864, 75.060], ["M9", 72.864, 81.060],
-    ["M9", 162.464, 69.060], ["M9", 162.464, 75.060], ["M9", 162.464, 81.060],
-    ["M9", 168.064, 69.060], ["M9", 168.064, 75.060], ["M9", 168.064, 81.060],
-    ["M9", 173.664, 69.060], ["M9", 173.664, 75.060], ["M9", 173.664, 81.060],
+    ["M9", 14.422, 29.910], ["M9", 14.422, 35.910], ["M9", 14.422, 41.910],
+    ["M9", 17.363, 29.910], ["M9", 17.363, 35.910], ["M9", 17.363, 41.910],
+    ["M9", 20.304, 29.910], ["M9", 20.304, 35.910], ["M9", 20.304, 41.910],
+    ["M9", 23.245, 29.910], ["M9", 23.245, 35.910], ["M9", 23.245, 41.910],
+    ["M9", 26.186, 29.910], ["M9", 26.186, 35.910], ["M9", 26.186, 41.910],
+    ["M9", 114.422, 29.910], ["M9", 114.422, 35.910], ["M9", 114.422, 41.910],
+    ["M9", 117.363, 29.910], ["M9", 117.363, 35.910], ["M9", 117.363, 41.910],
+    ["M9", 120.304, 29.910], ["M9", 120.304, 35.910], ["M9", 120.304, 41.910],
+    ["M9", 123.245, 29.910], ["M9", 123.245, 35.910], ["M9", 123.245, 41.910],
+    ["M9", 126.186, 29.910], ["M9", 126.186, 35.910], ["M9", 126.186, 41.910],
+    ["M9", 214.422, 29.910], ["M9", 214.422, 35.910], ["M9", 214.422, 41.910],
+    ["M9", 217.363, 29.910], ["M9", 217.363, 35.910], ["M9", 217.363, 41.910],
+    ["M9", 220.304, 29.910], ["M9", 220.304, 35.910], ["M9", 220.304, 41.910],
+    ["M9", 223.245, 29.910], ["M9", 223.245, 35.910], ["M9", 223.245, 41.910],
+    ["M9", 226.186, 29.910], ["M9", 226.186, 35.910], ["M9", 226.186, 41.910],
+    ["M9", 64.422, 79.910], ["M9", 64.422, 85.910], ["M9", 64.422, 91.910],
+    ["M9", 67.363, 79.910], ["M9", 67.363, 85.910], ["M9", 67.363, 91.910],
+    ["M9", 70.304, 79.910], ["M9", 70.304, 85.910], ["M9", 70.304, 91.910],
+    ["M9", 73.245, 79.910], ["M9", 73.245, 85.910], ["M9", 73.245, 91.910],
+    ["M9", 76.186, 79.910], ["M9", 76.186, 85.910], ["M9", 76.186, 91.910],
+    ["M9", 164.422, 79.910], ["M9", 164.422, 85.910], ["M9", 164.422, 91.910],
+    ["M9", 167.363, 79.910], ["M9", 167.363, 85.910], ["M9", 167.363, 91.910],
+    ["M9", 170.304, 79.910], ["M9", 170.304, 85.910], ["M9", 170.304, 91.910],
+    ["M9", 173.245, 79.910], ["M9", 173.245, 85.910], ["M9", 173.245, 91.910],
+    ["M9", 176.186, 79.910], ["M9", 176.186, 85.910], ["M9", 176.186, 91.910],
 ]
 sources.VDD = [
-    ["M9", 16.864, 119.060], ["M9", 16.864, 125.060], ["M9", 16.864, 131.060],
-    ["M9", 22.464, 119.060], ["M9", 22.464, 125.060], ["M9", 22.464, 131.060],
-    ["M9", 28.064, 119.060], ["M9", 28.064, 125.060], ["M9", 28.064, 131.060],
-    ["M9", 117.664, 119.060], ["M9", 117.664, 125.060], ["M9", 117.664, 131.060],
-    ["M9", 123.264, 119.060], ["M9", 123.264, 125.060], ["M9", 123.264, 131.060],
-    ["M9", 212.864, 119.060], ["M9", 212.864, 125.060], ["M9", 212.864, 131.060],
-    ["M9", 218.464, 119.060], ["M9", 218.464, 125.060], ["M9", 218.464, 131.060],
-    ["M9", 224.064, 119.060], ["M9", 224.064, 125.060], ["M9", 224.064, 131.060],
+    ["M9", 14.422, 129.910], ["M9", 14.422, 135.910], ["M9", 14.422, 141.910],
+    ["M9", 17.363, 129.910], ["M9", 17.363, 135.910], ["M9", 17.363, 141.910],
+    ["M9", 20.304, 129.910], ["M9", 20.304, 135.910], ["M9", 20.304, 141.910],
+    ["M9", 23.245, 129.910], ["M9", 23.245, 135.910], ["M9", 23.245, 141.910],
+    ["M9", 26.186, 129.910], ["M9", 26.186, 135.910], ["M9", 26.186, 141.910],
+    ["M9", 164.422, 129.910], ["M9", 164.422, 135.910], ["M9", 164.422, 141.910],
+    ["M9", 167.363, 129.910], ["M9", 167.363, 135.910], ["M9", 167.363, 141.910],
+    ["M9", 170.304, 129.910], ["M9", 170.304, 135.910], ["M9", 170.304, 141.910],
+    ["M9", 173.245, 129.910], ["M9", 173.245, 135.910], ["M9", 173.245, 141.910],
+    ["M9", 176.186, 129.910], ["M9", 176.186, 135.910], ["M9", 176.186, 141.910],
 ]
 sources.VSS = [
-    ["M9", 64.464, 19.060], ["M9", 64.464, 25.060], ["M9", 64.464, 31.060],
-    ["M9", 70.064, 19.060], ["M9", 70.064, 25.060], ["M9", 70.064, 31.060],
-    ["M9", 75.664, 19.060], ["M9", 75.664, 25.060], ["M9", 75.664, 31.060],
-    ["M9", 165.264, 19.060], ["M9", 165.264, 25.060], ["M9", 165.264, 31.060],
-    ["M9", 170.864, 19.060], ["M9", 170.864, 25.060], ["M9", 170.864, 31.060],
-    ["M9", 176.464, 19.060], ["M9", 176.464, 25.060], ["M9", 176.464, 31.060],
-    ["M9", 14.064, 69.060], ["M9", 14.064, 75.060], ["M9", 14.064, 81.060],
-    ["M9", 19.664, 69.060], ["M9", 19.664, 75.060], ["M9", 19.664, 81.060],
-    ["M9", 25.264, 69.060], ["M9", 25.264, 75.060], ["M9", 25.264, 81.060],
-    ["M9", 114.864, 69.060], ["M9", 114.864, 75.060], ["M9", 114.864, 81.060],
-    ["M9", 120.464, 69.060], ["M9", 120.464, 75.060], ["M9", 120.464, 81.060],
-    ["M9", 126.064, 69.060], ["M9", 126.064, 75.060], ["M9", 126.064, 81.060],
-    ["M9", 215.664, 69.060], ["M9", 215.664, 75.060], ["M9", 215.664, 81.060],
-    ["M9", 221.264, 69.060], ["M9", 221.264, 75.060], ["M9", 221.264, 81.060],
-    ["M9", 226.864, 69.060], ["M9", 226.864, 75.060], ["M9", 226.864, 81.060],
-    ["M9", 64.464, 119.060], ["M9", 64.464, 125.060], ["M9", 64.464, 131.060],
-    ["M9", 70.064, 119.060], ["M9", 70.064, 125.060], ["M9", 70.064, 131.060],
-    ["M9", 75.664, 119.060], ["M9", 75.664, 125.060], ["M9", 75.664, 131.060],
-    ["M9", 165.264, 119.060], ["M9", 165.264, 125.060], ["M9", 165.264, 131.060],
-    ["M9", 170.864, 119.060], ["M9", 170.864, 125.060], ["M9", 170.864, 131.060],
-    ["M9", 176.464, 119.060], ["M9", 176.464, 125.060], ["M9", 176.464, 131.060],
+    ["M9", 64.422, 29.910], ["M9", 64.422, 35.910], ["M9", 64.422, 41.910],
+    ["M9", 67.363, 29.910], ["M9", 67.363, 35.910], ["M9", 67.363, 41.910],
+    ["M9", 70.304, 29.910], ["M9", 70.304, 35.910], ["M9", 70.304, 41.910],
+    ["M9", 73.245, 29.910], ["M9", 73.245, 35.910], ["M9", 73.245, 41.910],
+    ["M9", 76.186, 29.910], ["M9", 76.186, 35.910], ["M9", 76.186, 41.910],
+    ["M9", 164.422, 29.910], ["M9", 164.422, 35.910], ["M9", 164.422, 41.910],
+    ["M9", 167.363, 29.910], ["M9", 167.363, 35.910], ["M9", 167.363, 41.910],
+    ["M9", 170.304, 29.910], ["M9", 170.304, 35.910], ["M9", 170.304, 41.910],
+    ["M9", 173.245, 29.910], ["M9", 173.245, 35.910], ["M9", 173.245, 41.910],
+    ["M9", 176.186, 29.910], ["M9", 176.186, 35.910], ["M9", 176.186, 41.910],
+    ["M9", 14.422, 79.910], ["M9", 14.422, 85.910], ["M9", 14.422, 91.910],
+    ["M9", 17.363, 79.910], ["M9", 17.363, 85.910], ["M9", 17.363, 91.910],
+    ["M9", 20.304, 79.910], ["M9", 20.304, 85.910], ["M9", 20.304, 91.910],
+    ["M9", 23.245, 79.910], ["M9", 23.245, 85.910], ["M9", 23.245, 91.910],
+    ["M9", 26.186, 79.910], ["M9", 26.186, 85.910], ["M9", 26.186, 91.910],
+    ["M9", 114.422, 79.910], ["M9", 114.422, 85.910], ["M9", 114.422, 91.910],
+    ["M9", 117.363, 79.910], ["M9", 117.363, 85.910], ["M9", 117.363, 91.910],
+    ["M9", 120.304, 79.910], ["M9", 120.304, 85.910], ["M9", 120.304, 91.910],
+    ["M9", 123.245, 79.910], ["M9", 123.245, 85.910], ["M9", 123.245, 91.910],
+    ["M9", 126.186, 79.910], ["M9", 126.186, 85.910], ["M9", 126.186, 91.910],
+    ["M9", 214.422, 79.910], ["M9", 214.422, 85.910], ["M9", 214.422, 91.910],
+    ["M9", 217.363, 79.910], ["M9", 217.363, 85.910], ["M9", 217.363, 91.910],
+    ["M9", 220.304, 79.910], ["M9", 220.304, 85.910], ["M9", 220.304, 91.910],
+    ["M9", 223.245, 79.910], ["M9", 223.245, 85.910], ["M9", 223.245, 91.910],
+    ["M9", 226.186, 79.910], ["M9", 226.186, 85.910], ["M9", 226.186, 91.910],
+    ["M9", 64.422, 129.910], ["M9", 64.422, 135.910], ["M9", 64.422, 141.910],
+    ["M9", 67.363, 129.910], ["M9", 67.363, 135.910], ["M9", 67.363, 141.910],
+    ["M9", 70.304, 129.910], ["M9", 70.304, 135.910], ["M9", 70.304, 141.910],
+    ["M9", 73.245, 129.910], ["M9", 73.245, 135.910], ["M9", 73.245, 141.910],
+    ["M9", 76.186, 129.910], ["M9", 76.186, 135.910], ["M9", 76.186, 141.910],
+    ["M9", 114.422, 129.910], ["M9", 114.422, 135.910], ["M9", 114.422, 141.910],
+    ["M9", 117.363, 129.910], ["M9", 117.363, 135.910], ["M9", 117.363, 141.910],
+    ["M9", 120.304, 129.910], ["M9", 120.304, 135.910], ["M9", 120.304, 141.910],
+    ["M9", 123.245, 129.910], ["M9", 123.245, 135.910], ["M9", 123.245, 141.910],
+    ["M9", 126.186, 129.910], ["M9", 126.186, 135.910], ["M9", 126.186, 141.910],
+    ["M9", 214.422, 129.910], ["M9", 214.422, 135.910], ["M9", 214.422, 141.910],
+    ["M9", 217.363, 129.910], ["M9", 217.363, 135.910], ["M9", 217.363, 141.910],
+    ["M9", 220.304, 129.910], ["M9", 220.304, 135.910], ["M9", 220.304, 141.910],
+    ["M9", 223.245, 129.910], ["M9", 223.245, 135.910], ["M9", 223.245, 141.910],
+    ["M9", 226.186, 129.910], ["M9", 226.186, 135.910], ["M9", 226.186, 141.910],
 ]
 
 # Peak power of one partition, from the partition's whole sign-off on its

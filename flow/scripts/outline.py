@@ -24,6 +24,13 @@ COLUMN = 19 * X_GRID
 CHANNEL = 7 * X_GRID
 STRIP = 12 * ROW
 
+BUMP_PITCH = 50.0
+BUMP_PAD = 16.0
+
+# VDD feeds about a twentieth of the power, so the band's row of bumps gives
+# it two pads, one beside the west column, and VSS the rest
+BAND_VDD_COLUMNS = (0, 3)
+
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w.$\[\]]*)\s*\($")
@@ -89,6 +96,10 @@ def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def snap_near(value, step):
+    return round(value / step) * step
+
+
 def band_for(part_height, part_core_area):
     core_width = part_core_area / (part_height - 2 * PART_MARGIN)
     part_width = core_width + 2 * PART_MARGIN
@@ -144,6 +155,17 @@ def main():
     part_y = TOP_MARGIN_Y + STRIP
     part_x = [TOP_MARGIN_X + COLUMN + index * (part_width + CHANNEL) for index in range(4)]
 
+    # Centre the bump columns on the die and the two bump rows over the
+    # partitions on their row, keeping the third row's pads inside the die
+    bump_columns = int((die_width - BUMP_PAD) // BUMP_PITCH) + 1
+    bump_x0 = snap_near((die_width - (bump_columns - 1) * BUMP_PITCH) / 2, X_GRID)
+    part_top = part_y + part_height
+    bump_y0 = snap_near(min(part_y + part_height / 2 - BUMP_PITCH / 2,
+                            die_height - TOP_MARGIN_Y - BUMP_PAD / 2 - 2 * BUMP_PITCH), ROW)
+    if (bump_y0 - BUMP_PAD / 2 < part_y or bump_y0 + BUMP_PITCH + BUMP_PAD / 2 > part_top
+            or bump_y0 + 2 * BUMP_PITCH - BUMP_PAD / 2 < part_top):
+        sys.exit("outline: the bump rows at y %.3f do not fit two over the partitions and one in the band" % bump_y0)
+
     part_core = (part_width - 2 * PART_MARGIN) * (part_height - 2 * PART_MARGIN)
     band_area = band * (die_width - 2 * TOP_MARGIN_X)
     column_area = COLUMN * part_height
@@ -169,6 +191,8 @@ def main():
         ("band and column utilization",
          (top["scan_area"] - top["strip_area"]) / (band_area + column_area)),
         ("strip utilization", top["strip_area"] / strip_area),
+        ("bump columns", bump_columns),
+        ("first bump um", "%.3f, %.3f" % (bump_x0, bump_y0)),
     ]
 
     with open(args.report, "w") as report:
@@ -186,11 +210,14 @@ def main():
             "column": COLUMN, "channel": CHANNEL, "strip": STRIP, "band": band,
             "part_y": part_y,
             "part_utilization": PART_UTILIZATION, "top_utilization": TOP_UTILIZATION,
+            "bump_pitch": BUMP_PITCH, "bump_pad": BUMP_PAD, "bump_columns": bump_columns,
+            "bump_x0": bump_x0, "bump_y0": bump_y0,
         }
         for index, x in enumerate(part_x):
             values["part_x%d" % index] = x
         for name, value in values.items():
             out.write("set ::outline(%s) %.3f\n" % (name, value))
+        out.write("set ::outline(band_vdd_columns) {%s}\n" % " ".join(str(column) for column in BAND_VDD_COLUMNS))
 
 
 if __name__ == "__main__":

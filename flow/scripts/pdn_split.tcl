@@ -223,6 +223,79 @@ dict for {place vias} $stacks {
   }
 }
 
+# Give the M9 straps under each VSS pad to VSS for the pad's row. Over the
+# partitions VDDX and VSS pads alternate along each row and column of bumps,
+# and in the band VDD has the outline's two pads and VSS the others, so that
+# every pad covers the five straps of its column with its own net.
+set vss_wire [lindex [$vss getSWires] 0]
+set pitch [expr {round($::outline(bump_pitch) * $dbu)}]
+set reach [expr {round($::outline(bump_pad) / 2 * $dbu)}]
+set bump_x0 [expr {round($::outline(bump_x0) * $dbu)}]
+set row_split [expr {round(($::outline(bump_y0) + $::outline(bump_pitch) / 2) * $dbu)}]
+set bounds [list [list -1 [expr {$row_split - $gap / 2}]] \
+  [list [expr {$row_split + $gap / 2}] $split_y] [list $split_y [[$block getDieArea] yMax]]]
+set given 0
+set vias_moved 0
+for {set column 0} {$column < round($::outline(bump_columns))} {incr column} {
+  set x [expr {$bump_x0 + $column * $pitch}]
+  foreach row {0 1 2} from [list $vddx $vddx $vdd] {
+    set pad_net [expr {$row < 2 ? (($row + $column) % 2 ? "VSS" : "VDDX") : ($column in $::outline(band_vdd_columns) ? "VDD" : "VSS")}]
+    if {$pad_net ne "VSS"} {
+      continue
+    }
+    lassign [lindex $bounds $row] low high
+    set from_wire [lindex [$from getSWires] 0]
+    foreach box [straps_of $from $m9] {
+      if {[$box xMin] < $x - $reach || [$box xMax] > $x + $reach} {
+        continue
+      }
+      set part_low [expr {max([$box yMin], $low)}]
+      set part_high [expr {min([$box yMax], $high)}]
+      if {$part_low >= $part_high} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$y1 < $part_low - $gap} {
+        odb::dbSBox_create $from_wire $m9 $x1 $y1 $x2 [expr {$part_low - $gap}] STRIPE
+      }
+      if {$y2 > $part_high + $gap} {
+        odb::dbSBox_create $from_wire $m9 $x1 [expr {$part_high + $gap}] $x2 $y2 STRIPE
+      }
+      odb::dbSBox_create $vss_wire $m9 $x1 $part_low $x2 $part_high STRIPE
+      odb::dbSBox_destroy $box
+      incr given
+
+      # Move the strap's vias of that stretch to the VSS straps of M8 below it
+      foreach via [vias_of $from] {
+        lassign [centre $via] via_x via_y
+        if {[via_layers $via] eq {M8 M9} && $via_x > $x1 && $via_x < $x2
+            && [$via yMax] > $part_low - $gap && [$via yMin] < $part_high + $gap} {
+          odb::dbSBox_destroy $via
+        }
+      }
+      foreach strap [straps_of $vss $m8] {
+        set via_x [expr {($x1 + $x2) / 2}]
+        set via_y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+        set key "M8-M9-[expr {[$strap yMax] - [$strap yMin]}]"
+        if {[$strap yMin] < $part_low || [$strap yMax] > $part_high || $via_x < [$strap xMin] || $via_x > [$strap xMax]} {
+          continue
+        }
+        if {![dict exists $models $key]} {
+          error "grid: no VSS via $key to copy"
+        }
+        set model [dict get $models $key]
+        if {[$model getBlockVia] ne "NULL"} {
+          odb::dbSBox_create $vss_wire [$model getBlockVia] $via_x $via_y STRIPE
+        } else {
+          odb::dbSBox_create $vss_wire [$model getTechVia] $via_x $via_y STRIPE
+        }
+        incr vias_moved
+      }
+    }
+  }
+}
+puts "grid: $given M9 strap stretches under VSS pads given to VSS, with $vias_moved M8 to M9 vias"
+
 # Join VDD's M9 and M8 straps, and its M5 and M8 straps, where they cross
 # and no via stands yet
 set taken {}

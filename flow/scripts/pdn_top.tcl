@@ -33,11 +33,28 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset 0
 set band_offset [expr {$::outline(part_y) + $::outline(part_height) - $core_y + 0.5}]
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $band_offset -nets {VSS VDD}
 
-# Run M9 straps over the whole die, three of VDDX and one of VDD to four of
-# VSS. The VDD straps cross the partitions to feed the south strip, which has
-# no bump. The step after the grid gives VDD the VDDX straps' part over the
-# band and the west column too.
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 22.4 -offset 2.0 -nets {VSS VDDX VSS VDDX VSS VDDX VSS VDD}
+# Run M9 straps over the whole die in one pattern a bump column, 17 straps in
+# 50 um, each as wide as the 1 um spacing that long M8 and M9 edges need
+# leaves. The step after the grid gives the five under each pad to the pad's
+# own net. Between pads VSS has seven straps, VDDX four and VDD one, which
+# crosses the partitions to feed the south strip, which has no bump. VSS
+# carries the most current and its south-east and south-west corners stand
+# farthest from its pads. The same
+# step gives VDD the VDDX straps' part over the band and the west column too.
+set m9_width 1.94
+set m9_step [expr {round($::outline(bump_pitch) / 17 * 1000) / 1000.0}]
+set core_x [lindex [ord::get_core_area] 0]
+set first [expr {int(ceil(($core_x + 0.2 + $m9_width / 2 - $::outline(bump_x0)) / $m9_step))}]
+set gap_nets {-8 VDDX -7 VSS -6 VDDX -5 VSS -4 VDDX -3 VSS 3 VSS 4 VDDX 5 VSS 6 VDD 7 VSS 8 VSS}
+set m9_nets {}
+for {set index 0} {$index < 17} {incr index} {
+  set k [expr {$first + $index}]
+  set k [expr {$k > 8 ? $k - 17 : ($k < -8 ? $k + 17 : $k)}]
+  lappend m9_nets [expr {abs($k) <= 2 ? "VDDX" : [dict get $gap_nets $k]}]
+}
+set m9_offset [expr {$::outline(bump_x0) + $first * $m9_step - $core_x}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
+  -pitch $::outline(bump_pitch) -offset $m9_offset -nets $m9_nets
 
 # Keep each via stack from M5 to M8 to a few rows of cuts, because its M6 pad
 # otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um
