@@ -458,9 +458,10 @@ the sequencer enters ``LOST`` stays offered until it is transferred, as the
 request port's rule requires. Sectors in flight are lost and
 their barriers do not complete. Only a core reset leaves ``LOST``.
 
-While the clamps are asserted every partition output reads 0 at the top: the
-shared-memory ports are idle, no commit or credit arrives, and ``BIST`` fail bits
-read 1 for a clamped partition.
+While the clamps are asserted every partition output reads 0 at the top, except
+the partition's ``BIST`` fail bit, which reads 1. The shared-memory ports are
+idle, no commit or credit arrives, and a clamped partition reports a failed
+memory test.
 
 Resets
 ------

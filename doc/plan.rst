@@ -311,13 +311,16 @@ power, measured in its own sign-off on the BF16 workload, is therefore entered a
 the partition's draw in the top's power settings (52.74 mW, run part-route-7),
 and the top's VDDX current must equal the four partitions' sum.
 
-Over the partitions the top's M8 and M9 carry VDDX and VSS alone, and dense M7
-straps join each partition's M6 pins to them. VDD has M8 and M9 straps over the
-band and the west column. Straps of 1 um or more must stand 1 um apart on M8 and
-M9, so two supplies can have at most a third of a layer each. The four
-partitions draw about 300 mA through five VDDX bumps, and the spread from each
-bump across the mesh takes most of the top's share. The flow's notes give the
-widths and pitches (Top).
+Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7
+straps join each partition's M6 pins to it. M9 follows the bumps: in each
+50 um bump column the five straps under a pad carry the pad's net, and between
+pads VSS has seven straps, VDDX four and VDD one, which crosses the partitions
+to feed the south strip (0.9 mW). Over the partitions VDDX and VSS pads
+alternate along each row and column, two rows centred on the partitions, and
+in the band VDD has two pads, one beside the west column, and VSS three, so
+VDDX has five pads, VSS eight and VDD two. Long straps must stand 1 um apart
+on M8 and M9 whatever their width, so a narrower strap gives its net less of a
+layer. The flow's notes give the widths and pitches (Top).
 
 Test
 ----

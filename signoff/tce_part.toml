@@ -89,14 +89,14 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.409]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.409]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
