@@ -45,4 +45,5 @@ outline52-part                tce_part   6 final      +25.3   0.0       not     
 outline52-a0                  tce_top    5_1 grt      not     not       not     4,781     not       not             Top at 52%
 outline52-a1                  tce_top    5_1 grt      not     not       not     2,718     not       not             Top at 52%
 outline52-a2                  tce_top    5_1 grt      not     not       not     787,062   not       not             Top at 52%
+outline52-a2b                 tce_top    5_1 grt      -269.6  -205,398  +10.0   384,618   not       not             Top at 52%
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

@@ -8,7 +8,9 @@ of 53.568 x 117.45 um (6,291.6 um2, 53.6%), a band of 22.95 um and a column of
 8.21 um. The partition was routed in that shape and its views written. The top
 was taken to global routing three times, and each run was judged there. None
 reached a route without overflow, so the top stays at 38% for this pass and
-the die area is listed in the sign-off's pending list.
+the die area is listed in the sign-off's pending list. Placement by data flow
+was tried twice, the second time with the regions taken off after global
+placement.
 
 Counting the band's crossings
 -----------------------------
@@ -28,22 +30,25 @@ of 0.25, so about three quarters of them can be used::
 Attempts
 --------
 
-==========================  ============  ===============  =====================  =====================
-figure                      top-route-6   outline52-a0     outline52-a1           outline52-a2
-==========================  ============  ===============  =====================  =====================
-band and column             38%           52%              52%                    52%
-change                      none          none             band grid thinned      placement by data
-                                                                                  flow in regions
-overflow, tracks (M2, M4,   0 short       4,781 (1,402,    2,718 (671, 936,       787,062
-M6)                                       1,859, 1,506)    1,104)
-tightest gcell area         under 100%    120%, 3.1% of    113%, 2.7% of the die
-                                          the die over     over 100%
+==========================  ============  ===============  =====================  =====================  =====================
+figure                      top-route-6   outline52-a0     outline52-a1           outline52-a2           outline52-a2b
+==========================  ============  ===============  =====================  =====================  =====================
+band and column             38%           52%              52%                    52%                    52%
+change                      none          none             band grid thinned      placement by data      as a2 with the
+                                                                                  flow in regions        regions taken off
+                                                                                                         after global
+                                                                                                         placement
+worst setup after the tree  not judged    not judged       not judged             not judged             -269.6 ps (SS)
+overflow, tracks (M2, M4,   0 short       4,781 (1,402,    2,718 (671, 936,       787,062                384,618 (123,317,
+M6)                                       1,859, 1,506)    1,104)                                        114,125, 116,194)
+tightest gcell area         under 100%    120%, 3.1% of    113%, 2.7% of the die                         3,864%, 35.7% of the
+                                          the die over     over 100%                                     die over 100%
                                           100%
-worst cut                   none          80.9 um, 933     35.9 um, 907 nets
-                                          nets
-free tracks at a strap      none          1,137 (M2 510,   1,257 (M2 510, M4
+worst cut                   none          80.9 um, 933     35.9 um, 907 nets                             115.9 um, 2,809 nets
+                                          nets                                                           (placed)
+free tracks at a strap      none          1,137 (M2 510,   1,257 (M2 510, M4                             1,258
 column (of 1,473)                         M4 351, M6 276)  414, M6 333)
-==========================  ============  ===============  =====================  =====================
+==========================  ============  ===============  =====================  =====================  =====================
 
 The runs outline52-a0 and outline52-a1 were judged at global routing
 (stage ``5_1_grt``, four threads). The partition of this shape reached GDS in
@@ -91,16 +96,36 @@ outline52-a2, placement by data flow
   regions to leave a share of each slice free, or to give the tree's and
   repair's buffers to the region of their loads.
 
+outline52-a2b, placement by data flow with room left
+  The same slices steer global placement only. The step after global
+  placement takes every cell out of its slice and removes the regions, so the
+  tree, repair and legalization use the whole band. The placed band was cut
+  as planned, but the slices cost timing: global placement's timing-driven
+  passes ended with a worst slack of -460 ps, and the tree's repair ended at
+  -269.6 ps at the slow corner (total -205 ns) after inserting 25,220 buffers
+  and 1,248 hold buffers. The band then held 94.9% of its free sites, and
+  detailed placement after global routing failed 12,467 sites short
+  (DPL-0036). The crossings grew, not fell: at the middle cut (115.9 um)
+  2,809 nets cross for 1,258 free tracks, among them the tracker's 551 and
+  the passing bus's 448, because the tracker's entries stand on both sides of
+  the first passing stage and every entry's nets reach the request unit and
+  the release logic. Global routing overflowed by 384,618 tracks. Slicing
+  the band by units therefore lengthens the paths that the free placement
+  keeps short, and it is not a way to 52%.
+
 The picture ``doc/images/tce_top_outline52_grid.png`` shows outline52-a1
 after global routing.
 
 What is open
 ------------
 
-Two attempts, both well founded and both short of a clean global route, are
-recorded. The third, placement by data flow, failed on its own regions and
-measured nothing about the crossings, so the
-top's die area stays a pending item with the best figure (2,718 tracks of
-overflow at 52%) rather than a settled miss. The crossing buses themselves
-(the barrier unit's commit and completion nets and the reorder control's
-per-entry vectors) have not been examined in the RTL.
+Three different attempts at 52% are recorded: the grid of top-route-6, the
+band's grid thinned, and placement by data flow (twice, the second with room
+for the tree and repair). The best is outline52-a1, with 2,718 tracks of
+overflow and 2.7% of the die over the router's capacity, and what limits it
+is the count of nets that must cross the band's middle (907 at its worst cut
+against about 940 usable tracks) on three horizontal layers in a band of
+22.95 um. The top therefore stays at 38%, as a pending item. The crossing
+buses themselves (the barrier unit's commit and completion nets and the
+reorder control's per-entry vectors) were not examined in the RTL, and an RTL
+change is the remaining way to 52%.
