@@ -131,9 +131,22 @@ proc measure {} {
     }
   }
 
+  # Count the limit misses with the test ports free, because sign-off holds
+  # the scan enable's tree to the slew limit in every mode, and read the
+  # constraints and wires again after
+  set test_ports [get_ports -quiet {scan_en scan_mode}]
+  if {[llength $test_ports] > 0} {
+    unset_case_analysis $test_ports
+  }
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
+  if {[llength $test_ports] > 0} {
+    read_sdc $::env(TREE_SDC_FILE)
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef_file
+    }
+  }
   foreach limit {slew capacitance fanout} {
     if {[dict get $figures $limit] > 0} {
       lappend misses "[dict get $figures $limit] $limit violators"
@@ -327,7 +340,14 @@ while {[llength $misses] > 0 && $round < $rounds} {
   }
 
   if {$limits > 0} {
+    set test_ports [get_ports -quiet {scan_en scan_mode}]
+    if {[llength $test_ports] > 0} {
+      unset_case_analysis $test_ports
+    }
     repair_design_helper
+    if {[llength $test_ports] > 0} {
+      read_sdc $::env(TREE_SDC_FILE)
+    }
   }
   if {$setup_miss} {
     repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS]
