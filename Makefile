@@ -109,14 +109,16 @@ check-isolation:
 	  --lef $(ISOLATION_LEFS) $(ISOLATION_FLAGS)
 
 # Rebuild both levels to GDS, sign each off and run the project's own checks
-# of the layout. Every step runs to its end before the target fails.
+# of the layout. Every step runs to its end before the target fails. A
+# release run gives SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?=
 signoff: route-part route-top
 	@status=0; \
-	signoff run signoff/tce_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tce_part-full || status=1; \
+	signoff run signoff/tce_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tce_part-full || status=1; \
 	$(MAKE) --no-print-directory scan-part || status=1; \
 	python3 scripts/bump_sources.py --outline $(BUILD)/flow/outline.tcl --def $(BUILD)/tce_top/2_4_floorplan_pdn.def \
 	  --toml signoff/tce_top.toml --check || status=1; \
-	signoff run signoff/tce_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tce_top-full || status=1; \
+	signoff run signoff/tce_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tce_top-full || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory check-isolation || status=1; \
