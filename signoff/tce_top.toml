@@ -75,11 +75,16 @@ sources.VDD = [
     ["M9", 20.304, 129.910], ["M9", 20.304, 135.910], ["M9", 20.304, 141.910],
     ["M9", 23.245, 129.910], ["M9", 23.245, 135.910], ["M9", 23.245, 141.910],
     ["M9", 26.186, 129.910], ["M9", 26.186, 135.910], ["M9", 26.186, 141.910],
-    ["M9", 164.422, 129.910], ["M9", 164.422, 135.910], ["M9", 164.422, 141.910],
-    ["M9", 167.363, 129.910], ["M9", 167.363, 135.910], ["M9", 167.363, 141.910],
-    ["M9", 170.304, 129.910], ["M9", 170.304, 135.910], ["M9", 170.304, 141.910],
-    ["M9", 173.245, 129.910], ["M9", 173.245, 135.910], ["M9", 173.245, 141.910],
-    ["M9", 176.186, 129.910], ["M9", 176.186, 135.910], ["M9", 176.186, 141.910],
+    ["M9", 114.422, 129.910], ["M9", 114.422, 135.910], ["M9", 114.422, 141.910],
+    ["M9", 117.363, 129.910], ["M9", 117.363, 135.910], ["M9", 117.363, 141.910],
+    ["M9", 120.304, 129.910], ["M9", 120.304, 135.910], ["M9", 120.304, 141.910],
+    ["M9", 123.245, 129.910], ["M9", 123.245, 135.910], ["M9", 123.245, 141.910],
+    ["M9", 126.186, 129.910], ["M9", 126.186, 135.910], ["M9", 126.186, 141.910],
+    ["M9", 214.422, 129.910], ["M9", 214.422, 135.910], ["M9", 214.422, 141.910],
+    ["M9", 217.363, 129.910], ["M9", 217.363, 135.910], ["M9", 217.363, 141.910],
+    ["M9", 220.304, 129.910], ["M9", 220.304, 135.910], ["M9", 220.304, 141.910],
+    ["M9", 223.245, 129.910], ["M9", 223.245, 135.910], ["M9", 223.245, 141.910],
+    ["M9", 226.186, 129.910], ["M9", 226.186, 135.910], ["M9", 226.186, 141.910],
 ]
 sources.VSS = [
     ["M9", 64.422, 29.910], ["M9", 64.422, 35.910], ["M9", 64.422, 41.910],
@@ -112,16 +117,11 @@ sources.VSS = [
     ["M9", 70.304, 129.910], ["M9", 70.304, 135.910], ["M9", 70.304, 141.910],
     ["M9", 73.245, 129.910], ["M9", 73.245, 135.910], ["M9", 73.245, 141.910],
     ["M9", 76.186, 129.910], ["M9", 76.186, 135.910], ["M9", 76.186, 141.910],
-    ["M9", 114.422, 129.910], ["M9", 114.422, 135.910], ["M9", 114.422, 141.910],
-    ["M9", 117.363, 129.910], ["M9", 117.363, 135.910], ["M9", 117.363, 141.910],
-    ["M9", 120.304, 129.910], ["M9", 120.304, 135.910], ["M9", 120.304, 141.910],
-    ["M9", 123.245, 129.910], ["M9", 123.245, 135.910], ["M9", 123.245, 141.910],
-    ["M9", 126.186, 129.910], ["M9", 126.186, 135.910], ["M9", 126.186, 141.910],
-    ["M9", 214.422, 129.910], ["M9", 214.422, 135.910], ["M9", 214.422, 141.910],
-    ["M9", 217.363, 129.910], ["M9", 217.363, 135.910], ["M9", 217.363, 141.910],
-    ["M9", 220.304, 129.910], ["M9", 220.304, 135.910], ["M9", 220.304, 141.910],
-    ["M9", 223.245, 129.910], ["M9", 223.245, 135.910], ["M9", 223.245, 141.910],
-    ["M9", 226.186, 129.910], ["M9", 226.186, 135.910], ["M9", 226.186, 141.910],
+    ["M9", 164.422, 129.910], ["M9", 164.422, 135.910], ["M9", 164.422, 141.910],
+    ["M9", 167.363, 129.910], ["M9", 167.363, 135.910], ["M9", 167.363, 141.910],
+    ["M9", 170.304, 129.910], ["M9", 170.304, 135.910], ["M9", 170.304, 141.910],
+    ["M9", 173.245, 129.910], ["M9", 173.245, 135.910], ["M9", 173.245, 141.910],
+    ["M9", 176.186, 129.910], ["M9", 176.186, 135.910], ["M9", 176.186, 141.910],
 ]
 
 # Peak power of one partition, from the partition's whole sign-off on its

@@ -27,9 +27,10 @@ STRIP = 12 * ROW
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 
-# VDD feeds about a twentieth of the power, so the band's row of bumps gives
-# it two pads, one beside the west column, and VSS the rest
-BAND_VDD_COLUMNS = (0, 3)
+# VDD feeds the band, the west column and the south strip over long straps,
+# so the band's row of bumps gives it the first, middle and last pads and VSS
+# the two between
+BAND_VDD_COLUMNS = (0, 2, 4)
 
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 

@@ -36,16 +36,15 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $
 # Run M9 straps over the whole die in one pattern a bump column, 17 straps in
 # 50 um, each as wide as the 1 um spacing that long M8 and M9 edges need
 # leaves. The step after the grid gives the five under each pad to the pad's
-# own net. Between pads VSS has seven straps, VDDX four and VDD one, which
-# crosses the partitions to feed the south strip, which has no bump. VSS
-# carries the most current and its south-east and south-west corners stand
-# farthest from its pads. The same
-# step gives VDD the VDDX straps' part over the band and the west column too.
+# own net. Between pads VSS has six straps, VDDX four and VDD two, which
+# cross the partitions to feed the south strip, which has no bump and whose
+# clamps and port buffers draw about 1 mW. The same step gives VDD the VDDX
+# straps' part over the band and the west column too.
 set m9_width 1.94
 set m9_step [expr {round($::outline(bump_pitch) / 17 * 1000) / 1000.0}]
 set core_x [lindex [ord::get_core_area] 0]
 set first [expr {int(ceil(($core_x + 0.2 + $m9_width / 2 - $::outline(bump_x0)) / $m9_step))}]
-set gap_nets {-8 VDDX -7 VSS -6 VDDX -5 VSS -4 VDDX -3 VSS 3 VSS 4 VDDX 5 VSS 6 VDD 7 VSS 8 VSS}
+set gap_nets {-8 VDDX -7 VDD -6 VDDX -5 VSS -4 VSS -3 VSS 3 VSS 4 VDD 5 VDDX 6 VSS 7 VDDX 8 VSS}
 set m9_nets {}
 for {set index 0} {$index < 17} {incr index} {
   set k [expr {$first + $index}]
