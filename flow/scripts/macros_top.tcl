@@ -53,20 +53,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "partitions: $fenced clamps fenced into the south strip"
 
-# Fence the sequencer's clamp registers of the shared-memory ports into the
-# strip with their clamps, so that each register's enable tree stays in the
-# strip and only its own input crosses the die
-set registers 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_pwr\.clamp_q\\?\[[0-3]\\?\]} [$inst getName]]} {
-    $clamps addInst $inst
-    incr registers
-  }
-}
-if {$registers != 4} {
-  error "partitions: found $registers clamp registers of the shared-memory ports, not 4"
-}
-puts "partitions: $registers clamp registers fenced into the south strip"
 
 # Fence each partition's other clamps into the band's two lowest rows above
 # the partition's output pins. Their input nets are kept from repair, so a

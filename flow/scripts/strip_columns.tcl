@@ -73,3 +73,44 @@ foreach pair [lsort -integer -index 0 $pairs] {
   }
 }
 puts "strip: $placed clamps and port buffers stood under their [llength $pairs] ports in [dict size $cursors] rows"
+
+# Stand each copy of the sequencer's clamp register in the band's lowest
+# row, straight above the middle of its partition's clamps. The clock tree
+# reaches it there with the band's registers, and its enable runs down over
+# the partition on M7.
+set project [file normalize [file dirname [info script]]/../..]
+source $project/build/flow/outline.tcl
+set band_low [expr {round(($::outline(part_y) + $::outline(part_height)) * [$block getDbUnitsPerMicron])}]
+set band_row ""
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y >= $band_low && ($band_row eq "" || $row_y < $band_row)} {
+    set band_row $row_y
+  }
+}
+set registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pwr\.clamp_q\\?\[([0-3])\\?\]} [$inst getName] -> part]} {
+    continue
+  }
+  set sum_x 0
+  set count 0
+  foreach pair $pairs {
+    lassign $pair port_x clamp buffer
+    if {[regexp {^u_iso\.g_part\\?\[([0-3])\\?\]} [$clamp getName] -> clamp_part] && $clamp_part == $part} {
+      incr sum_x [lindex [$clamp getLocation] 0]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "strip: no clamp of partition $part for [$inst getName]"
+  }
+  set x [expr {[$box xMin] + (($sum_x / $count - [$box xMin]) / $site_width) * $site_width}]
+  $inst setLocation $x $band_row
+  $inst setPlacementStatus PLACED
+  incr registers
+  puts "strip: [$inst getName] stood in the band above the middle of its $count clamps"
+}
+if {$registers != 4} {
+  error "strip: found $registers copies of the clamp register, not 4"
+}
