@@ -87,9 +87,13 @@ line or figure that showed the case.
 ====  ========  ==============================================================  ==============================================================  ================================
 id    severity  failing case                                                    fix                                                             covered by
 ====  ========  ==============================================================  ==============================================================  ================================
-L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  The band and column are sized at 38%, which gives a band of     global route of the top (no
-                it on 1,128 horizontal tracks (GRT-1285, overflow 6,589, 22     31.32 um. The requirement's 52% is not met, and the plan says   gcell edge without a free
-                shorts after routing).                                          so (Derived sizes).                                             track), top ``routing``
+L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  Not fixed. The band and column stand at 38% (a band of          global route of the top (no
+                it on 1,128 horizontal tracks (GRT-1285, overflow 6,589, 22     31.32 um), a miss of the requirement's 52% that the pending     gcell edge without a free
+                shorts after routing).                                          list holds with its best figure. Three attempts at 52% missed   track), top ``routing``,
+                                                                                at global route: the grid as it was (4,781 tracks over), the    top ``goals`` (open)
+                                                                                band's grid thinned (2,718, the best) and placement by data
+                                                                                flow in slices (384,618, with 2,809 nets at the middle cut).
+                                                                                The crossing buses in the RTL were not changed.
 L2    serious   The stray-return check selected the pending bit of the          The lookup is made a cycle ahead from the port's tag, in the    top ``slack``, bench ``errors``
                 captured tag through a 96-way select into the partitions'       pending bits' next value, by a decoded AND-OR in two steps,
                 ``ret_valid`` (-173.8 ps).                                      and registered, so ``ret_valid`` is an AND of two registers.
@@ -97,9 +101,10 @@ L2    serious   The stray-return check selected the pending bit of the          
 L3    serious   One clamp register drove all 1,512 shared-memory clamps along   The sequencer keeps a copy of the clamp register for each       top ``slack``, bench ``power``
                 the 240 um strip (-264 ps to ``smem3_data``).                   partition's shared-memory clamps, standing above them, with
                                                                                 the same next state.
-L4    serious   The M8 and M9 mesh carried VDD over the partitions, and the     Over the partitions M8 and M9 carry VDDX and VSS alone, with    top ``ir`` (open, see the
-                west column's VDD had no strap above M5 (VDDX 5.91%, then       dense M7 over each partition. VDD takes the VDDX straps' part   pending list)
-                VDD 9.50%).                                                     over the band and the west column.
+L4    serious   The M8 and M9 mesh carried VDD over the partitions, and the     Over the partitions M8 carries VDDX and VSS alone, with dense   top ``ir`` (open, see the
+                west column's VDD had no strap above M5 (VDDX 5.91%, then       M7 over each partition, and M9 follows the bumps, with two VDD  pending list), ``make flat-ir``
+                VDD 9.50%).                                                     straps a bump column for the south strip. VDD takes the VDDX
+                                                                                straps' part over the band and the west column.
 L5    minor     A return-data clock gate of 128 registers was clocked 160 ps    Each quarter has four gates of 32 registers.                    top ``slack``
                 before them, and its enable from the port missed its gating
                 check (-42 ps).

@@ -94,8 +94,9 @@ Supplies and bumps
 supply   feeds                                            switched             grid at the top
 =======  ===============================================  ===================  ===========================================
 VDD      every cell of the top, the clamps and the        never                M8 and M9 over the band and the west
-         passing bus included                                                  column, M8 over the south strip, and M9
-                                                                               straps across the partitions to the strip
+         passing bus included                                                  column, M8 over the south strip, and two
+                                                                               M9 straps a bump column across the
+                                                                               partitions to the strip
 VDDX     the four partitions                              by the board         M8 and M9 over the partitions' row, dense
                                                                                M7 over each partition to its M6 pins
 VSS      both levels                                      never                M8 and M9 over the whole die
@@ -108,16 +109,19 @@ clamps are library AND and OR cells in the top's always-on rows, on every
 partition output. The strap widths and pitches are in the layout flow notes
 (Power grid, and Top).
 
-The top's IR-drop analysis takes its sources from bumps on a 50 um grid,
-centred on the die, with as many columns and rows as fit with a 16 um pad
-inside the die. The bumps alternate in a checkerboard. A bump whose row and
-column numbers add up to an odd number is VSS. The others are VDDX where they
-stand over the partitions' row and VDD elsewhere. Each bump feeds every M9
-strap of its net under its pad, at its centre row and 6 um above and below.
-``make bumps`` writes these sources from the grid and prints every bump with
-its position and net, and ``make signoff`` fails when the sources no longer
-match the grid. Your package must put its bumps at these positions, or the
-top's IR analysis must be run again on yours.
+The top's IR-drop analysis takes its sources from bumps on a 50 um grid of
+five columns, centred on the die, and three rows: two over the partitions,
+centred on them, and one in the band. Over the partitions VDDX and VSS
+alternate along each row and column, starting with VDDX at the south-west
+bump. In the band's row the first, middle and last bumps are VDD and the two
+between VSS, so VDDX has five bumps, VSS seven and VDD three. The top's
+M9 straps follow this plan: in each bump column the five straps under the
+16 um pad carry the pad's net. Each bump feeds every M9 strap under its pad,
+at its centre row and 6 um above and below. ``make bumps`` writes these
+sources from the grid and prints every bump with its position and net, and
+``make signoff`` fails when the sources no longer match the grid or a pad
+covers a strap of another net. Your package must put its bumps at these
+positions, or the top's IR analysis must be run again on yours.
 
 Peak power is BF16 expansion of random data, with 2.0 mW counted for each
 128x64 register file and 1.4 mW for each 64x64.

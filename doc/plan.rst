@@ -314,11 +314,11 @@ and the top's VDDX current must equal the four partitions' sum.
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7
 straps join each partition's M6 pins to it. M9 follows the bumps: in each
 50 um bump column the five straps under a pad carry the pad's net, and between
-pads VSS has seven straps, VDDX four and VDD one, which crosses the partitions
-to feed the south strip (0.9 mW). Over the partitions VDDX and VSS pads
-alternate along each row and column, two rows centred on the partitions, and
-in the band VDD has two pads, one beside the west column, and VSS three, so
-VDDX has five pads, VSS eight and VDD two. Long straps must stand 1 um apart
+pads VSS has six straps, VDDX four and VDD two, which cross the partitions to
+feed the south strip (0.9 mW). Over the partitions VDDX and VSS pads alternate
+along each row and column, two rows centred on the partitions, and in the band
+VDD has the first, middle and last pads and VSS the two between, so VDDX has
+five pads, VSS seven and VDD three. Long straps must stand 1 um apart
 on M8 and M9 whatever their width, so a narrower strap gives its net less of a
 layer. The flow's notes give the widths and pitches (Top).
 

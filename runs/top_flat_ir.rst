@@ -54,9 +54,27 @@ part-route-8, and of part-route-9 from the fifth row.
     four VDDX straps between pads
 5   as 4 with the bump columns centred on the         2.02%   2.44%   2.29%   VSS, u_part3 south-east macro
     partitions' row (4 um east), part-route-9
+6   as 4 with the VDD strap 14.7 um west of each      2.01%   2.47%   2.49%   VDD and VSS, foot of the west
+    pad instead of 17.6 um east, on the cells of                              column
+    top-route-7 (clamp registers in the south strip)
+7   two VDD straps a column (six VSS, four VDDX),     2.03%   2.36%   1.99%   VSS, u_part3 south-east macro;
+    band VDD pads first, middle and last, cells of                            VDD, foot of the west column
+    top-route-7
+8   as 7 with the column's second strap on VDD and    2.09%   2.41%   1.66%   VSS, foot of the west column
+    none on VSS
 ==  ================================================  ======  ======  ======  ==============================
 
-Row 4 is the grid of the flow. Lowering the rows (row 3) cost VDDX at the
+Row 7 is the grid of the flow. Row 8 moved the miss from VDD to VSS at the foot of
+the west column, which has room for three straps, so row 7 stands.
+
+The sign-off's drop analysis of top-route-7 (the grid of row 4 with the
+clamp registers in the strip) found VDD 2.43% and VSS 1.94% at the foot of
+the west column, at top cells, and VDDX 1.91% at u_part1's centre node. The
+column is fed only from the band's pads 113 um north, and the bump grid has
+no place over it, so against the top's 1.6% share its foot stays over for
+both rails.
+
+Lowering the rows (row 3) cost VDDX at the
 partitions' north ends and gave VSS nothing, and moving the columns east
 (row 5) took the VSS strap off the south-east macro of u_part3. The worst VSS
 point stays that macro, 66 um from the nearest VSS pads, with about 15 mV
