@@ -35,8 +35,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Fence each shared-memory output's buffer into the south strip with its
-# clamp, and keep every port buffer through the placer's buffer removal
+# clamp, and keep every port buffer through the placer's buffer removal.
+# The shared-memory outputs end the clamp enable's path from the band, and
+# a stronger buffer there takes about 15 ps off it.
 set strip [$block findGroup strip_clamps]
+set strong_master [[ord::get_db] findMaster $strong_buffer_cell]
 set fenced 0
 set kept 0
 foreach bterm [$block getBTerms] {
@@ -48,6 +51,10 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
+    }
+    if {[regexp {^smem[0-3]_} [$bterm getName]] && [$iterm isOutputSignal]} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $strong_master
     }
     $inst setDoNotTouch 1
     incr kept
