@@ -13,7 +13,7 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. The partition is signed off.
-The top is not, and its open items are listed at the end of these notes.
+The top's sign-off ends open on two items, listed at the end of these notes.
 
 Pins and edges
 --------------
@@ -129,15 +129,15 @@ Peak power is BF16 expansion of random data, with 2.0 mW counted for each
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 52.74 mW        partition sign-off, part-route-7
+one partition at peak, on VDDX                 52.77 mW        partition sign-off, part-route-10
 four partitions, on VDDX                       about 300 mA    the plan, Power
-whole engine on the workload at TT             224.4 mW        top sign-off, top-route-6
+whole engine on the workload at TT             224.8 mW        top sign-off, top-route-8
 =============================================  ==============  =====================================
 
 The top's timing views of the partitions hold no power, so the top's analysis
 enters the partition's measured peak as its draw. The power of the register
 files rests on their Liberty and the figures above, so every power and IR-drop
-figure is an estimate. The whole engine's figure comes from the top at 38% (top-route-6). The specification allows a static
+figure is an estimate. The whole engine's figure comes from the top at 38% (top-route-8). The specification allows a static
 drop of 3% at 1.25 times peak power, which is 2.4% at peak, divided into 1.6% at
 the top and 0.8% in a partition. For the measured drops see the README,
 Targets and results.
@@ -159,29 +159,30 @@ early and late.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` (the plan, Clock trees, on top-route-5 and part-route-7). The
-skew is the spread over the top's and the partitions' registers together, and
-the slew is the worst at a register clock pin.
+clock-report`` (top-route-8 and part-route-10). The skew is the spread over the
+top's and the partitions' registers together, and the slew is the worst at a
+register clock pin.
 
 ============  ======  ==============  ==================  ======  ==========
 clock         corner  top registers   partition           skew    clock slew
                                       registers
 ============  ======  ==============  ==================  ======  ==========
-``core_clk``  SS      356 ps          317 ps              57 ps   84 ps
-``core_clk``  TT      252 ps          227 ps              41 ps   56 ps
-``core_clk``  FF      192 ps          176 ps              34 ps   41 ps
-``hclk``      SS      85 ps           none                1 ps    19 ps
-``hclk``      TT      59 ps           none                1 ps    14 ps
-``hclk``      FF      45 ps           none                1 ps    11 ps
+``core_clk``  SS      341 ps          356 ps              44 ps   50 ps
+``core_clk``  TT      239 ps          251 ps              34 ps   36 ps
+``core_clk``  FF      181 ps          192 ps              30 ps   29 ps
+``hclk``      SS      92 ps           none                1 ps    20 ps
+``hclk``      TT      64 ps           none                1 ps    14 ps
+``hclk``      FF      49 ps           none                1 ps    12 ps
 ============  ======  ==============  ==================  ======  ==========
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
-mean arrival at the top's registers. The partitions' registers are reached
-about 39 ps earlier at SS, because the top's tree was balanced against the
-insertion delay of the partitions' timing views. The clock slew is held to
-60 ps at TT. The top's tree changes with every new layout, so take these
-figures again from ``make clock-report`` once the top is laid out anew.
+mean arrival at the top's registers. The ECO stage of the top delays each
+partition's clock pin by a buffer stage, so that the partitions' registers are
+clocked within about 20 ps of the top's (here 12 to 15 ps after them). The
+clock slew is held to 60 ps at TT. The top's tree changes with every new
+layout, so take these figures again from ``make clock-report`` once the top is
+laid out anew.
 
 Modes
 ~~~~~
@@ -344,7 +345,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-5 and part-route-7.
+the layouts of top-route-8 and part-route-10 in the release run.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -407,8 +408,8 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-Until the top is signed off, its views come from its last routed layout, which
-the README names in its Status.
+The views come from the layouts of the release run (top-route-8 and
+part-route-10), which the README names in its Status.
 
 Open items
 ----------
@@ -416,18 +417,12 @@ Open items
 =======================================  =================================================  ===================================
 item                                     state                                              figures
 =======================================  =================================================  ===================================
-static IR drop of VDDX at the top, over  open in the sign-off's pending list. The spread    see the README, Targets and results
-the top's 1.6% share                     from each VDDX bump across the mesh takes most of
-                                         the share, and each supply has at most a third of
-                                         M8 and M9
-static IR drop of VSS at the top, over   open in the sign-off's pending list, for the same  see the README, Targets and results
-the top's 1.6% share                     cause, with the partitions' return current
-setup of the flat timing of both levels  open in the README, Status. The sign-off, which    see the README, Targets and results
-at SS in ``func``, on shared-memory      times the top on the partitions' views, meets it
-outputs                                  (the plan, Clock trees)
-top outline at 38% in the band and       open in the sign-off's pending list (goals)         see the README, Targets and results
-column                                   (the plan, Derived sizes)
-sign-off of the top                      SIGNOFF OPEN on the IR drop (top-route-6)          see the README, Status
+static IR drop of VDDX and VSS at the    open in the sign-off's pending list as a fault of  see the README, Targets and results
+top, in the sign-off                     its analysis, which draws each partition's current
+                                         at one node; the project's flat analysis passes
+top outline at 38% in the band and       open in the sign-off's pending list (goals)        see the README, Targets and results
+column                                   after three attempts at 52%
+sign-off of the top                      SIGNOFF OPEN on these two (top-route-8)            see the README, Status
 =======================================  =================================================  ===================================
 
 The die size, outline, IR drops and slacks of the top change with its

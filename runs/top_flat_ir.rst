@@ -82,3 +82,23 @@ already at the cells beside it. Narrower straps were not tried: the deck's
 spacing for M8 and M9 depends on the length of the facing edges (1 um for
 edges of 1 um or more), so a long strap needs 1 um whatever its width and a
 narrower one gives its net less of the layer.
+
+Final layout
+------------
+
+On the layout of top-route-8 (the grid of row 7, clamp registers in the band),
+with that run's own power figures, ``make flat-ir`` in the release checkout's
+``make signoff`` gave (181 s):
+
+=====  ==============  ================  ========================================  =======
+rail   worst at peak   at 1.25 x peak    worst place                               verdict
+=====  ==============  ================  ========================================  =======
+VDD    1.35%           1.69%             column cell at (5.67, 55.35)              pass
+VDDX   2.10%           2.63%             north-east of u_part3 (227.72, 115.29)    pass
+VSS    2.36%           2.95%             south-east macro of u_part3               pass
+=====  ==============  ================  ========================================  =======
+
+The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
+``..._VSS.png`` are this run's. The sign-off's own analysis of the same layout
+gave VDD 1.47% (pass) and, at the partitions' centre nodes, VDDX 1.95% and
+VSS 1.76%; its worst top cell on VSS read 1.62%.
