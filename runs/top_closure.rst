@@ -83,3 +83,39 @@ top-band-1         clamp registers in the      ECO: -36.6 ps at SS on the shared
 top-band-2         BUFx4f shared-memory port   ECO: no miss left, setup +13.15 ps SS, hold +10.19 ps FF
                    buffers                     
 =================  ==========================  =========================================================
+
+Before and after by class
+-------------------------
+
+Sign-off of the top, before (top-route-6, the last pass's layout) and after
+(top-route-8, the release run), with the project's own checks of the same
+layouts:
+
+===============================  ==============================  ==============================
+class                            top-route-6                     top-route-8
+===============================  ==============================  ==============================
+sign-off verdict                 OPEN (28 pass; ir open)         OPEN (27 pass; ir, goals open)
+setup at SS, func                +5.1 ps                         +17.9 ps
+hold at FF, func                 +8.8 ps                         +9.2 ps
+shared-memory output setup, SS   +71.7 ps                        +70.1 ps
+electrical, clocks               pass                            pass
+global-route tracks over the     374 on 363 edges                412, each edge with free
+adjusted capacity                                                tracks
+router markers, DRC              0, pass                         0, pass
+IR VDD (sign-off)                1.48%                           1.47%
+IR VDDX, VSS (sign-off, at the   2.41%, 2.00%                    1.95%, 1.76%
+partitions' centre nodes)
+IR flat, VDD / VDDX / VSS        1.36% / 2.70% / 2.34%           1.35% / 2.10% / 2.36%
+flat timing, setup SS func       -5.5 ps (fail)                  +1.4 ps
+flat timing, hold FF             +8.8 ps                         +9.2 ps
+isolation check                  fail (3 merged clamps, 150      pass
+                                 buffers before clamps)
+levels                           pass                            pass
+die area goal                    not in the limits yet           36,058 um2 against 34,100,
+                                                                 open
+power on the workload            224.4 mW                        224.8 mW
+===============================  ==============================  ==============================
+
+The partition's sign-off stays SIGNOFF PASS: setup +29.4 to +26.7 ps at SS,
+hold +9.8 to +9.9 ps at FF, IR 0.63% to 0.68%, from part-route-8 to
+part-route-10, where its ECO stage added one hold buffer.
