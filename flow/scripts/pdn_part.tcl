@@ -12,7 +12,12 @@ define_pdn_grid -name core -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+
+# Lay the M6 pin rows 0.416 um wide every 2.7 um. The top's drop analysis
+# draws the partition's current at the middle of each row, so the rows carry
+# it sideways from the top's straps. Rows of 0.288 um every 5.4 um left the
+# top's VDDX at 1.95%; these take about a third of the partition's M6 tracks.
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
