@@ -102,3 +102,92 @@ The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
 ``..._VSS.png`` are this run's. The sign-off's own analysis of the same layout
 gave VDD 1.47% (pass) and, at the partitions' centre nodes, VDDX 1.95% and
 VSS 1.76%; its worst top cell on VSS read 1.62%.
+
+These figures were made with the OpenRCX rules' resistance on M8 and M9, which
+is lower than the sign-off's. The next section gives the figures after the
+fix, under which VSS fails.
+
+Calibration
+-----------
+
+Each level's sign-off runs the same solver on that level alone. The partition
+is fed over its 21 M6 pin shapes a net, and the top draws each partition's
+macro_mw (52.74 mW) at one terminal of the instance. ``make
+flat-ir-calibrate`` builds both cases with this analysis' own resistance,
+power and feed points, solves them and prints each rail's drop beside the one
+in the level's ``report.json``. It writes ``flat-ir-calibrate/partition`` and
+``flat-ir-calibrate/top`` under the build folder and gives no verdict on the
+drops, but it fails on a missing input or a bad solution. You can point it at
+another build with ``BUILD=`` as for ``make flat-ir``.
+
+On the release layout (top-route-8, with the power of its sign-off) the runs
+in a calibration folder of the release build gave:
+
+========================  =====  =========  ===========  ==========  ==============================
+case                      rail   sign-off   flat before  flat after  cause of the difference
+========================  =====  =========  ===========  ==========  ==============================
+A, partition alone        VDD    0.637%     0.637%       0.637%      none (no M8 or M9)
+A, partition alone        VSS    0.676%     0.676%       0.676%      none (no M8 or M9)
+B, top with 4 instances   VDD    1.473%     1.349%       1.473%      M8 and M9 resistance
+B, top with 4 instances   VDDX   1.946%     1.778%       1.945%      M8 and M9 resistance
+B, top with 4 instances   VSS    1.759%     1.606%       1.758%      M8 and M9 resistance
+whole die                 VDD    1.473%     1.349%       1.473%      the same grid as case B
+whole die                 VDDX   no figure  2.100%       2.218%      M8 and M9 resistance
+whole die                 VSS    no figure  2.363%       2.534%      M8 and M9 resistance
+========================  =====  =========  ===========  ==========  ==============================
+
+The folders are ``cases-before`` and ``cases-after`` (each with ``partition``
+and ``top``), ``full-before`` and ``full-after``.
+
+The only difference in set-up was the sheet resistance of M8 and M9. The
+sign-off's generated script sets 0.401 ohm/sq on M7, M8, M9 and Pad, and this
+analysis had taken 0.338 and 0.356 ohm/sq from the RESOVER tables of
+``rcx_patterns.rules``. No file of the PDK or the platform lists 0.401 for M8
+or M9: it is M7's value from ``setRC.tcl`` (0.0125311 kOhm/um at 0.032 um),
+which names no metal above M7 and no via above V8. ``scripts/flat_ir.tcl`` now
+reads ``setRC.tcl`` alone and carries the highest metal's sheet resistance and
+the highest via's cut resistance up to the layers above them. M1 to M7 and V1
+to V8 were already the same in both (the sign-off rounds the sheet values to
+three decimals, for example M6 0.38 against 0.3796). V0, V9 and Pad carry no
+supply shape in either layout. The feed points were already the sign-off's
+(the same 45, 75 and 105 pads of 1.94 um), as were the supply (0.7 V) and the
+power of every instance.
+
+After the fix every instance voltage of both cases matches the sign-off's
+``NET.voltage.csv`` within 3 uV (the files print 1 uV), so the worst figures
+differ in the last digit only. The rounding above is the likely cause. It was
+not tested.
+
+On the whole die the fix raised every rail by 6 to 9%, with the worst places
+unchanged. VDDX stays within 2.4% (2.77% at 1.25 x peak), but VSS at the
+south-east macro of u_part3 now reads 2.534% at peak and 3.167% at 1.25 x
+peak, over both limits, so ``make flat-ir`` fails on the release layout. With
+the VDDX M9 straps over u_part1 removed (``FLAT_IR_REMOVE=VDDX:M9:u_part1``,
+folder ``full-remove-VDDX-M9-u_part1``) VDDX read 2.647% at u_part1's
+south-west macro and failed as well.
+
+The whole die's VDDX drop (2.22%) is below the sum of the levels' figures
+(1.95% + 0.64%), and it need not reach it. The levels' worst places differ:
+the partition's worst cell alone (4.46 mV at (43.85, 26.19) in the partition)
+reads 4.9 to 14.2 mV in the four copies of the flat run, while the flat run's
+worst place, the north-east corner of u_part3, reads only 4.1 mV in the
+partition alone. Nor is the top's terminal node a short of the
+partition's pins. Two diagnostic runs, with resistance set by hand and not
+kept in the project, show this:
+
+- Case B with M6 set to 1e-6 ohm/sq gave a VDDX node drop of 1.18 to 1.72 mV
+  (0.25% at most) against 9.2 to 13.6 mV, although the top's own VDDX wiring
+  has no M6 but the V6 vias' landing pads (folder ``diag-caseB-ideal-M6``).
+  Most of the top's figure is therefore drop along the partition's 0.288 um
+  M6 pin rows to the terminal. The partition's sign-off holds those rows at
+  the supply.
+- The whole die with M1 to M6 and V1 to V5 set to 1e-6 gave a VDDX worst of
+  1.71 mV (folder ``diag-ideal-partition-grid``). The top's grid from the
+  bumps down to the V6 vias thus takes about 0.24% by itself, and the rest of
+  the 2.22% arises where the partition's M6 rows are fed only at those vias.
+
+Neither level's sign-off measures the drop across that boundary, and the
+joined-node figure is not a lower bound of it. In the flat run the
+power-weighted drop of a partition's cells (8.6 to 10.4 mV on VDDX) is below
+the sign-off's node drop of three of the four partitions. The solver's code
+was not read, so how it connects the terminal to the pins was not seen.

@@ -14,6 +14,7 @@ import zlib
 import numpy
 
 RAILS = ("VDD", "VDDX", "VSS")
+GROUND = "VSS"
 START = time.monotonic()
 
 
@@ -41,15 +42,22 @@ def read_text(path):
 # LEF views
 
 def read_lefs(paths):
+    """Return the macros and the routing layers from the lowest up."""
     macros = {}
+    layers = []
     for path in paths:
         macro = None
         pin = None
+        layer = None
         for line in read_text(path).split("\n"):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO" and len(words) > 1:
+            if macro is None and words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif macro is None and words[:2] == ["TYPE", "ROUTING"] and layer and layer not in layers:
+                layers.append(layer)
+            elif words[0] == "MACRO" and len(words) > 1:
                 macro = {"size": None, "supplies": {}}
                 macros[words[1]] = macro
             elif macro is None:
@@ -62,7 +70,7 @@ def read_lefs(paths):
                 macro["supplies"][pin] = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return macros
+    return macros, layers
 
 
 # DEF sections
@@ -254,6 +262,58 @@ def via_at(path, vias):
     return names[0], int(path[points[0] + 1]), int(path[points[0] + 2])
 
 
+def read_pin_shapes(design, nets):
+    """Return the shapes of the block pins of each of these nets as (layer, box) in DEF units."""
+    shapes = {net: [] for net in nets}
+    for statement in design.statements("PINS"):
+        if statement[0] != "-":
+            fail("unparsed pin in %s: %s" % (design.path, " ".join(statement[:6])))
+        net = None
+        for index in range(len(statement) - 2):
+            if statement[index:index + 2] == ["+", "NET"]:
+                net = statement[index + 2]
+        if net not in shapes:
+            continue
+        ports = []
+        current = None
+        index = 2
+        while index < len(statement):
+            token, word = statement[index], statement[index + 1] if index + 1 < len(statement) else None
+            if token == "+" and word == "PORT":
+                current = {"boxes": [], "at": None}
+                ports.append(current)
+                index += 2
+            elif token == "+" and word == "LAYER":
+                if current is None:
+                    current = {"boxes": [], "at": None}
+                    ports.append(current)
+                layer = statement[index + 2]
+                index += 3
+                while statement[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    index += 2
+                if not (is_point(statement, index) == 4 and is_point(statement, index + 4) == 4):
+                    fail("unparsed shape of pin %s in %s" % (statement[1], design.path))
+                box = [int(statement[index + offset]) for offset in (1, 2, 5, 6)]
+                current["boxes"].append((layer, box))
+                index += 8
+            elif token == "+" and word in ("FIXED", "PLACED", "COVER"):
+                if current is None or is_point(statement, index + 2) != 4:
+                    fail("unparsed placement of pin %s in %s" % (statement[1], design.path))
+                current["at"] = (int(statement[index + 3]), int(statement[index + 4]), statement[index + 6])
+                index += 7
+            elif token == "+" and word in ("POLYGON", "VIA"):
+                fail("pin %s of %s in %s has a %s shape, which is not handled" % (statement[1], net, design.path, word))
+            else:
+                index += 1
+        for port in ports:
+            if port["at"] is None or port["at"][2] != "N":
+                fail("pin %s of %s in %s is not placed N" % (statement[1], net, design.path))
+            x, y = port["at"][:2]
+            for layer, (x0, y0, x1, y1) in port["boxes"]:
+                shapes[net].append((layer, (x + min(x0, x1), y + min(y0, y1), x + max(x0, x1), y + max(y0, y1))))
+    return shapes
+
+
 # Sign-off settings
 
 def read_config(path):
@@ -307,8 +367,218 @@ def orient_size(size, orient):
     return width, height
 
 
+# Layout assembly
+
+def check_masters(components, macros):
+    for component in components:
+        macro = macros.get(component["master"])
+        if macro is None or macro["size"] is None:
+            fail("no LEF view with a size for %s (%s)" % (component["master"], component["name"]))
+        if "VDD" not in macro["supplies"] or "VSS" not in macro["supplies"]:
+            fail("%s has no VDD and VSS supply pins" % component["master"])
+
+
+def macro_power(config, title, left_out=()):
+    """Return the power in W that a level's sign-off settings add to each instance of a macro."""
+    extra = {master: value * 1e-3 for master, value in config.get("power", {}).get("macro_mw", {}).items()
+             if master not in left_out}
+    for master, value in sorted(extra.items()):
+        progress("%s: %.2f mW added to each %s" % (title, value * 1e3, master))
+    return extra
+
+
+def match_power(components, tables, zero_cells):
+    """Give each component the power of its row in its level's table, plus the level's macro power."""
+    zero_ok = re.compile(zero_cells)
+    missing = []
+    mismatched = []
+    zero = []
+    used = {table: set() for table in tables}
+    for component in components:
+        rows, extra = tables[component["table"]]
+        key = component["key"]
+        if key not in rows:
+            missing.append(component["name"])
+            continue
+        used[component["table"]].add(key)
+        cell, power = rows[key]
+        if cell != component["master"]:
+            mismatched.append("%s is %s in the layout and %s in the power data" % (component["name"], component["master"], cell))
+        power += extra.get(component["master"], 0.0)
+        if power == 0.0 and not zero_ok.match(component["master"]):
+            zero.append(component["name"])
+        component["power"] = power
+    unplaced = [(name, power) for table, (rows, extra) in tables.items()
+                for name, (cell, power) in rows.items() if name not in used[table]]
+    unplaced_power = [name for name, power in unplaced if power > 0]
+    for title, names in (("cells of the layout without a power row", missing),
+                         ("cells whose master differs from the power data", mismatched),
+                         ("cells other than fill, decap and tap with zero power", zero),
+                         ("instances with power that are not in the layout", unplaced_power)):
+        if names:
+            for name in names[:10]:
+                print("flat_ir:   %s" % name)
+            fail("%d %s" % (len(names), title))
+    if unplaced:
+        progress("note: %d zero-power rows of the power data are not in the layout" % len(unplaced))
+
+
+def rail_power(components, rails):
+    totals = {rail: 0.0 for rail in rails}
+    for component in components:
+        if component["rail"] not in totals:
+            fail("%s is on %s, which is not a rail of this run" % (component["name"], component["rail"]))
+        totals[component["rail"]] += component["power"]
+    totals[GROUND] = sum(component["power"] for component in components)
+    for rail in rails:
+        if totals[rail] <= 0:
+            fail("no power on %s" % rail)
+    return totals
+
+
+def hold_power(title, path, total, tolerance):
+    """Hold a total to the power figure of a level's sign-off."""
+    try:
+        figure = json.loads(read_text(path))["figures"]["power_mw"] * 1e-3
+    except (KeyError, TypeError, ValueError):
+        fail("no power_mw figure in %s" % path)
+    progress("%s: %.3f mW here, %.3f mW in its sign-off" % (title, total * 1e3, figure * 1e3))
+    if abs(total - figure) > tolerance * figure:
+        fail("the %s's power differs from its sign-off figure by more than %.1f%%" % (title, 100 * tolerance))
+
+
+def source_feeds(config, toml, rails, wiring, vias, units, removed_boxes=()):
+    """Place a square pad of its strap's width at each feed point of the sign-off settings."""
+    sources = config.get("power", {}).get("sources", {})
+    feeds = {}
+    for rail in rails:
+        if not sources.get(rail):
+            fail("no power sources of %s in %s" % (rail, toml))
+        straps = [path_box(path, vias) for path in wiring[rail]]
+        feeds[rail] = []
+        for layer, x, y in sources[rail]:
+            at = (round(x * units), round(y * units))
+            under = [box for found in straps if found and found[0] == layer
+                     for box in [found[1]] if box[0] <= at[0] <= box[2] and box[1] <= at[1] <= box[3]]
+            if not under:
+                if any(box[0] <= at[0] <= box[2] and box[1] <= at[1] <= box[3] for box in removed_boxes):
+                    continue
+                fail("the %s source at (%.3f, %.3f) is on no %s strap of the rail" % (rail, x, y, layer))
+            half = min(min(box[2] - box[0], box[3] - box[1]) for box in under) // 2
+            feeds[rail].append((layer, (at[0] - half, at[1] - half, at[0] + half, at[1] + half)))
+        if not feeds[rail]:
+            fail("no source of %s is left" % rail)
+        progress("%s: %d of %d feed points on %s straps, pads of %.2f um" % (
+            rail, len(feeds[rail]), len(sources[rail]), "/".join(sorted({feed[0] for feed in feeds[rail]})),
+            (feeds[rail][0][1][2] - feeds[rail][0][1][0]) / units))
+    return feeds
+
+
+def pin_feeds(design, rails, layers):
+    """Feed each rail over its block pins on their highest layer, as the sign-off feeds a block."""
+    shapes = read_pin_shapes(design, rails)
+    feeds = {}
+    for rail in rails:
+        if not shapes[rail]:
+            fail("no block pin of %s in %s" % (rail, design.path))
+        unknown = {layer for layer, box in shapes[rail] if layer not in layers}
+        if unknown:
+            fail("pin layers %s of %s are no routing layers of the LEF" % (", ".join(sorted(unknown)), rail))
+        highest = max((layer for layer, box in shapes[rail]), key=layers.index)
+        feeds[rail] = [(layer, box) for layer, box in shapes[rail] if layer == highest]
+        progress("%s: fed over %d of its %d pin shapes, those on %s" % (
+            rail, len(feeds[rail]), len(shapes[rail]), highest))
+    return feeds
+
+
+def write_layout(args, design, vias, components, rails, attributes, wiring, feeds, macros):
+    """Write the DEF, the cell table and the summary that the solver session and the report read."""
+    units = design.units
+    supplies = {name: macro["supplies"] for name, macro in macros.items()}
+    with open(args.out_def, "w") as out:
+        out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\n")
+        out.write("DESIGN %s ;\nUNITS DISTANCE MICRONS %d ;\n" % (design.design, units))
+        out.write("DIEAREA ( %d %d ) ( %d %d ) ;\n" % design.die)
+        out.write("VIAS %d ;\n" % len(vias))
+        for statement in vias.values():
+            out.write("    " + " ".join(statement) + " ;\n")
+        out.write("END VIAS\n")
+        out.write("COMPONENTS %d ;\n" % len(components))
+        for component in components:
+            statement = list(component["statement"])
+            statement[1] = component["name"]
+            at = component["at"]
+            statement[at + 2] = str(component["x"])
+            statement[at + 3] = str(component["y"])
+            out.write("    " + " ".join(statement) + " ;\n")
+        out.write("END COMPONENTS\n")
+        out.write("PINS %d ;\n" % len(rails))
+        for rail in rails:
+            use = "GROUND" if rail == GROUND else "POWER"
+            out.write("    - %s + NET %s + SPECIAL + DIRECTION INOUT + USE %s\n" % (rail, rail, use))
+            for layer, (x0, y0, x1, y1) in feeds[rail]:
+                out.write("      + PORT + LAYER %s ( 0 0 ) ( %d %d ) + FIXED ( %d %d ) N\n" % (
+                    layer, x1 - x0, y1 - y0, x0, y0))
+            out.write("    ;\n")
+        out.write("END PINS\n")
+        out.write("SPECIALNETS %d ;\n" % len(rails))
+        for rail in rails:
+            out.write("    - %s ( PIN %s )" % (rail, rail))
+            count = 0
+            for component in components:
+                for pin, use in supplies[component["master"]].items():
+                    if (GROUND if use == "GROUND" else component["rail"]) == rail:
+                        out.write("%s( %s %s )" % ("\n      " if count % 6 == 0 else " ", component["name"], pin))
+                        count += 1
+            for attribute in attributes[rail]:
+                out.write("\n      " + " ".join(attribute))
+            # Chain every wire and via in one routed statement, shapes of their own after it
+            wires = [path for path in wiring[rail] if path[0] != "+"]
+            for index, path in enumerate(wires):
+                out.write("\n      %s %s" % ("+ ROUTED" if index == 0 else "NEW", " ".join(path[1:])))
+            for path in wiring[rail]:
+                if path[0] == "+":
+                    out.write("\n      " + " ".join(path))
+            out.write(" ;\n")
+            progress("%s: %d supply pins connected" % (rail, count))
+        out.write("END SPECIALNETS\nEND DESIGN\n")
+    progress("wrote %s" % args.out_def)
+
+    # Write the power and outline of every cell
+    with open(args.out_cells, "w") as out:
+        out.write("instance\tcell\trail\tx0_um\ty0_um\tx1_um\ty1_um\tpower_w\n")
+        for component in components:
+            width, height = orient_size(macros[component["master"]]["size"], component["orient"])
+            x0, y0 = component["x"] / units, component["y"] / units
+            out.write("%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f\t%.6e\n" % (
+                component["name"], component["master"], component["rail"],
+                x0, y0, x0 + width, y0 + height, component["power"]))
+
+
+def write_summary(args, design, rails, outlines, totals, feeds, **more):
+    units = design.units
+    summary = {
+        "die_um": [value / units for value in design.die],
+        "rails": list(rails) + [GROUND],
+        "partitions": [{"name": name, "box_um": [value / units for value in box]} for name, box in outlines],
+        "power_w": totals,
+        "sources_um": {rail: [[(box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units]
+                              for layer, box in feeds[rail]] for rail in feeds},
+    }
+    summary.update(more)
+    with open(args.out_summary, "w") as out:
+        json.dump(summary, out, indent=2)
+    progress("wrote %s and %s" % (args.out_cells, args.out_summary))
+
+
+def outline(component, macros, units):
+    width, height = orient_size(macros[component["master"]]["size"], component["orient"])
+    return component["name"], (component["x"], component["y"], component["x"] + round(width * units),
+                               component["y"] + round(height * units))
+
+
 def merge(args):
-    macros = read_lefs(args.lef)
+    macros, layers = read_lefs(args.lef)
     progress("read %d masters from %d LEF files" % (len(macros), len(args.lef)))
     top = Def(args.top_def)
     part = Def(args.part_def)
@@ -328,6 +598,7 @@ def merge(args):
             vias[name] = statement
 
     # Place the partition's content at each instance of it
+    rail_map = dict(setting.split("=") for setting in args.rail_map)
     top_components = read_components(top)
     copies = [component for component in top_components if component["master"] == part.design]
     if not copies:
@@ -341,7 +612,7 @@ def merge(args):
     components = []
     for component in top_components:
         if component["master"] != part.design:
-            component["domain"] = "top"
+            component.update(table="top", key=plain(component["name"]), rail="VDD")
             components.append(component)
     for copy in copies:
         for component in part_components:
@@ -349,103 +620,36 @@ def merge(args):
             moved["name"] = "%s/%s" % (copy["name"], component["name"])
             moved["x"] = component["x"] + copy["dx"]
             moved["y"] = component["y"] + copy["dy"]
-            moved["domain"] = copy["name"]
+            moved.update(table="part", key=plain(component["name"]), rail=rail_map["VDD"])
             components.append(moved)
     progress("%d top cells and %d partition cells in %d copies (%s)" % (
         len(components) - len(part_components) * len(copies), len(part_components), len(copies),
         ", ".join(copy["name"] for copy in copies)))
-
-    # Check every master and its supply pins
-    for component in components:
-        macro = macros.get(component["master"])
-        if macro is None or macro["size"] is None:
-            fail("no LEF view with a size for %s (%s)" % (component["master"], component["name"]))
-        if "VDD" not in macro["supplies"] or "VSS" not in macro["supplies"]:
-            fail("%s has no VDD and VSS supply pins" % component["master"])
+    check_masters(components, macros)
 
     # Assign power to every cell of the flat layout
     top_power = read_power(args.top_power)
     part_power = read_power(args.part_power)
-    copy_names = {copy["name"] for copy in copies}
-    for name in copy_names:
-        if name not in top_power:
-            fail("%s has no row in %s" % (name, args.top_power))
-
-    # Add the memories' peak draw as the sign-off settings of each level count it
+    for copy in copies:
+        if plain(copy["name"]) not in top_power:
+            fail("%s has no row in %s" % (copy["name"], args.top_power))
     config = read_config(args.toml)
-    part_config = read_config(args.part_toml)
-    top_extra = {master: value * 1e-3 for master, value in config.get("power", {}).get("macro_mw", {}).items()
-                 if master != part.design}
-    part_extra = {master: value * 1e-3 for master, value in part_config.get("power", {}).get("macro_mw", {}).items()}
-    for title, extra in (("top", top_extra), ("partition", part_extra)):
-        for master, value in sorted(extra.items()):
-            progress("%s: %.2f mW added to each %s" % (title, value * 1e3, master))
-
-    # Match every cell with its row
-    zero_ok = re.compile(args.zero_cells)
-    missing = []
-    mismatched = []
-    zero = []
-    for component in components:
-        if component["domain"] == "top":
-            rows, key = top_power, plain(component["name"])
-        else:
-            rows, key = part_power, plain(component["name"].split("/", 1)[1])
-        if key not in rows:
-            missing.append(component["name"])
-            continue
-        cell, power = rows[key]
-        if cell != component["master"]:
-            mismatched.append("%s is %s in the layout and %s in the power data" % (component["name"], component["master"], cell))
-        power += (top_extra if component["domain"] == "top" else part_extra).get(component["master"], 0.0)
-        if power == 0.0 and not zero_ok.match(component["master"]):
-            zero.append(component["name"])
-        component["power"] = power
-    top_names = {plain(component["name"]) for component in top_components}
-    part_names = {plain(component["name"]) for component in part_components}
-    unplaced = [(name, power) for name, (cell, power) in top_power.items()
-                if name not in top_names and name not in copy_names]
-    unplaced += [(name, power) for name, (cell, power) in part_power.items() if name not in part_names]
-    unplaced_power = [name for name, power in unplaced if power > 0]
-    for title, names in (("cells of the layout without a power row", missing),
-                         ("cells whose master differs from the power data", mismatched),
-                         ("cells other than fill, decap and tap with zero power", zero),
-                         ("instances with power that are not in the layout", unplaced_power)):
-        if names:
-            for name in names[:10]:
-                print("flat_ir:   %s" % name)
-            fail("%d %s" % (len(names), title))
-    if unplaced:
-        progress("note: %d zero-power rows of the power data are not in the layout" % len(unplaced))
-    totals = {"VDD": 0.0, "VDDX": 0.0}
-    for component in components:
-        totals["VDD" if component["domain"] == "top" else "VDDX"] += component["power"]
-    totals["VSS"] = totals["VDD"] + totals["VDDX"]
+    top_extra = macro_power(config, "top", left_out=[part.design])
+    part_extra = macro_power(read_config(args.part_toml), "partition")
+    match_power(components, {"top": (top_power, top_extra), "part": (part_power, part_extra)}, args.zero_cells)
+    totals = rail_power(components, RAILS)
     part_total = sum(power for cell, power in part_power.values())
     part_total += sum(part_extra.get(component["master"], 0.0) for component in part_components)
     progress("power: VDD %.3f mW, VDDX %.3f mW (%d x %.3f mW), VSS %.3f mW" % (
         totals["VDD"] * 1e3, totals["VDDX"] * 1e3, len(copies), part_total * 1e3, totals["VSS"] * 1e3))
     if abs(totals["VDDX"] - len(copies) * part_total) > 1e-6 * totals["VDDX"]:
         fail("the partitions' power in the flat layout is not %d times the partition's" % len(copies))
-
-    # Hold the totals to each level's sign-off figure
-    for title, path, total in (("partition", args.part_report, part_total), ("top", args.top_report, totals["VSS"])):
-        try:
-            figure = json.loads(read_text(path))["figures"]["power_mw"] * 1e-3
-        except (KeyError, TypeError, ValueError):
-            fail("no power_mw figure in %s" % path)
-        progress("%s: %.3f mW here, %.3f mW in its sign-off" % (title, total * 1e3, figure * 1e3))
-        if abs(total - figure) > args.power_tolerance * figure:
-            fail("the %s's power differs from its sign-off figure by more than %.1f%%" % (
-                title, 100 * args.power_tolerance))
-    for rail in RAILS:
-        if totals[rail] <= 0:
-            fail("no power on %s" % rail)
+    hold_power("partition", args.part_report, part_total, args.power_tolerance)
+    hold_power("top", args.top_report, totals["VSS"], args.power_tolerance)
 
     # Gather the supply wiring of both levels
     top_nets = read_special_nets(top)
     part_nets = read_special_nets(part)
-    rail_map = dict(setting.split("=") for setting in args.rail_map)
     for net in RAILS:
         if net not in top_nets:
             fail("no special net %s in %s" % (net, args.top_def))
@@ -473,9 +677,7 @@ def merge(args):
         target = [copy for copy in copies if copy["name"] == instance]
         if rail not in RAILS or not target:
             fail("cannot remove straps %s" % args.remove_straps)
-        size = macros[part.design]["size"]
-        x0, y0 = target[0]["x"], target[0]["y"]
-        x1, y1 = x0 + round(size[0] * units), y0 + round(size[1] * units)
+        x0, y0, x1, y1 = outline(target[0], macros, units)[1]
         kept = []
         for path in wiring[rail]:
             found = path_box(path, vias)
@@ -497,108 +699,60 @@ def merge(args):
         if not removed_boxes:
             fail("no %s strap of %s over %s" % (layer, rail, instance))
 
-    # Check each feed point against the straps of its rail
-    sources = config.get("power", {}).get("sources", {})
-    points = {}
-    for rail in RAILS:
-        if not sources.get(rail):
-            fail("no power sources of %s in %s" % (rail, args.toml))
-        straps = [path_box(path, vias) for path in wiring[rail]]
-        points[rail] = []
-        for layer, x, y in sources[rail]:
-            at = (round(x * units), round(y * units))
-            under = [box for found in straps if found and found[0] == layer
-                     for box in [found[1]] if box[0] <= at[0] <= box[2] and box[1] <= at[1] <= box[3]]
-            if not under:
-                if any(box[0] <= at[0] <= box[2] and box[1] <= at[1] <= box[3] for box in removed_boxes):
-                    continue
-                fail("the %s source at (%.3f, %.3f) is on no %s strap of the rail" % (rail, x, y, layer))
-            width = min(min(box[2] - box[0], box[3] - box[1]) for box in under)
-            points[rail].append((layer, at, width))
-        if not points[rail]:
-            fail("no source of %s is left" % rail)
-        progress("%s: %d of %d feed points on %s straps, pads of %.2f um" % (
-            rail, len(points[rail]), len(sources[rail]), "/".join(sorted({p[0] for p in points[rail]})),
-            points[rail][0][2] / units))
+    # Feed each rail at its bumps and write the flat layout
+    feeds = source_feeds(config, args.toml, RAILS, wiring, vias, units, removed_boxes)
+    write_layout(args, top, vias, components, RAILS, attributes, wiring, feeds, macros)
+    write_summary(args, top, ["VDD", "VDDX"], [outline(copy, macros, units) for copy in copies], totals, feeds,
+                  case="flat", partition_power_w=part_total, cells=len(components),
+                  removed_straps=args.remove_straps or None)
 
-    # Write the flat DEF
-    supplies = {name: macro["supplies"] for name, macro in macros.items()}
-    with open(args.out_def, "w") as out:
-        out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\n")
-        out.write("DESIGN %s ;\nUNITS DISTANCE MICRONS %d ;\n" % (top.design, units))
-        out.write("DIEAREA ( %d %d ) ( %d %d ) ;\n" % top.die)
-        out.write("VIAS %d ;\n" % len(vias))
-        for statement in vias.values():
-            out.write("    " + " ".join(statement) + " ;\n")
-        out.write("END VIAS\n")
-        out.write("COMPONENTS %d ;\n" % len(components))
-        for component in components:
-            statement = list(component["statement"])
-            statement[1] = component["name"]
-            at = component["at"]
-            statement[at + 2] = str(component["x"])
-            statement[at + 3] = str(component["y"])
-            out.write("    " + " ".join(statement) + " ;\n")
-        out.write("END COMPONENTS\n")
-        out.write("PINS %d ;\n" % len(RAILS))
-        for rail in RAILS:
-            use = "GROUND" if rail == "VSS" else "POWER"
-            out.write("    - %s + NET %s + SPECIAL + DIRECTION INOUT + USE %s\n" % (rail, rail, use))
-            for layer, (x, y), width in points[rail]:
-                half = width // 2
-                out.write("      + PORT + LAYER %s ( %d %d ) ( %d %d ) + FIXED ( %d %d ) N\n" % (
-                    layer, -half, -half, half, half, x, y))
-            out.write("    ;\n")
-        out.write("END PINS\n")
-        out.write("SPECIALNETS %d ;\n" % len(RAILS))
-        for rail in RAILS:
-            out.write("    - %s ( PIN %s )" % (rail, rail))
-            count = 0
-            for component in components:
-                on_rail = "VSS" if rail == "VSS" else ("VDD" if component["domain"] == "top" else "VDDX")
-                if on_rail != rail:
-                    continue
-                for pin, use in supplies[component["master"]].items():
-                    if (use == "GROUND") == (rail == "VSS"):
-                        out.write("%s( %s %s )" % ("\n      " if count % 6 == 0 else " ", component["name"], pin))
-                        count += 1
-            for attribute in attributes[rail]:
-                out.write("\n      " + " ".join(attribute))
-            # Chain every wire and via in one routed statement, shapes of their own after it
-            wires = [path for path in wiring[rail] if path[0] != "+"]
-            for index, path in enumerate(wires):
-                out.write("\n      %s %s" % ("+ ROUTED" if index == 0 else "NEW", " ".join(path[1:])))
-            for path in wiring[rail]:
-                if path[0] == "+":
-                    out.write("\n      " + " ".join(path))
-            out.write(" ;\n")
-            progress("%s: %d supply pins connected" % (rail, count))
-        out.write("END SPECIALNETS\nEND DESIGN\n")
-    progress("wrote %s" % args.out_def)
 
-    # Write the power and outline of every cell
-    with open(args.out_cells, "w") as out:
-        out.write("instance\tcell\trail\tx0_um\ty0_um\tx1_um\ty1_um\tpower_w\n")
-        for component in components:
-            width, height = orient_size(macros[component["master"]]["size"], component["orient"])
-            x0, y0 = component["x"] / units, component["y"] / units
-            out.write("%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f\t%.6e\n" % (
-                component["name"], component["master"], "VDD" if component["domain"] == "top" else "VDDX",
-                x0, y0, x0 + width, y0 + height, component["power"]))
-    with open(args.out_summary, "w") as out:
-        json.dump({
-            "die_um": [value / units for value in top.die],
-            "partitions": [{"name": copy["name"], "box_um": [copy["x"] / units, copy["y"] / units,
-                                                             copy["x"] / units + macros[part.design]["size"][0],
-                                                             copy["y"] / units + macros[part.design]["size"][1]]}
-                           for copy in copies],
-            "power_w": totals,
-            "partition_power_w": part_total,
-            "cells": len(components),
-            "sources_um": {rail: [[x / units, y / units] for layer, (x, y), width in points[rail]] for rail in RAILS},
-            "removed_straps": args.remove_straps or None,
-        }, out, indent=2)
-    progress("wrote %s and %s" % (args.out_cells, args.out_summary))
+def level(args):
+    """Lay out one level as its own sign-off sees it, for a calibration against that sign-off."""
+    macros, layers = read_lefs(args.lef)
+    design = Def(args.def_file)
+    progress("read %d masters from %d LEF files and %s (%s)" % (len(macros), len(args.lef), args.def_file, design.design))
+    vias = read_vias(design)
+    config = read_config(args.toml)
+    rails = [rail for rail in args.rails if rail != GROUND]
+    blocks = dict(setting.split("=") for setting in args.block_rail)
+    extra = macro_power(config, design.design)
+    for master, rail in blocks.items():
+        if master not in extra:
+            fail("%s sets no macro_mw for %s" % (args.toml, master))
+        if rail not in rails:
+            fail("%s instances go on %s, which is not a rail of this run" % (master, rail))
+
+    # Put every cell on its rail, a hardened block as one instance
+    components = read_components(design)
+    for component in components:
+        component.update(table="level", key=plain(component["name"]), rail=blocks.get(component["master"], rails[0]))
+    check_masters(components, macros)
+    outlines = [outline(component, macros, design.units) for component in components if component["master"] in blocks]
+    progress("%d cells, of them %d hardened blocks (%s)" % (
+        len(components), len(outlines), ", ".join(name for name, box in outlines)))
+    match_power(components, {"level": (read_power(args.power), extra)}, args.zero_cells)
+    totals = rail_power(components, rails)
+    progress("power: %s" % ", ".join("%s %.3f mW" % (rail, totals[rail] * 1e3) for rail in rails + [GROUND]))
+    hold_power(design.design, args.report, totals[GROUND], args.power_tolerance)
+
+    # Gather the supply wiring
+    nets = read_special_nets(design)
+    wiring = {}
+    attributes = {}
+    for rail in rails + [GROUND]:
+        if rail not in nets:
+            fail("no special net %s in %s" % (rail, args.def_file))
+        attributes[rail], wiring[rail] = split_paths(nets[rail]["body"])
+        progress("%s: %d wires and vias" % (rail, len(wiring[rail])))
+
+    # Feed each rail at its sources, or else over its block pins
+    if config.get("power", {}).get("sources"):
+        feeds = source_feeds(config, args.toml, rails + [GROUND], wiring, vias, design.units)
+    else:
+        feeds = pin_feeds(design, rails + [GROUND], layers)
+    write_layout(args, design, vias, components, rails + [GROUND], attributes, wiring, feeds, macros)
+    write_summary(args, design, rails, outlines, totals, feeds, case=design.design, cells=len(components))
 
 
 # Drop maps
@@ -694,10 +848,10 @@ def draw_map(path, rail, cells, drops, summary, pixel_um):
     write_png(path, canvas)
 
 
-def read_session_log(path):
+def read_session_log(path, rails):
     text = read_text(path)
     results = {}
-    for rail in RAILS:
+    for rail in rails:
         match = re.search(r"^flat_ir: rail %s begin$(.*?)^flat_ir: rail %s end$" % (rail, rail), text, re.M | re.S)
         if not match:
             results[rail] = {"error": "the session did not finish %s" % rail}
@@ -718,9 +872,28 @@ def read_session_log(path):
     return results
 
 
+def read_signoff_drops(path, rails):
+    """Return the drop in percent of each rail in a sign-off report."""
+    try:
+        items = json.loads(read_text(path))["checks"]["ir"]["items"]
+    except (KeyError, TypeError, ValueError):
+        fail("no ir check in %s" % path)
+    drops = {}
+    for item in items:
+        found = re.match(r"([\d.]+) %", item.get("text", ""))
+        if item.get("name", "").startswith("drop/") and found:
+            drops[item["name"][5:]] = float(found.group(1))
+    for rail in rails:
+        if rail not in drops:
+            fail("no drop of %s in %s" % (rail, path))
+    return drops
+
+
 def report(args):
     summary = json.loads(read_text(args.summary))
     summary["supply_v"] = args.supply
+    rails = summary["rails"]
+    reference = read_signoff_drops(args.reference, rails) if args.reference else {}
     cells = {}
     rail_of = {}
     powered = set()
@@ -730,10 +903,10 @@ def report(args):
         rail_of[fields[0]] = fields[2]
         if float(fields[7]) > 0:
             powered.add(plain(fields[0]))
-    session = read_session_log(args.log)
+    session = read_session_log(args.log, rails)
     results = {}
     problems = []
-    for rail in RAILS:
+    for rail in rails:
         entry = session[rail]
         results[rail] = entry
         if "error" in entry:
@@ -761,13 +934,13 @@ def report(args):
                 x, y = float(fields[3]), float(fields[4])
             except (IndexError, ValueError):
                 fail("unparsed line %d of %s" % (number, path))
-            drop = voltage if rail == "VSS" else args.supply - voltage
+            drop = voltage if rail == GROUND else args.supply - voltage
             name = plain(fields[0])
             if name not in drops or drop > drops[name]:
                 drops[name] = drop
                 where[name] = (x, y, fields[2])
         plain_cells = {plain(name): box for name, box in cells.items()}
-        expected = {plain(name) for name, on_rail in rail_of.items() if rail == "VSS" or on_rail == rail}
+        expected = {plain(name) for name, on_rail in rail_of.items() if rail == GROUND or on_rail == rail}
         absent = expected - set(drops)
         if absent:
             problems.append("%s: %d cells of the rail have no voltage (%s)" % (rail, len(absent), sorted(absent)[0]))
@@ -794,26 +967,36 @@ def report(args):
             "power_w": power, "current_a": power / args.supply, "instances": len(drops),
             "scaled_worst_drop_mv": worst * args.scale * 1e3, "scaled_worst_drop_pct": 100 * worst * args.scale / args.supply,
         })
-        entry["pass_peak"] = entry["worst_drop_pct"] <= args.limit_pct
-        entry["pass_scaled"] = entry["scaled_worst_drop_pct"] <= args.scaled_limit_pct
         draw_map("%s/%s.drop.png" % (args.out_dir, rail), rail,
                  plain_cells, drops, summary, args.pixel_um)
         progress("%s: worst drop %.2f mV (%.3f%%) at (%.2f, %.2f) %s on %s, average %.2f mV, %.1f mA" % (
             rail, entry["worst_drop_mv"], entry["worst_drop_pct"], entry["worst_at_um"][0], entry["worst_at_um"][1],
             entry["worst_layer"], worst_name, entry["average_drop_mv"], entry["current_a"] * 1e3))
-        progress("%s: %s %.3f%% against %.1f%% at peak, %s %.3f%% against %.1f%% at %.2f x peak (scaled)" % (
-            rail, "PASS" if entry["pass_peak"] else "FAIL", entry["worst_drop_pct"], args.limit_pct,
-            "PASS" if entry["pass_scaled"] else "FAIL", entry["scaled_worst_drop_pct"], args.scaled_limit_pct,
-            args.scale))
         if worst_drawing:
             progress("%s: worst drop at a cell that draws power %.2f mV on %s" % (
                 rail, entry["worst_drawing_drop_mv"], worst_drawing))
-        if not (entry["pass_peak"] and entry["pass_scaled"]):
-            problems.append("%s: worst drop %.3f%% over %.1f%% at peak" % (rail, entry["worst_drop_pct"], args.limit_pct))
+
+        # Judge the drop against the limits, or set it beside the sign-off's figure
+        if args.limit_pct is not None:
+            entry["pass_peak"] = entry["worst_drop_pct"] <= args.limit_pct
+            entry["pass_scaled"] = entry["scaled_worst_drop_pct"] <= args.scaled_limit_pct
+            progress("%s: %s %.3f%% against %.1f%% at peak, %s %.3f%% against %.1f%% at %.2f x peak (scaled)" % (
+                rail, "PASS" if entry["pass_peak"] else "FAIL", entry["worst_drop_pct"], args.limit_pct,
+                "PASS" if entry["pass_scaled"] else "FAIL", entry["scaled_worst_drop_pct"], args.scaled_limit_pct,
+                args.scale))
+            if not (entry["pass_peak"] and entry["pass_scaled"]):
+                problems.append("%s: worst drop %.3f%% over %.1f%% at peak" % (rail, entry["worst_drop_pct"], args.limit_pct))
+        if rail in reference:
+            entry["signoff_drop_pct"] = reference[rail]
+            entry["difference_pct"] = entry["worst_drop_pct"] - reference[rail]
+            progress("%s: %.4f%% here, %.4f%% in the sign-off, %+.4f points (%+.2f%%)" % (
+                rail, entry["worst_drop_pct"], reference[rail], entry["difference_pct"],
+                100 * entry["difference_pct"] / reference[rail]))
 
     output = {
         "supply_v": args.supply, "limit_peak_pct": args.limit_pct, "limit_scaled_pct": args.scaled_limit_pct,
-        "scale": args.scale, "scaled_by": "linear scaling of the peak solution", "layout": summary,
+        "scale": args.scale, "scaled_by": "linear scaling of the peak solution", "signoff_report": args.reference,
+        "layout": summary,
         "rails": results, "problems": problems, "pass": not problems,
     }
     with open(args.json, "w") as out:
@@ -845,6 +1028,19 @@ def main():
     joined.add_argument("--out-def", required=True)
     joined.add_argument("--out-cells", required=True)
     joined.add_argument("--out-summary", required=True)
+    alone = commands.add_parser("level", help="lay out one level as its own sign-off sees it")
+    alone.add_argument("--def", dest="def_file", required=True)
+    alone.add_argument("--lef", nargs="+", required=True)
+    alone.add_argument("--power", required=True)
+    alone.add_argument("--toml", required=True)
+    alone.add_argument("--report", required=True)
+    alone.add_argument("--rails", nargs="+", required=True, help="the first rail feeds the cells")
+    alone.add_argument("--block-rail", nargs="*", default=[], help="MASTER=RAIL, a hardened block on another rail")
+    alone.add_argument("--power-tolerance", type=float, default=0.01)
+    alone.add_argument("--zero-cells", default=r"(FILLER|DECAP|TAPCELL)")
+    alone.add_argument("--out-def", required=True)
+    alone.add_argument("--out-cells", required=True)
+    alone.add_argument("--out-summary", required=True)
     drawn = commands.add_parser("report", help="judge the solution and draw the drop maps")
     drawn.add_argument("--summary", required=True)
     drawn.add_argument("--cells", required=True)
@@ -852,13 +1048,17 @@ def main():
     drawn.add_argument("--out-dir", required=True)
     drawn.add_argument("--json", required=True)
     drawn.add_argument("--supply", type=float, default=0.7)
-    drawn.add_argument("--limit-pct", type=float, default=2.4)
+    drawn.add_argument("--limit-pct", type=float, help="no verdict on the drop without it")
     drawn.add_argument("--scale", type=float, default=1.25)
     drawn.add_argument("--scaled-limit-pct", type=float, default=3.0)
+    drawn.add_argument("--reference", help="a sign-off report.json whose drops to set beside these")
     drawn.add_argument("--pixel-um", type=float, default=0.25)
     args = parser.parse_args()
     if args.command == "merge":
         merge(args)
+        return 0
+    if args.command == "level":
+        level(args)
         return 0
     return report(args)
 

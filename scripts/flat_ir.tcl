@@ -18,8 +18,7 @@ proc stop {text} {
 
 # Check every input
 set rc_file $platform/setRC.tcl
-set rcx_file $platform/rcx_patterns.rules
-foreach file [list $::env(FLAT_DEF) $::env(CELLS_FILE) $rc_file $rcx_file {*}$::env(LEF_FILES)] {
+foreach file [list $::env(FLAT_DEF) $::env(CELLS_FILE) $rc_file {*}$::env(LEF_FILES)] {
   if {![file readable $file]} {
     stop "cannot read $file"
   }
@@ -34,17 +33,7 @@ read_def $::env(FLAT_DEF)
 set block [ord::get_db_block]
 progress "read [llength [$block getInsts]] instances"
 
-# Set wire and via resistance on the technology layers. The technology LEF
-# has no RESISTANCE RPERSQ on any layer. M1 to M7 and V1 to V8 take the
-# platform's setRC.tcl values (kOhm per um of minimum-width wire, kOhm per
-# cut). It gives M8 and M9 none, so they take the RESOVER value of the kit's
-# OpenRCX rules (rcx_patterns.rules, 0.00844656 and 0.00889465 at minimum
-# width, the same in every row of the table), which is in the same unit: the
-# rules' M6 and M7 values (0.0118795, 0.0125095) match setRC.tcl's within
-# 0.2%. A wire's value times its minimum width is its sheet resistance.
-# No Liberty file is read, so set_layer_rc can't be used: with one loaded the
-# solver's drop on VDD grew about a hundredfold at the same reported total
-# power, as if its cells' own power were used in place of the workload's.
+# Read the platform's wire and via resistance
 set per_um {}
 set per_cut {}
 set rc [open $rc_file]
@@ -56,35 +45,45 @@ while {[gets $rc line] >= 0} {
   }
 }
 close $rc
-set rules [open $rcx_file]
-set rcx_text [read $rules]
-close $rules
-foreach layer {M8 M9} {
-  set level [string range $layer 1 end]
-  if {![regexp "Metal $level RESOVER 0\\s+DIST count \\d+ width \\S+\\s+(\\S+) (\\S+) (\\S+) (\\S+)" \
-          $rcx_text -> width distance coupling resistance]} {
-    stop "no RESOVER table of $layer in $rcx_file"
-  }
-  dict set per_um $layer $resistance
-}
+
+# Set the sheet and cut resistance of every layer. The technology LEF has
+# none, and set_layer_rc needs a Liberty file, with which the solver's VDD
+# drop grew about a hundredfold at the same total power. setRC.tcl gives kOhm
+# per um of minimum-width wire, so that value times the width is the sheet
+# resistance.
+# setRC.tcl stops at M7 and V8, so M8, M9 and Pad take M7's sheet resistance
+# and V9 takes V8's, as in the sign-off. The OpenRCX rules' M8 and M9 values
+# are 16% and 11% lower, and with them the top's drop read 8 to 9% under the
+# sign-off's on the same layout.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-for {set level 1} {$level <= 9} {incr level} {
+set sheet {}
+set cut {}
+for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
   set layer [$tech findRoutingLayer $level]
   set name [$layer getName]
-  if {![dict exists $per_um $name]} {
-    stop "no resistance for $name"
+  if {[dict exists $per_um $name]} {
+    set sheet [expr {[dict get $per_um $name] * 1000.0 * [$layer getWidth] / $dbu}]
+    set origin [format "%.4g kOhm/um" [dict get $per_um $name]]
+  } elseif {$sheet eq ""} {
+    stop "no resistance for $name in $rc_file"
+  } else {
+    set origin "as the layer below"
   }
-  set sheet [expr {[dict get $per_um $name] * 1000.0 * [$layer getWidth] / $dbu}]
   $layer setResistance $sheet
-  set text [format "%s: %.4g kOhm/um, %.4f ohm/sq" $name [dict get $per_um $name] $sheet]
-  if {$level < 9} {
-    set via [$layer getUpperLayer]
-    if {![dict exists $per_cut [$via getName]]} {
-      stop "no resistance for [$via getName]"
+  set text [format "%s: %.4f ohm/sq (%s)" $name $sheet $origin]
+  set via [$layer getUpperLayer]
+  if {$via ne "NULL" && [$via getType] eq "CUT"} {
+    if {[dict exists $per_cut [$via getName]]} {
+      set cut [expr {[dict get $per_cut [$via getName]] * 1000.0}]
+      set origin "setRC.tcl"
+    } elseif {$cut eq ""} {
+      stop "no resistance for [$via getName] in $rc_file"
+    } else {
+      set origin "as the via below"
     }
-    $via setResistance [expr {[dict get $per_cut [$via getName]] * 1000.0}]
-    append text [format ", %s %.1f ohm a cut" [$via getName] [$via getResistance]]
+    $via setResistance $cut
+    append text [format ", %s %.1f ohm a cut (%s)" [$via getName] [$via getResistance] $origin]
   }
   progress $text
 }
