@@ -37,14 +37,28 @@ for {set index 0} {$index < 4} {incr index} {
   }
 }
 
-# Place the requests and the rest of the returns in the west of the band,
-# short of the first return quarter, and the clock at the centre
+# Place the requests in the west of the band, short of the first return
+# quarter, and the clock at the centre
 set north {}
-foreach pattern {l2_req_* l2_ret_valid l2_ret_tag* l2_ret_error} {
+foreach pattern {l2_req_*} {
   lappend north {*}[ports_of $pattern]
 }
 set west_end [expr {$::outline(margin_x) + 1.0}]
 place_edge_pins $north north M5 $west_end [expr {$ret_data_low - 1.0}]
+
+# Place the return's valid, tag and error in the gap between the first two
+# return quarters. The reorder control's tag compare takes most of the
+# cycle that their budget leaves, and in the west group its input wire
+# alone was 45 um long.
+set quarter0_high 0.0
+set quarter1_low $die_width
+for {set bit 0} {$bit < 128} {incr bit} {
+  set quarter0_high [expr {max($quarter0_high, [partition_pin_x 0 "ret_data\[$bit\]"])}]
+  set quarter1_low [expr {min($quarter1_low, [partition_pin_x 1 "ret_data\[$bit\]"])}]
+}
+set gap_centre [expr {($quarter0_high + $quarter1_low) / 2}]
+set return_control [concat [ports_of l2_ret_valid] [ports_of l2_ret_tag*] [ports_of l2_ret_error]]
+place_edge_pins $return_control north M5 [expr {$gap_centre - 3.0}] [expr {$gap_centre + 3.0}]
 place_edge_pins {core_clk} north M7 [expr {$die_width / 2 - 0.2}] [expr {$die_width / 2 + 0.2}]
 
 # Place each shared-memory port below its partition's port

@@ -37,7 +37,9 @@ foreach bterm [$block getBTerms] {
 # Fence each shared-memory output's buffer into the south strip with its
 # clamp, and keep every port buffer through the placer's buffer removal.
 # The shared-memory outputs end the clamp enable's path from the band, and
-# a stronger buffer there takes about 15 ps off it.
+# a stronger buffer there takes about 15 ps off it. The return's valid and
+# tag each fan out to the reorder control's tag compare, where a kept BUFx2
+# took 50 ps of the flat timing's worst path, so they get the strong cell too.
 set strip [$block findGroup strip_clamps]
 set strong_master [[ord::get_db] findMaster $strong_buffer_cell]
 set fenced 0
@@ -52,7 +54,8 @@ foreach bterm [$block getBTerms] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[regexp {^smem[0-3]_} [$bterm getName]] && [$iterm isOutputSignal]} {
+    if {([regexp {^smem[0-3]_} [$bterm getName]] && [$iterm isOutputSignal])
+        || ([regexp {^l2_ret_(valid|tag)} [$bterm getName]] && [$iterm isInputSignal])} {
       $inst setDoNotTouch 0
       $inst swapMaster $strong_master
     }
