@@ -191,3 +191,62 @@ joined-node figure is not a lower bound of it. In the flat run the
 power-weighted drop of a partition's cells (8.6 to 10.4 mV on VDDX) is below
 the sign-off's node drop of three of the four partitions. The solver's code
 was not read, so how it connects the terminal to the pins was not seen.
+
+Sign-off drop of the top by layer
+---------------------------------
+
+The sign-off's drop analysis of the top draws each partition's current at one
+terminal. The grid netlist that the same solver writes for the release layout
+(``write_pg_spice``, a scratch session that set the sign-off's resistance,
+bump points and power) joins that terminal through 1 mOhm to each of the
+partition's 21 M6 pin rows at the instance's centre line, x = 95.04 um for
+u_part1, so each row's current runs along the row to its middle. Solving
+that netlist again gave the sign-off's 13.62 mV at u_part1. Each resistor's
+loss, summed by layer and divided by the partitions' 301.4 mA, splits the
+current-weighted mean drop of the four terminals into its parts:
+
+================  ===================  ===================
+part              release layout       partition rows of
+                  (top-route-8)        0.416 um at 2.7 um
+                                       (top-ir-1)
+================  ===================  ===================
+M9                1.17 mV (9.8%)       1.01 mV (11.6%)
+V8, M8 to M9      0.37 mV (3.1%)       0.33 mV (3.8%)
+M8                4.77 mV (39.9%)      3.37 mV (38.8%)
+V7, M7 to M8      0.60 mV (5.0%)       0.44 mV (5.0%)
+M7                2.03 mV (17.0%)      1.16 mV (13.3%)
+V6, M6 to M7      0.27 mV (2.2%)       0.14 mV (1.6%)
+M6 pin rows       2.73 mV (22.9%)      2.25 mV (25.9%)
+mean of the four  11.95 mV             8.70 mV
+worst terminal    13.62 mV (1.95%)     10.36 mV (1.48%)
+================  ===================  ===================
+
+Most of the drop is sideways: along the M8 straps from the bump columns,
+which stand near the partitions' edges, and along the partition's M6 rows to
+their middles. M8 and M9 are already as full as the deck allows (straps of
+1.8 and 1.94 um with the 1 um that long edges need, MAXWIDTH 2 um), and M7
+over the partitions is 89% metal, so the change went into the partition's
+own rows, whose M6 had 13% of its tracks in use. The rows went from 0.288 um
+every 5.4 um to 0.416 um every 2.7 um (42 rows a net, 36% of M6), nearly
+three times the metal, and the top's M7 straps land on twice as many rows.
+The same breakdown for VSS was not made: the grid netlist that the solver
+wrote for the ground net held neither its bump sources nor the partitions'
+current.
+
+Each change was judged with ``signoff run --only ir`` in a folder of its own
+on a routed top:
+
+===============================  ======================  ======================  ======================
+layout                           VDD                     VDDX                    VSS
+===============================  ======================  ======================  ======================
+release, top-route-8             1.47%, column cell      1.95%, u_part1 node     1.76%, u_part1 node
+                                 (5.67, 55.35)           (95.04, 60.74)          (95.04, 60.36)
+partition rows, top-ir-1         1.39%, column clock     1.48%, u_part1 node     1.40%, strip cells
+                                 buffer (5.72, 52.11)    (95.04, 60.85)          (101.68, 3.78)
+===============================  ======================  ======================  ======================
+
+All three rails are then within the top's 1.6%. The partition with the new
+rows (part-ir-1) reads 0.71% on VDD and 0.63% on VSS in its own sign-off
+(0.64% and 0.68% before), within its 0.8%, and signs off whole (SIGNOFF
+PASS, setup +22.9 ps at SS, hold +10.0 ps at FF, 52.83 mW). No second or
+third grid change was needed.

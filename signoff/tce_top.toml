@@ -125,8 +125,8 @@ sources.VSS = [
 ]
 
 # Peak power of one partition, from the partition's whole sign-off on its
-# routed layout (run part-route-7, power_mw 52.74 on the workload)
-macro_mw.tce_part = 52.74
+# routed layout (run part-ir-1, power_mw 52.83 on the workload)
+macro_mw.tce_part = 52.83
 
 # Functional ports in shift, at the budgets of the functional modes
 [[timing.port]]
