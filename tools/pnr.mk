@@ -12,12 +12,21 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 FLOW_COMMON = flow/scripts/parasitics.tcl
 
-# Derive the outline of both levels
-$(BUILD)/flow/outline.hash: flow/scripts/outline.py $(BUILD)/tce_part/synth.v $(BUILD)/tce_top/synth.v FORCE
+# Derive the outline of both levels. OUTLINE_WEST=band gives the west
+# column's logic and pins to the band, with no column.
+OUTLINE_WEST ?= column
+
+$(BUILD)/flow/outline.west: FORCE
+	@mkdir -p $(@D)
+	@echo $(OUTLINE_WEST) | cmp -s - $@ || echo $(OUTLINE_WEST) > $@
+
+$(BUILD)/flow/outline.hash: flow/scripts/outline.py $(BUILD)/tce_part/synth.v $(BUILD)/tce_top/synth.v \
+  $(BUILD)/flow/outline.west FORCE
 	$(hash_inputs)
 
 $(BUILD)/flow/outline.tcl: $(BUILD)/flow/outline.hash
 	python3 flow/scripts/outline.py --part $(BUILD)/tce_part/synth.v --top $(BUILD)/tce_top/synth.v \
+	  --west $(OUTLINE_WEST) \
 	  --lef $(ORFS_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(ORFS_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	        $(ORFS_PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
