@@ -181,7 +181,8 @@ At the top the tree runs from the port at the north centre through the band to
 the top's registers, the copies of the clamp register and the four partitions'
 clock pins. The partitions' timing views give the insertion delay from each
 pin to its registers, and the builder balances the top's registers against it.
-``hclk`` enters on the west edge and clocks the AHB-Lite side in the column.
+``hclk`` enters on the west edge and clocks the AHB-Lite side at the band's
+west end.
 
 The project's clock report (``make clock-report``) measures both levels flat, on
 the final netlists and the sign-off's parasitics (run top-route-5, partition
@@ -226,20 +227,28 @@ Floorplan
 
 The die is a 1.6:1 rectangle, wider than tall. The four partitions stand in one
 row along the south edge, 0 to 3 from west to east, with channels between them.
-An always-on band runs along the north edge, an always-on column along the west
-edge beside partition 0, and an always-on strip of about 3 um along the south
-edge below the partitions for the shared-memory clamps and port buffers.
+Partition 0 stands against the west side of the core. An always-on band runs
+along the north edge over the whole width, and an always-on strip of about 3 um
+along the south edge below the partitions holds the shared-memory clamps and
+port buffers. There is no column beside partition 0. The logic and the pins
+that the plan first gave a west column are in the band's west end.
 
 Inside a partition the two 128x64 macros sit along the north edge, below the
 return pins, and the four 64x64 macros along the south edge, above the
 shared-memory pins. The macros have every pin on their west edge, so each faces
-the partition's logic. The tracker and request unit take the west half of the
-north band and the release logic its middle. The descriptor queue, AHB-Lite
-slave, registers, power sequencer and barrier unit sit in the west column, with
-their pins on its west edge on M4. The passing bus enters and leaves at the
-band's west and east ends on M6, with its two stages at about one third and two
-thirds of the die width. The 512 return bits cross the band on vertical layers,
-quarter ``q`` above partition ``q``.
+the partition's logic. The descriptor queue, AHB-Lite slave, registers, power
+sequencer and barrier unit have their pins on the band's west edge on M4, and
+the request unit feeds them and the tracker, so these units take the band's
+west end. At 52% a square micrometre of cells takes about 0.073 um of the
+band's length. The named registers of the request unit, barrier unit,
+registers, AHB-Lite slave and sequencer (644 um2 at scan-flop area) then take
+about the first 47 um, and the tracker's 96 entries (1,086 um2) at least the
+next 79 um, past the middle of the die, where the release logic stands. The
+917 um2 of unnamed logic lengthens each of these spans, and no unit is held
+in a region. The passing bus enters and leaves at the band's west and east
+ends on M6, with its two stages at about one third and two thirds of the die
+width. The 512 return bits cross the band on vertical layers, quarter ``q``
+above partition ``q``.
 
 Partitions route on M1 to M6 and the top on M1 to M7. The top's power grid is on
 M8 and M9. A partition's grid ends on M6, with its supply pins there.
@@ -249,39 +258,56 @@ Derived sizes
 
 The outline is derived from the synthesized netlists of both levels, with every
 flop counted at the area of its scan twin. The partition's core holds its cells
-and six macros at 54%. The top's logic, less the clamps of the shared-memory
-ports, fills the north band and the west column at 38%. The partitions' height
-is the one at which the band that a 1.6:1 die leaves above them holds the rest
-of the top's logic.
+and six macros at 54%. Its height was set for the first outline, which had a
+west column: it is the height at which the band that a 1.6:1 die leaves above
+the partitions, with the column, holds the top's logic (less the clamps of the
+shared-memory ports) at 38%. That gives 55.30 x 113.40 um, the shape in which
+the partition is signed off, and the partition keeps it.
 
-The requirement asks for 52% in the band and column. At 52% the band was
-22.95 um tall, and global routing of the first full pass found 1,276 nets
-crossing it for 1,128 horizontal tracks. The tracker's 96 entries spread along
-the band, the nets from the west column and the request unit reach across them,
-the passing bus crosses every cut with 256 bits, and the band has only M2, M4
-and M6 for horizontal wires. At 38% the band is 31.32 um tall, and global
-routing leaves no gcell edge without a free track. The figures below are those
-of the synthesis with the clamp-register copies (run top-route-2).
+The top is built around four partitions of that shape. With the column they
+make a die of 240.19 x 150.12 um, whose band and column hold the top's logic at
+38%. Without it the band is as high, to the nearest row, as a 1.6:1 die needs
+to hold the top's logic at 52%, and the die is 1.6 times as wide as it is
+high. That gives a band of 26.46 um at 52.0% and a die of 232.42 x 145.26 um
+(33,761 um2), within the specification's goal of 34,100 um2. The die is
+0.43 um wider than the row of partitions, and that width stays in the core
+east of partition 3, where it holds no rows.
+
+The bump grid keeps its place over the partitions, with its first column
+11.23 um east of partition 0's west side as in the released outline, because
+the drop over the partitions was judged with the bumps there. Centred on the
+new die, the columns would stand 3.9 um further east over the partitions, and
+the flat drop analysis of that shift put VSS at 2.44% at the south-east macro
+of partition 3, over the 2.4% at peak. The five columns then stand from
+12.10 um, the two rows over the partitions at 35.91 um and 85.91 um, and the
+band's row at 135.91 um.
+
+The figures are those of the synthesis of the frozen RTL.
 
 ===================================  ==================  ====================
 figure                               partition           top
 ===================================  ==================  ====================
-cells                                8,673               17,260
+cells                                8,673               17,293
 flops                                3,423               6,081
-cell area with scan flops            1,775 um2           3,308 um2
+cell area with scan flops            1,775 um2           3,309 um2
 macro area                           1,498 um2           four partitions
-outline                              55.30 x 113.40 um   240.19 x 150.12 um
-utilization at the outline           53.6%               37.8% band and column
+outline                              55.30 x 113.40 um   232.42 x 145.26 um
+utilization at the outline           53.8%               52.0% in the band
 ===================================  ==================  ====================
 
 =========================  ==========  ===================================================
 region of the top          size        sized by
 =========================  ==========  ===================================================
-north band                 31.32 um    the top's logic at 38% with the west column
-west column                8.21 um     west pins on M4 (the plan allows 10 um)
+north band                 26.46 um    the top's logic at 52% in a 1.6:1 die
+west column                none        its logic and pins are in the band
 channels                   3.02 um     the partitions' grid and the mesh, no cells
 south strip                3.24 um     1,512 clamps and their port buffers, 12 rows
 =========================  ==========  ===================================================
+
+The outline script (``OUTLINE_WEST=band``) derives this outline. With
+``OUTLINE_WEST=column``, which is the flow's default until the band alone is
+routed, it derives the released outline with the column, whose band is
+31.32 um tall at 38%.
 
 The first estimate of the plan, 24,000 cells a partition, was three times the
 synthesized figure. The staging buffer keeps each entry's placement in 24 bits
@@ -295,6 +321,80 @@ rather than four in a row, because row pieces between four macros in a row
 would be shorter than 14 um and get no taps. Every macro pin is on the macro's
 west edge, so a macro against the partition's west side is mirrored (MY) and
 one against the east side keeps R0.
+
+Horizontal tracks of the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band is the top's only path from west to east for horizontal wires, and it
+has M2, M4 and M6 for them. Beside the column, at the 52% setting, the band was
+22.95 um tall (partitions of 53.57 x 117.45 um), and the outline's rounding left
+the band and column at 50.6%. In the best run there (outline52-a1) global
+routing overflowed by 2,718 tracks. At its worst cut 907 nets crossed for
+1,257 free tracks, about 940 of them usable after the router's layer
+adjustment. Without the column the band is 26.46 um tall. The table counts its
+tracks as the band-cut count does, as the band's height over each layer's
+pitch, before the grid and the adjustment take their share:
+
+=====  =====  ==============  ==============
+layer  pitch  band 22.95 um   band 26.46 um
+=====  =====  ==============  ==============
+M2     36 nm  637             735
+M4     48 nm  478             551
+M6     64 nm  358             413
+total         1,473           1,699
+=====  =====  ==============  ==============
+
+The band gains 15% of tracks, but it also takes the column's cells, which had
+no need of them. After global routing in outline52-a1 the band held 3,699 um2
+of cells and the column 504 um2, taps left out. Together they now fill the
+band, so the supply is about 0.40 tracks per um2 of the band's cells, as in
+outline52-a1, and the west ports' 307 nets enter the band on M4 rather than
+the column. What decides is the count of nets at the worst cut, which cell
+area does not set, because the passing bus, the scan chains and the tracker's
+buses cross the band whatever its height. In run outline52-a3 the worst cut
+had 936 nets for 1,452 free tracks (907 for 1,257 in outline52-a1), global
+routing ended 73 tracks over the router's adjusted capacity with free tracks
+at every gcell edge, and the top routed with no marker. The flow keeps the
+released outline as its default until the drop and the sign-off of this
+outline are judged.
+
+The band's grid is thinned as in run outline52-a1, because every net that
+crosses the band passes every strap column of the grid. Its M8 straps of VSS
+and VDD stand 6.4 um apart instead of 3.2 um, the stacks from M5 to M8 have two
+rows of cuts instead of four, and every other stack from the band's M2 rails
+to the M5 straps is removed, so that each rail is fed at every other strap of
+its net and each strap column keeps half of its M4 pads. The south strip keeps
+all of its rail stacks, because it carries no crossing nets and its worst VSS
+cell is already at the top's share of the drop. The grid builder takes one
+count of cut rows for the whole grid, so the strip's stacks from M5 to M8 have
+two rows as well.
+
+The band's logic draws about 12.5 mW and now lies in 6,104 um2 instead of
+about 8,400 um2, so its current density rises by about 1.4 times. A hand
+estimate puts the band's VSS drop between 1.3% and 1.7% on the thinned grid,
+against the top's share of 1.6%. The drop must be analysed on this outline
+before it is adopted.
+
+West edge
+~~~~~~~~~
+
+The west ports sit on the band's west edge, 0.5 um clear of each end, on M4
+from south to north in the order of the table, and the passing bus's inputs on
+M6. The outline script counts the ports against the tracks of their layer and
+stops if they do not fit.
+
+=================================================  =====  =====  ======
+ports                                              layer  pins   tracks
+=================================================  =====  =====  ======
+``scan_*`` (32 in, 32 out, enable, mode)           M4     66
+``pwr_vddx_en``, ``pwr_vddx_good``                 M4     2
+``core_rst_n``, ``hresetn``, ``hclk``              M4     3
+``ahb_*``                                          M4     114
+``bar_valid``, ``bar_id``, ``bar_error``           M4     6
+``desc_*``                                         M4     116
+all on M4                                          M4     307    531
+``pass_in_data``, ``pass_in_valid``                M6     257    398
+=================================================  =====  =====  ======
 
 Power
 -----

@@ -46,6 +46,7 @@ outline52-a0                  tce_top    5_1 grt      not     not       not     
 outline52-a1                  tce_top    5_1 grt      not     not       not     2,718     not       not             Top at 52%
 outline52-a2                  tce_top    5_1 grt      not     not       not     787,062   not       not             Top at 52%
 outline52-a2b                 tce_top    5_1 grt      -269.6  -205,398  +10.0   384,618   not       not             Top at 52%
+outline52-a3                  tce_top    6 final      +9.9    0.0       +9.7    73        not, 0    4,557 (90%)     Top at 52%
 top-route-7                   tce_top    sign-off     +5.9    0.0       +9.2    not read  0, 0      4,522 (84%)     Closure at 38%
 top-strip-2                   tce_top    6_1 eco      -287.8  not read  +10.2   not read  0         not             Closure at 38%
 top-strip-3                   tce_top    6_1 eco      -133.1  not read  +10.2   not read  0         not             Closure at 38%

@@ -10,7 +10,8 @@ was taken to global routing three times, and each run was judged there. None
 reached a route without overflow, so the top stays at 38% for this pass and
 the die area is listed in the sign-off's pending list. Placement by data flow
 was tried twice, the second time with the regions taken off after global
-placement.
+placement. A fourth attempt, outline52-a3, removed the west column and kept
+the signed-off partition, and it routed with no marker.
 
 Counting the band's crossings
 -----------------------------
@@ -21,7 +22,8 @@ the cut. It names each net by the units of its named cells, or of the nearest
 named cells through unnamed logic (marked there with ``~``). At each cut it
 also counts the band's horizontal tracks on M2, M4 and M6, less those that the
 grid's straps and via pads take within 2.5 um of the cut, widened by the
-layer's spacing. Its track figures come before the router's layer adjustment
+layer's spacing. For the worst cut it also lists the crossings by unit, each
+net counted once for every unit that it joins. Its track figures come before the router's layer adjustment
 of 0.25, so about three quarters of them can be used::
 
     python3 scripts/band_cuts.py --def build/tce_top/3_3_place_gp.def \
@@ -30,25 +32,25 @@ of 0.25, so about three quarters of them can be used::
 Attempts
 --------
 
-==========================  ============  ===============  =====================  =====================  =====================
-figure                      top-route-6   outline52-a0     outline52-a1           outline52-a2           outline52-a2b
-==========================  ============  ===============  =====================  =====================  =====================
-band and column             38%           52%              52%                    52%                    52%
-change                      none          none             band grid thinned      placement by data      as a2 with the
-                                                                                  flow in regions        regions taken off
+==========================  ============  ===============  =====================  =====================  =====================  =======================
+figure                      top-route-6   outline52-a0     outline52-a1           outline52-a2           outline52-a2b          outline52-a3
+==========================  ============  ===============  =====================  =====================  =====================  =======================
+band and column             38%           52%              52%                    52%                    52%                    52.0%, band alone
+change                      none          none             band grid thinned      placement by data      as a2 with the         no west column, band
+                                                                                  flow in regions        regions taken off      26.46 um, grid of a1
                                                                                                          after global
                                                                                                          placement
-worst setup after the tree  not judged    not judged       not judged             not judged             -269.6 ps (SS)
-overflow, tracks (M2, M4,   0 short       4,781 (1,402,    2,718 (671, 936,       787,062                384,618 (123,317,
-M6)                                       1,859, 1,506)    1,104)                                        114,125, 116,194)
-tightest gcell area         under 100%    120%, 3.1% of    113%, 2.7% of the die                         3,864%, 35.7% of the
-                                          the die over     over 100%                                     die over 100%
+worst setup after the tree  not judged    not judged       not judged             not judged             -269.6 ps (SS)         -47.8 ps (SS)
+overflow, tracks (M2, M4,   0 short       4,781 (1,402,    2,718 (671, 936,       787,062                384,618 (123,317,      73 (9, 21, 43), no edge
+M6)                                       1,859, 1,506)    1,104)                                        114,125, 116,194)      short of tracks
+tightest gcell area         under 100%    120%, 3.1% of    113%, 2.7% of the die                         3,864%, 35.7% of the   102%, 0.0% of the die
+                                          the die over     over 100%                                     die over 100%          over 100%
                                           100%
-worst cut                   none          80.9 um, 933     35.9 um, 907 nets                             115.9 um, 2,809 nets
-                                          nets                                                           (placed)
-free tracks at a strap      none          1,137 (M2 510,   1,257 (M2 510, M4                             1,258
-column (of 1,473)                         M4 351, M6 276)  414, M6 333)
-==========================  ============  ===============  =====================  =====================  =====================
+worst cut                   none          80.9 um, 933     35.9 um, 907 nets                             115.9 um, 2,809 nets   95.9 um, 936 nets
+                                          nets                                                           (placed)               (placed)
+free tracks at a strap      none          1,137 (M2 510,   1,257 (M2 510, M4                             1,258                  1,452 of 1,699 (M2
+column (of 1,473)                         M4 351, M6 276)  414, M6 333)                                                         588, M4 479, M6 385)
+==========================  ============  ===============  =====================  =====================  =====================  =======================
 
 The runs outline52-a0 and outline52-a1 were judged at global routing
 (stage ``5_1_grt``, four threads). The partition of this shape reached GDS in
@@ -116,16 +118,172 @@ outline52-a2b, placement by data flow with room left
 The picture ``doc/images/tce_top_outline52_grid.png`` shows outline52-a1
 after global routing.
 
+outline52-a3, no west column
+  The partitions keep the shape in which they are signed off (55.296 x
+  113.40 um), partition 0 stands against the core's west side, and the band
+  takes the column's logic and pins (``make OUTLINE_WEST=band``). The outline
+  script gives a die of 232.416 x 145.26 um (33,761 um2, 1.600) and a band of
+  26.46 um, which holds the top's logic at 52.0%. The 52% setting of the
+  earlier attempts had left their band and column at 50.6% after rounding.
+  The die is 0.432 um wider than the row of partitions, and that width stays
+  in the core east of partition 3. The bumps keep their place over the
+  partitions (first column at 12.096 um). The band's west edge has 531 M4
+  tracks for the 307 west ports and 398 M6 tracks for the passing bus's 257
+  inputs. The band's grid is that of outline52-a1, except that the south strip
+  keeps all of its rail stacks. VDD and VSS each keep 1,054 of the band's
+  2,107 rail stacks.
+
+  Global routing ended 73 tracks over the router's adjusted capacity (M2 9,
+  M4 21, M6 43), with free tracks at every gcell edge, where outline52-a1 had
+  2,718. The worst cut lies at 95.9 um, with 936 nets for 1,452 free tracks,
+  against 907 for 1,257 in outline52-a1, so the band's extra height gave the
+  crossings the margin that the router needed. All 73 edges are horizontal.
+  Forty of them lie between 90 and 110 um, over the reorder control's
+  per-tag vectors, the head of the tracker and the release logic, and 34 lie
+  in the band's rows below 121 um, where the partitions' report clamps stand
+  and the release context runs down to the partitions. Detailed routing
+  ended with no marker, and the ECO stage with none after one round.
+
+  The first pass of this run failed in the final report, after a clean
+  route: the supply check found 1,053 pieces cut off from VDD (PSM-0069),
+  because the step that removes every other rail stack had left each stack's
+  M3 fill patch floating. ``pdn_split.tcl`` now removes the patches with their
+  stacks, and the check passes on the grid. The figures here are those of the
+  second pass. The first pass had 103 tracks over the adjusted capacity and a
+  worst setup of -26.3 ps after the tree.
+
+====================================  ================  ================
+figure                                outline52-a1      outline52-a3
+====================================  ================  ================
+die (um)                              233.28 x 145.80   232.42 x 145.26
+band (um), column (um)                22.95, 8.21       26.46, none
+band tracks (M2, M4, M6)              1,473             1,699
+overflow after the first global       2,718             73
+route (tracks)
+worst cut, nets and free tracks       907, 1,257        936, 1,452
+worst setup after the tree (SS)       not judged        -47.8 ps
+setup after global route's repair     -126.6 ps         -1.6 ps
+router markers after the ECO          not routed        0
+setup, slow, final report             not routed        +9.9 ps
+hold, fast, final report              not routed        +9.7 ps
+flat setup and hold, SS               not routed        -8.9 ps, +32.5 ps
+flat setup and hold, FF               not routed        +168.7 ps, +9.9 ps
+====================================  ================  ================
+
+The tree's own repair reached -6.7 ps. The step after it that moves the strip's
+buffers and legalizes the cells left -47.8 ps (TNS -14.5 ns), which global
+routing's repair brought back to -1.6 ps. The flat timing (``make
+flat-timing``, on parasitics that the sign-off command extracted with
+``--only parasitics``) misses by 8.88 ps in the modes ``func`` and
+``vddx_off`` at SS, on one path::
+
+    Startpoint: l2_ret_tag[2] (input port clocked by core_clk)
+    Endpoint: u_rob.tag_awaited$_SDFF_PP0_
+                                     -8.88   slack (VIOLATED)
+
+The return tag's pins stand on the north edge west of the first return
+quarter (x 20.2 um for bit 2), and its lookup among the pending bits ends in a
+register at 92.6 um, with the reorder control's vectors. Read flat, the mean
+clock arrival that the port budgets count from includes the partitions'
+registers and lies 14.2 ps later than the top's alone, which every input path
+loses against the flow's own report.
+
+Crossings at the worst cut
+--------------------------
+
+``band_cuts.py`` gives the worst cut of outline52-a3 by unit as the reorder
+control 437, the tracker 235, the barrier unit 179, the passing bus's ports 149
+and stages 109, the request unit 74, the partitions 45, 57, 41 and 31 and the
+clamps 29. For the table below, a count made once for this record names each
+net by its registers, through up to six levels of unnamed logic, and counts it
+once, in the first category of the table that it touches. It covers the
+placed worst cut of outline52-a3 (95.9 um), the middle of the barrier unit's
+counters (50.9 um), and outline52-a1's worst cut on that run's global-routing
+database:
+
+=========================================  ==========  ==========  ==============
+nets crossing                              a3, 95.9    a3, 50.9    a1, 35.9
+=========================================  ==========  ==========  ==============
+scan chain links (QN to SI)                270         185         218
+passing bus                                258         258         258
+barrier unit                               74          214         242
+reorder control, per-tag vectors           169         11          18
+tracker entries                            55          14          13
+return data                                38          12          73
+request unit                               6           53          43
+partition pins and clamps                  37          75          98
+other                                      29          48          10
+all                                        936         870         973
+=========================================  ==========  ==========  ==============
+
+The scan chains are the largest share after the passing bus, and they are not
+in the RTL. Each chain is stitched up and down its own column of the die,
+about 33 um wide, so one link can span the whole column. Stitched in columns a
+few micrometres wide, the links would cross a cut a few tens of times. That
+is a change of ``scan_stitch.tcl``, which was not tried here.
+
+The RTL behind the other crossings, with the places of outline52-a3:
+
+barrier unit (``tce_bar``)
+  Sixteen barriers each hold a 20-bit expected and a 20-bit committed count,
+  640 flops at 39 to 86 um. Every barrier's next value comes from two shared
+  20-bit sums (the descriptor's bytes added to the selected expected count,
+  and the beat's bytes added to the selected committed count), and three
+  16-way selects of 20 bits gather the counts back. The placer lays these out
+  by bit, so a cut through the counters crosses the selects, the sums and
+  every barrier's enable and gated clock: 214 nets at 50.9 um, 370 that touch
+  the unit. One 20-bit count per barrier of the bytes still owed, with its own
+  adder and a compare with the beat's bytes, would keep each barrier local and
+  leave only the descriptor's 18 bits of bytes, the beat's 8 bits, the three
+  16-bit one-hot hits and the 16 armed bits to cross the unit, about 90 nets.
+  It completes on the same condition modulo 2^20, halves the counters and
+  removes the selects, for 16 small adders and compares. The commit reports
+  of the partitions are 36 nets from the clamps above each partition, and at
+  most 15 of them cross any cut (none at the worst cut), so counting commits
+  beside each partition would save at most about 10 nets at a cut.
+
+reorder control (``tce_rob_ctl``)
+  The pending, returned and failed bits of 96 tags, 288 flops at 69 to
+  122 um, are written through three 96-way decodes (the request's tag from
+  the request unit at 77 to 100 um, the captured return tag at 89 to 114 um,
+  and the head at 111 to 116 um) and read by the stray-return lookup, whose
+  tag comes from the port pins west of 23 um, and by two 96-way selects at
+  the release logic (111 to 122 um). At the worst cut 169 nets belong to them
+  and 350 touch them. Keeping each group of eight tags together, with the tag
+  decoded in two parts (eight lines for its low bits and one line a group)
+  and both selects taken by group first, would leave about 84 nets to cross
+  the block. Synthesis flattens the hierarchy, so the grouping would have to
+  be held through it to count.
+
+tracker (``tce_trk``)
+  Its 96 entries of 30 bits stand at 87 to 226 um. The request unit writes
+  them over 38 nets from west of 45 um, and a 96-way select of 30 bits reads
+  the entry behind the head into a register at 106 to 166 um. At the worst
+  cut 55 nets belong to it and 234 touch it.
+
+The picture ``doc/images/tce_top_outline52_band.png`` shows outline52-a3 after
+global routing.
+
 What is open
 ------------
 
-Three different attempts at 52% are recorded: the grid of top-route-6, the
-band's grid thinned, and placement by data flow (twice, the second with room
-for the tree and repair). The best is outline52-a1, with 2,718 tracks of
-overflow and 2.7% of the die over the router's capacity, and what limits it
-is the count of nets that must cross the band's middle (907 at its worst cut
-against about 940 usable tracks) on three horizontal layers in a band of
-22.95 um. The top therefore stays at 38%, as a pending item. The crossing
-buses themselves (the barrier unit's commit and completion nets and the
-reorder control's per-entry vectors) were not examined in the RTL, and an RTL
-change is the remaining way to 52%.
+Three different attempts at 52% beside the column are recorded: the grid of
+top-route-6, the band's grid thinned, and placement by data flow (twice). The
+best of them, outline52-a1, overflowed by 2,718 tracks, limited by the nets
+that must cross the band's middle on three horizontal layers. The fourth
+attempt, outline52-a3, gives the column's area to the band, and it routed with
+no marker and met setup and hold in the flow's final report. Its flat timing
+misses by 8.88 ps at SS on one return-tag input.
+
+The following were not judged on outline52-a3, so the flow keeps the released
+outline as its default and the die area stays in the pending list:
+
+- the static drop on the thinned grid and the strip's two cut rows (neither
+  ``make flat-ir`` nor the sign-off's drop check was run),
+- the sign-off of this layout (the sign-off command ran only its parasitic
+  extraction, for the flat timing),
+- the bump sources of the sign-off's configuration, which the script wrote
+  only into a scratch copy (every pad there covers five straps of its net).
+
+The crossing buses were examined in the RTL (Crossings at the worst cut), and
+no RTL was changed. The scan chains' stitch is the cheapest margin left.

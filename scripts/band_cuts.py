@@ -21,7 +21,7 @@ def read_outline(path):
     outline = {}
     with open(path) as tcl:
         for line in tcl:
-            match = re.match(r"set ::outline\((\w+)\) (\S+)", line)
+            match = re.match(r"set ::outline\((\w+)\) (-?[\d.]+)$", line.strip())
             if match:
                 outline[match.group(1)] = float(match.group(2))
     for key in ("die_width", "die_height", "band", "margin_x", "margin_y", "part_y", "part_height"):
@@ -275,10 +275,14 @@ def main():
     for cut in cuts:
         crossing = [net for net in band_nets if min(p[0] for p in net[1]) < cut < max(p[0] for p in net[1])]
         groups = collections.Counter(" + ".join(sorted(net[2])) or "unnamed logic" for net in crossing)
+        by_unit = collections.Counter()
+        for net in crossing:
+            for unit in {group.lstrip("~") for group in net[2]} or {"unnamed logic"}:
+                by_unit[unit] += 1
         tracks = blocked_tracks(units, sections, pads, band_low, band_high, cut, args.step / 2)
         free = sum(figure["tracks"] - figure["blocked"] for figure in tracks.values())
         rows.append({"cut_um": cut, "nets": len(crossing), "free_tracks": free, "tracks": tracks,
-                     "groups": groups.most_common(20)})
+                     "groups": groups.most_common(20), "units": by_unit.most_common()})
 
     worst = max(rows, key=lambda row: row["nets"])
     print("%8s %6s %6s  %s" % ("cut um", "nets", "free", "  ".join("%s free/all" % layer for layer in HORIZONTAL)))
@@ -290,6 +294,9 @@ def main():
           % (worst["cut_um"], worst["nets"], worst["free_tracks"]))
     for group, count in worst["groups"]:
         print("  %6d  %s" % (count, group))
+    print("band_cuts: by unit at the worst cut, a net counted for every unit that it joins")
+    for unit, count in worst["units"]:
+        print("  %6d  %s" % (count, unit))
     if args.json:
         with open(args.json, "w") as out:
             json.dump({"cuts": rows, "worst": worst}, out, indent=1)

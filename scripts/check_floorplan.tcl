@@ -260,7 +260,7 @@ if {$level eq "tce_part"} {
     lappend pin_rules [list "smem${index}_*" south {M5} [list $x0 $x1]]
   }
   foreach pattern {desc_* bar_* ahb_* pwr_* scan_* hclk core_rst_n hresetn} {
-    lappend pin_rules [list $pattern west {M4} [list $::outline(part_y) $row_top]]
+    lappend pin_rules [list $pattern west {M4} [list $::outline(west_pin_low) $::outline(west_pin_high)]]
   }
 }
 

@@ -152,8 +152,10 @@ if {[read_level $::env(TOP_DB)]} {
     set band [list $core_x0 $row_y1 $core_x1 $core_y1]
     add_row tce_top "north band" $band [cell_area_in $placed $band]
     set first_x0 [lindex $partitions 0 1]
-    set column [list $core_x0 $row_y0 $first_x0 $row_y1]
-    add_row tce_top "west column" $column [cell_area_in $placed $column]
+    if {$first_x0 - $core_x0 > 0.001} {
+      set column [list $core_x0 $row_y0 $first_x0 $row_y1]
+      add_row tce_top "west column" $column [cell_area_in $placed $column]
+    }
     dict set widths column [expr {$first_x0 - [um [$die xMin]]}]
     for {set index 1} {$index < [llength $partitions]} {incr index} {
       set west [lindex $partitions [expr {$index - 1}]]

@@ -2,15 +2,18 @@
 """Outline of the partition and the top from the synthesized netlists."""
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
 
 PART_UTILIZATION = 0.54
 
-# The band at 52% was 22.95 um tall, and global routing found 1,276 nets
-# crossing it for 1,128 horizontal tracks. At 38% it is 31.3 um tall.
+# The released outline holds the top's logic in the band and column at 38%.
+# Beside the column, the band at the specified 52% was 22.95 um tall, and
+# global routing found more nets crossing it than horizontal tracks.
 TOP_UTILIZATION = 0.38
+SPECIFIED_UTILIZATION = 0.52
 ASPECT = 1.6
 
 # x on the common grid of sites (0.054) and M5 tracks (0.048), y on rows
@@ -34,6 +37,16 @@ BAND_VDD_COLUMNS = (0, 2, 4)
 
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 
+# West ports by layer, and the kit's horizontal tracks of those layers
+# (pitch and offset). Pins keep 0.5 um from the ends of their span.
+WEST_PORTS = {
+    "M4": ("scan_*", "pwr_*", "core_rst_n", "hresetn", "hclk", "ahb_*", "bar_*", "desc_*"),
+    "M6": ("pass_in_*",),
+}
+TRACKS = {"M4": (0.048, 0.012), "M6": (0.064, 0.016)}
+PIN_INSET = 0.5
+
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w.$\[\]]*)\s*\($")
 STRIP_PORT = re.compile(r"\.\w+\(smem[0-3]_\w+(\[\d+\])?\)")
 
@@ -93,6 +106,25 @@ def read_netlist(path, sizes, macros):
     return figures
 
 
+def read_ports(path):
+    ports = {}
+    with open(path) as netlist:
+        for line in netlist:
+            if line.startswith("endmodule"):
+                break
+            match = PORT.match(line)
+            if match:
+                width = abs(int(match.group(2)) - int(match.group(3))) + 1 if match.group(2) else 1
+                for name in match.group(4).split(","):
+                    ports[name.strip()] = width
+    return ports
+
+
+def tracks_between(layer, low, high):
+    pitch, offset = TRACKS[layer]
+    return math.floor((high - offset) / pitch + 1e-9) - math.ceil((low - offset) / pitch - 1e-9) + 1
+
+
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
@@ -130,6 +162,8 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--west", choices=("column", "band"), default="column",
+                        help="hold the west logic and its pins in a column beside partition 0, or in the band")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -143,24 +177,70 @@ def main():
     # Size the partition core at its starting utilization
     part_core_area = (part["scan_area"] + part["macro_area"]) / PART_UTILIZATION
 
-    # Hold the top's logic, less the strip's clamps, in the band and column
-    top_area = (top["scan_area"] - top["strip_area"]) / TOP_UTILIZATION
-    height = solve(part_core_area, top_area)
-
-    # Snap to the grids and derive the rest
+    # Shape the partition for the released outline, whose band and column
+    # hold the top's logic, less the strip's clamps
+    top_logic = top["scan_area"] - top["strip_area"]
+    height = solve(part_core_area, top_logic / TOP_UTILIZATION)
     part_height = snap_up(height, ROW)
     part_width = snap_up(part_core_area / (part_height - 2 * PART_MARGIN) + 2 * PART_MARGIN, X_GRID)
-    die_width = 2 * TOP_MARGIN_X + COLUMN + 4 * part_width + 3 * CHANNEL
+
+    # Build the released top around the partitions, with the column
+    row_width = 4 * part_width + 3 * CHANNEL
+    die_width = 2 * TOP_MARGIN_X + COLUMN + row_width
     band = snap_up(die_width / ASPECT - 2 * TOP_MARGIN_Y - STRIP - part_height, ROW)
+    column = COLUMN
+
+    # Without the column the partitions keep the shape in which they are
+    # signed off. The band is then as high, to the nearest row, as a 1.6:1
+    # die needs to hold the top's logic at the specified utilization, and the
+    # die is as wide as 1.6 times its height. The width beyond the partitions
+    # stays in the core east of the last one.
+    if args.west == "band":
+        column = 0.0
+        fixed = 2 * TOP_MARGIN_Y + STRIP + part_height
+        low, high = 0.0, 1000.0
+        for _ in range(100):
+            middle = (low + high) / 2
+            core_width = ASPECT * (fixed + middle) - 2 * TOP_MARGIN_X
+            if middle * core_width * SPECIFIED_UTILIZATION > top_logic:
+                high = middle
+            else:
+                low = middle
+        band = snap_near(low, ROW)
+        die_width = max(snap_near(ASPECT * (fixed + band), X_GRID), 2 * TOP_MARGIN_X + row_width)
+
     die_height = 2 * TOP_MARGIN_Y + STRIP + part_height + band
     part_y = TOP_MARGIN_Y + STRIP
-    part_x = [TOP_MARGIN_X + COLUMN + index * (part_width + CHANNEL) for index in range(4)]
-
-    # Centre the bump columns on the die and the two bump rows over the
-    # partitions on their row, keeping the third row's pads inside the die
-    bump_columns = int((die_width - BUMP_PAD) // BUMP_PITCH) + 1
-    bump_x0 = snap_near((die_width - (bump_columns - 1) * BUMP_PITCH) / 2, X_GRID)
+    part_x = [TOP_MARGIN_X + column + index * (part_width + CHANNEL) for index in range(4)]
     part_top = part_y + part_height
+    band_top = die_height - TOP_MARGIN_Y
+
+    # Fit the west ports on their edge, beside partition 0 or at the band's end
+    ports = read_ports(args.top)
+    if not ports:
+        sys.exit("outline: no ports read from %s" % args.top)
+    spans = {"M4": (part_y, part_top) if args.west == "column" else (part_top, band_top),
+             "M6": (part_top, band_top)}
+    west_pins = []
+    for layer, patterns in WEST_PORTS.items():
+        count = sum(width for name, width in ports.items()
+                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+        low, high = spans[layer]
+        tracks = tracks_between(layer, low + PIN_INSET, high - PIN_INSET)
+        west_pins.append(("west pins on %s" % layer, "%d on %d tracks" % (count, tracks)))
+        if count == 0 or count > tracks:
+            sys.exit("outline: %d west ports on %s for %d tracks from y %.3f to %.3f um"
+                     % (count, layer, tracks, low + PIN_INSET, high - PIN_INSET))
+
+    # Centre the bump columns on the released die and the two bump rows over
+    # the partitions on their row, keeping the third row's pads inside the die.
+    # Without the column the bumps keep their place over the partitions,
+    # because the drop over the partitions was judged with it.
+    released_width = 2 * TOP_MARGIN_X + COLUMN + row_width
+    bump_columns = int((released_width - BUMP_PAD) // BUMP_PITCH) + 1
+    bump_x0 = snap_near((released_width - (bump_columns - 1) * BUMP_PITCH) / 2, X_GRID) - COLUMN + column
+    if bump_x0 - BUMP_PAD / 2 < 0 or bump_x0 + (bump_columns - 1) * BUMP_PITCH + BUMP_PAD / 2 > die_width:
+        sys.exit("outline: the bump columns from x %.3f do not fit the die" % bump_x0)
     bump_y0 = snap_near(min(part_y + part_height / 2 - BUMP_PITCH / 2,
                             die_height - TOP_MARGIN_Y - BUMP_PAD / 2 - 2 * BUMP_PITCH), ROW)
     if (bump_y0 - BUMP_PAD / 2 < part_y or bump_y0 + BUMP_PITCH + BUMP_PAD / 2 > part_top
@@ -169,7 +249,7 @@ def main():
 
     part_core = (part_width - 2 * PART_MARGIN) * (part_height - 2 * PART_MARGIN)
     band_area = band * (die_width - 2 * TOP_MARGIN_X)
-    column_area = COLUMN * part_height
+    column_area = column * part_height
     strip_area = STRIP * (die_width - 2 * TOP_MARGIN_X)
     figures = [
         ("partition cells", part["cells"]),
@@ -186,15 +266,14 @@ def main():
         ("die um", "%.3f x %.3f" % (die_width, die_height)),
         ("aspect", die_width / die_height),
         ("band height um", band),
-        ("column width um", COLUMN),
+        ("column width um", column),
         ("channel width um", CHANNEL),
         ("strip height um", STRIP),
-        ("band and column utilization",
-         (top["scan_area"] - top["strip_area"]) / (band_area + column_area)),
+        ("band and column utilization", top_logic / (band_area + column_area)),
         ("strip utilization", top["strip_area"] / strip_area),
         ("bump columns", bump_columns),
         ("first bump um", "%.3f, %.3f" % (bump_x0, bump_y0)),
-    ]
+    ] + west_pins
 
     with open(args.report, "w") as report:
         for name, value in figures:
@@ -208,11 +287,14 @@ def main():
             "part_width": part_width, "part_height": part_height, "part_margin": PART_MARGIN,
             "die_width": die_width, "die_height": die_height,
             "margin_x": TOP_MARGIN_X, "margin_y": TOP_MARGIN_Y,
-            "column": COLUMN, "channel": CHANNEL, "strip": STRIP, "band": band,
+            "column": column, "channel": CHANNEL, "strip": STRIP, "band": band,
             "part_y": part_y,
-            "part_utilization": PART_UTILIZATION, "top_utilization": TOP_UTILIZATION,
+            "part_utilization": PART_UTILIZATION,
+            "top_utilization": TOP_UTILIZATION if args.west == "column" else SPECIFIED_UTILIZATION,
             "bump_pitch": BUMP_PITCH, "bump_pad": BUMP_PAD, "bump_columns": bump_columns,
             "bump_x0": bump_x0, "bump_y0": bump_y0,
+            "west_pin_low": spans["M4"][0] + PIN_INSET, "west_pin_high": spans["M4"][1] - PIN_INSET,
+            "thin_grid": 1.0 if args.west == "band" else 0.0,
         }
         for index, x in enumerate(part_x):
             values["part_x%d" % index] = x

@@ -30,8 +30,13 @@ set row_offset [expr {$::outline(part_y) - $core_y + 1.0}]
 set row_straps [expr {int(($::outline(part_height) - 2.0) / 5.6)}]
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset $row_offset -number_of_straps $row_straps -nets {VSS VDDX}
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset 0.4 -number_of_straps 1 -nets {VSS VDD}
+
+# Space the band's straps twice as far apart on the thinned grid. Each M8
+# strap puts an M6 pad at every M5 strap that it crosses, in the way of the
+# nets that cross the band on M6.
 set band_offset [expr {$::outline(part_y) + $::outline(part_height) - $core_y + 0.5}]
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $band_offset -nets {VSS VDD}
+set band_pitch [expr {$::outline(thin_grid) ? 6.4 : 3.2}]
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch $band_pitch -offset $band_offset -nets {VSS VDD}
 
 # Run M9 straps over the whole die in one pattern a bump column, 17 straps in
 # 50 um, each as wide as the 1 um spacing that long M8 and M9 edges need
@@ -39,7 +44,7 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $
 # own net. Between pads VSS has six straps, VDDX four and VDD two, which
 # cross the partitions to feed the south strip, which has no bump and whose
 # clamps and port buffers draw about 1 mW. The same step gives VDD the VDDX
-# straps' part over the band and the west column too.
+# straps' part over the band, and over the west column where there is one.
 set m9_width 1.94
 set m9_step [expr {round($::outline(bump_pitch) / 17 * 1000) / 1000.0}]
 set core_x [lindex [ord::get_core_area] 0]
@@ -56,10 +61,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_step - 
   -pitch $::outline(bump_pitch) -offset $m9_offset -nets $m9_nets
 
 # Keep each via stack from M5 to M8 to a few rows of cuts, because its M6 pad
-# otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um
+# otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um.
+# The thinned grid keeps two rows, so that each pad takes fewer M6 tracks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows [expr {$::outline(thin_grid) ? 2 : 4}]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join each partition's M6 pins to the M8 straps through dense M7 straps

@@ -57,14 +57,13 @@ for {set index 0} {$index < 4} {incr index} {
 set channel_centre [expr {$::outline(part_x2) - $::outline(channel) / 2}]
 place_edge_pins {smem_ready} south M5 [expr {$channel_centre - 0.2}] [expr {$channel_centre + 0.2}]
 
-# Place the west column's ports on M4 beside partition 0, from south to north
+# Place the west ports on M4 from south to north, beside partition 0 or, with
+# no column, at the band's west end
 set west {}
 foreach pattern {scan_* pwr_* core_rst_n hresetn hclk ahb_* bar_* desc_*} {
   lappend west {*}[ports_of $pattern]
 }
-set column_low [expr {$::outline(part_y) + 0.5}]
-set column_high [expr {$::outline(part_y) + $::outline(part_height) - 0.5}]
-place_edge_pins $west west M4 $column_low $column_high
+place_edge_pins $west west M4 $::outline(west_pin_low) $::outline(west_pin_high)
 
 # Place the passing bus at the ends of the band on M6
 set band_low [expr {$::outline(part_y) + $::outline(part_height) + 0.5}]
