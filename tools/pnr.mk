@@ -14,7 +14,7 @@ FLOW_COMMON = flow/scripts/parasitics.tcl
 
 # Derive the outline of both levels. OUTLINE_WEST=band gives the west
 # column's logic and pins to the band, with no column.
-OUTLINE_WEST ?= column
+OUTLINE_WEST ?= band
 
 $(BUILD)/flow/outline.west: FORCE
 	@mkdir -p $(@D)
