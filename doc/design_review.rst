@@ -109,3 +109,34 @@ L5    minor     A return-data clock gate of 128 registers was clocked 160 ps    
                 before them, and its enable from the port missed its gating
                 check (-42 ps).
 ====  ========  ==============================================================  ==============================================================  ================================
+
+Review of the outline without the west column
+---------------------------------------------
+
+The third attempt at 52% gives the west column's logic and pins to the band,
+keeps the signed-off partition and thins the band's grid. That change of the
+plan was reviewed as the plan was, by a reviewer who had no part in it and
+read the requirements and the changed plan, before it was laid out.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+O1    serious   Centred on the narrower die, the bumps and the M9 pattern       The bump columns keep their places over the partitions: the     outline report (first bump
+                moved 3.9 um east over the partitions. The grid study had       first stands 11.232 um into partition 0, and the outline        12.096 um), top ``ir``,
+                measured that move (VSS 2.37% to 2.44% flat), and partition     script stops if a pad leaves the die.                           ``make flat-ir``, ``make bumps``
+                3 lost a VSS strap beyond the core's edge.
+O2    serious   The band gains 14% of horizontal tracks, but it now also        The plan states the measured result, not a prediction. The      global route of outline52-a3
+                holds the column's cells. Tracks per um2 of the band's cells    outline without the column was adopted only once it routed      (73 tracks over, each edge
+                (0.396) equal those of outline52-a1, which overflowed.          (outline52-a3).                                                 with free tracks), top
+                                                                                                                                                ``routing``
+O3    minor     The band's drop on the thinned grid was left until after        Measured on the routed layout by the sign-off and the flat      top ``ir``, ``make flat-ir``
+                routing. The band's current density rises 1.4 times, and a      analysis.
+                hand estimate put VSS at 1.3 to 1.7% against 1.6%.
+O4    minor     Thinning the south strip's rail stacks gains no tracks and      Every other rail stack is removed only in the band; the strip   top ``ir`` (strip cells)
+                costs drop where the worst top VSS cell already stood (1.62%).  keeps them. Its M5 to M8 stacks keep two cut rows, since the
+                                                                                grid builder takes one setting a grid.
+O5    minor     The outline accepted 52.7% with the signed-off partition,       The die is 0.432 um wider (232.416 x 145.26 um), which gives    outline report, floorplan check
+                where one more x step gives 52.04%.                             52.0% with the same partition.
+O6    minor     "The tracker and request unit take the west half" cannot hold   The plan gives each unit's span from its area at 52%.           ``scripts/band_cuts.py`` by unit
+                once the column's units are also drawn to the west end.
+====  ========  ==============================================================  ==============================================================  ================================
