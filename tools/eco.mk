@@ -22,7 +22,12 @@ eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 # The top aligns its partitions' registers with its own, at the latency that
 # the routed partition's registers have behind its clock pin
-ECO_INPUTS_tce_top = $(BUILD)/tce_part/routed/tce_part_latency_slow.tcl
+ECO_INPUTS_tce_top = $(BUILD)/tce_part/routed/tce_part_latency_slow.tcl $(BUILD)/tce_part/routed/tce_part_typical.lib
+
+# The ECO checks clock-pin slew in a laypnr session at the typical corner,
+# which the top's settings do not name, so its libraries are given here and
+# the platform's list is left for the stock flow to expand
+ECO_VARS_tce_top = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $(abspath $(BUILD)/tce_part/routed/tce_part_typical.lib)'
 
 # The ECO stage of a level: its hash, its run and a DEF of its result. The
 # settings count as an input, so that a margin given to make reruns it.
@@ -40,7 +45,7 @@ $(call eco_results,$(1))/6_1_fill.odb: $(BUILD)/$(1)/6_1_eco.hash
 	ECO_REPORT=$(abspath $(BUILD)/$(1)/eco.rpt) ECO_ROUNDS=$(ECO_ROUNDS) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
 	  ECO_TOOL_TCL=$(abspath tools/eco_settings.tcl) \
 	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco $(ECO_VARS_$(1))
 	ODB_FILE=$$@ DEF_FILE=$(BUILD)/$(1)/6_1_eco.def $$(LAYPNR) -no_init -no_splash -exit \
 	  flow/scripts/export_def.tcl > $(BUILD)/$(1)/6_1_eco.def.log 2>&1
 
