@@ -1,40 +1,242 @@
 # Routed database ECO
 
-set started [clock seconds]
+source $::env(SCRIPTS_DIR)/util.tcl
 
-# Remove the last result and report, so that a failed run leaves none behind
-set report_file $::env(ECO_REPORT)
-file delete $report_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc \
-  $::env(RESULTS_DIR)/6_1_eco-failed.odb
+# The stage runs in two kinds of session. The first, without ECO_CORNER, drives
+# the rounds and writes the report. It starts a session of this script for one
+# corner at a time, with that corner's libraries alone loaded, because the port
+# budgets count from a reference register that the constraints choose from every
+# loaded corner, and sign-off times one corner a run.
+if {![env_var_exists_and_non_empty ECO_CORNER]} {
+  set started [clock seconds]
 
+  # Remove the last result and report, so that a failed run leaves none behind
+  set report_file $::env(ECO_REPORT)
+  file delete $report_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc \
+    $::env(RESULTS_DIR)/6_1_eco-failed.odb
+  foreach stale [glob -nocomplain $::env(RESULTS_DIR)/6_1_eco_*.odb $::env(OBJECTS_DIR)/6_1_eco_*.figures] {
+    file delete $stale
+  }
+
+  set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2}]
+  set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+  set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+  puts "eco: margins setup $setup_margin and hold $hold_margin, at most $rounds rounds"
+
+  # A round repairs the clock pins at the typical corner, setup at the slow
+  # corner and then hold at the fast one. Each corner's session also repairs
+  # whatever else misses at that corner.
+  set corners {typical slow fast}
+  foreach corner $corners {
+    set key "[string toupper $corner]_LIB_FILES"
+    if {![env_var_exists_and_non_empty $key]} {
+      error "eco: $key is not set, so the $corner corner cannot be loaded"
+    }
+  }
+  set script [file normalize [info script]]
+
+  # Run one corner's session on a database and return what it wrote
+  proc run_session {corner task input output} {
+    global script
+    set figures_file $::env(OBJECTS_DIR)/6_1_eco_$corner.figures
+    file delete $figures_file
+    puts "eco: $task at $corner on $input"
+    set ::env(CORNERS) $corner
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_TASK) $task
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_OUTPUT) $output
+    set ::env(ECO_FIGURES) $figures_file
+    exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
+    if {![file exists $figures_file]} {
+      error "eco: the $corner session on $input wrote no figures"
+    }
+    set channel [open $figures_file]
+    set result [read $channel]
+    close $channel
+    return $result
+  }
+
+  # Measure the routed database at each corner
+  set current 5_route.odb
+  set before {}
+  set misses {}
+  set measured {}
+  foreach corner $corners {
+    set result [run_session $corner measure $current ""]
+    dict set before $corner [dict get $result figures]
+    dict set misses $corner [dict get $result misses]
+    dict set measured $corner $current
+  }
+  set after $before
+
+  set edits {added 0 resized 0 removed 0 rerouted 0 moved 0 clock_stages 0 skew_stages 0}
+  set round 0
+  set index 0
+  while {[llength [concat {*}[dict values $misses]]] > 0 && $round < $rounds} {
+    incr round
+    puts "eco: round $round"
+
+    # Repair each corner that missed, or that has changed since it was measured
+    foreach corner $corners {
+      if {[dict get $measured $corner] eq $current && [llength [dict get $misses $corner]] == 0} {
+        continue
+      }
+      incr index
+      set output 6_1_eco_$index.odb
+      set result [run_session $corner repair $current $output]
+      if {[dict get $result changed]} {
+        dict for {key value} [dict get $result edits] {
+          dict incr edits $key $value
+        }
+        set current $output
+      } else {
+        dict set after $corner [dict get $result figures]
+        dict set misses $corner [dict get $result misses]
+        dict set measured $corner $current
+      }
+    }
+
+    # Measure again each corner that the round changed
+    foreach corner $corners {
+      if {[dict get $measured $corner] ne $current} {
+        set result [run_session $corner measure $current ""]
+        dict set after $corner [dict get $result figures]
+        dict set misses $corner [dict get $result misses]
+        dict set measured $corner $current
+      }
+    }
+  }
+  set left [concat {*}[dict values $misses]]
+
+  # Write the result under the names that the final report reads
+  if {$::env(USE_FILL)} {
+    read_db $::env(RESULTS_DIR)/$current
+    density_fill -rules $::env(FILL_CONFIG)
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  } else {
+    file copy -force $::env(RESULTS_DIR)/$current $::env(RESULTS_DIR)/6_1_fill.odb
+  }
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  # Write the report
+  set lines [list "ECO of $::env(DESIGN_NAME) on 5_route.odb, timed one corner a session" ""]
+  lappend lines "Margins: setup $setup_margin ps, hold $hold_margin ps. Rounds run: $round of at most $rounds." ""
+  lappend lines [format "%-40s %10s %10s" figure before after]
+  foreach corner {slow typical fast} {
+    foreach side {setup hold} {
+      lappend lines [format "%-40s %10.2f %10.2f" "worst $side slack $corner (ps)" \
+        [dict get $before $corner $side] [dict get $after $corner $side]]
+    }
+  }
+  foreach corner {slow typical fast} {
+    foreach key {setup_ends hold_ends} label {"setup ends under margin" "hold ends under margin"} {
+      lappend lines [format "%-40s %10d %10d" "$label $corner" \
+        [dict get $before $corner $key] [dict get $after $corner $key]]
+    }
+  }
+  foreach corner {slow typical fast} {
+    foreach key {slew capacitance fanout} {
+      lappend lines [format "%-40s %10d %10d" "$key violators $corner" \
+        [dict get $before $corner $key] [dict get $after $corner $key]]
+    }
+  }
+  foreach {corner key label} {typical clock_slew "clock buffers over the slew limit typical" \
+                              slow markers "router markers" slow antennas "antenna violations"} {
+    lappend lines [format "%-40s %10d %10d" $label [dict get $before $corner $key] [dict get $after $corner $key]]
+  }
+  if {[dict exists $before slow top_clock]} {
+    lappend lines [format "%-40s %10.2f %10.2f" "top registers' mean clock slow (ps)" \
+      [dict get $before slow top_clock] [dict get $after slow top_clock]]
+    dict for {key value} [dict get $before slow] {
+      if {[regexp {^clock_(.+)$} $key -> name]} {
+        lappend lines [format "%-40s %10.2f %10.2f" "$name registers early slow (ps)" $value [dict get $after slow $key]]
+      }
+    }
+  }
+  lappend lines "" "Clock delay stages added [dict get $edits clock_stages] at partition pins and\
+    [dict get $edits skew_stages] at registers."
+  lappend lines "" "Cells added [dict get $edits added], resized [dict get $edits resized], removed [dict get $edits removed].\
+    Nets rerouted [dict get $edits rerouted], and other nets rewired by the router [dict get $edits moved]."
+  if {[llength $left] > 0} {
+    lappend lines "Result: misses left after round $round: [join $left {, }]."
+  } elseif {$current eq "5_route.odb"} {
+    lappend lines "Result: no violation, so 6_1_fill.odb is 5_route.odb unchanged."
+  } else {
+    lappend lines "Result: clean after round $round, written as 6_1_fill.odb."
+  }
+  lappend lines "Run time: [expr {[clock seconds] - $started}] s."
+  set channel [open $report_file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+
+  # A miss that the rounds leave is reported and left to sign-off, which judges
+  # the layout, unless the ECO is asked to stop on it
+  if {[llength $left] > 0} {
+    if {[env_var_exists_and_non_empty ECO_STOP_ON_MISS] && $::env(ECO_STOP_ON_MISS)} {
+      file rename -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_eco-failed.odb
+      file delete $::env(RESULTS_DIR)/6_1_fill.sdc
+      error "eco: [join $left {, }]"
+    }
+    puts "eco: left [llength $left] misses to sign-off: [join $left {, }]"
+  }
+  puts "eco: wrote 6_1_fill.odb and 6_1_fill.sdc from $current"
+  exit
+}
+
+# One corner's session: measure the database at that corner and, for a
+# repair, mend what misses there and write the database again
+
+# Load the database with the level's own constraints, because those that the
+# flow writes name the slow libraries
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set corner $::env(ECO_CORNER)
+set task $::env(ECO_TASK)
 
 # Take the router's own repair settings, if the tools give any
 if {[env_var_exists_and_non_empty ECO_TOOL_TCL]} {
   source $::env(ECO_TOOL_TCL)
 }
 
-set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2}]
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-set spef_file $::env(OBJECTS_DIR)/6_1_eco.spef
-set marker_index 0
-puts "eco: margins setup $setup_margin and hold $hold_margin, at most $rounds rounds"
+set spef_file $::env(OBJECTS_DIR)/6_1_eco_$corner.spef
 
-# Count the ends of one corner and side whose slack is under a margin
-proc ends_under {side corner margin} {
+# The slow session aligns the partitions' clocks and checks the routing, and
+# the typical session checks the clock pins' slew, as sign-off does
+set slow_checks [expr {$corner eq "slow"}]
+set clock_checks [expr {$corner eq "typical"}]
+
+# Count the ends of one side whose slack is under a margin
+proc ends_under {side margin} {
   set count 0
-  foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     if {[get_property $path slack] < $margin} {
       incr count
     }
   }
   return $count
+}
+
+# Give a name for an inserted buffer and its net that the block has not used
+proc free_name {base} {
+  global block
+  set index 1
+  while {[$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${base}_$index
 }
 
 # Find the hardened partitions, whose registers the top clocks behind their
@@ -45,7 +247,7 @@ foreach inst [$block getInsts] {
     lappend partitions $inst
   }
 }
-if {[llength $partitions] > 0} {
+if {$slow_checks && [llength $partitions] > 0} {
   source $::env(PART_VIEW_DIR)/tce_part_latency_slow.tcl
   puts "eco: [llength $partitions] partitions, registers [format %.2f $::partition_latency(slow)] ps behind the clock pin at slow"
 }
@@ -80,10 +282,8 @@ proc slow_clock_drivers {} {
   return $drivers
 }
 
-# Give the mean late arrival at the top's own core_clk registers, and how much
-# earlier each partition's registers are clocked
-proc clock_shortfall {} {
-  global block partitions
+# Give the mean late arrival at the top's own core_clk registers
+proc top_clock_mean {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
@@ -92,70 +292,66 @@ proc clock_shortfall {} {
       incr count
     }
   }
-  set top_mean [expr {$sum / $count}]
-  set short {}
-  foreach inst $partitions {
-    set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
-    dict set short [$inst getName] [expr {$top_mean - $arrival - $::partition_latency(slow)}]
-  }
-  return [list $top_mean $short]
+  return [expr {$sum / $count}]
 }
 
-# Extract the wires, time them at every corner and check the routing. The
-# result is a dict of figures and a list of the misses.
-proc measure {} {
-  global block spef_file setup_margin hold_margin marker_index partitions clock_tolerance clock_slew_limit
-
-  # Read the constraints again on the extracted wires, so that the port
-  # budgets count from the registers' mean clock arrival there, as
-  # sign-off's do, and not from the register that the tree step chose. The
-  # constraints set the ports' loads, which are timed only once the wires
-  # are read again.
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_file
-  }
+# Read the wires and the constraints again. The constraints count the port
+# budgets from the register nearest the mean clock arrival at the loaded
+# corner, as sign-off's do, and set the ports' loads, which are timed only
+# once the wires are read again.
+proc read_timing {} {
+  global spef_file corner
+  read_spef -corner $corner $spef_file
   set ::clock_tree_built 1
   read_sdc $::env(TREE_SDC_FILE)
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_file
-  }
+  read_spef -corner $corner $spef_file
+}
+
+# Extract the wires, time them at this corner and run its checks. The result
+# is a dict of figures and a list of the misses.
+proc measure {} {
+  global block spef_file corner setup_margin hold_margin partitions clock_tolerance \
+    clock_slew_limit slow_checks clock_checks
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  read_timing
 
   set figures {}
   set misses {}
-  foreach corner $::env(CORNERS) {
-    set setup [worst_slack -max -corner $corner]
-    set hold [worst_slack -min -corner $corner]
-    dict set figures setup_$corner $setup
-    dict set figures hold_$corner $hold
-    dict set figures setup_ends_$corner [ends_under max $corner $setup_margin]
-    dict set figures hold_ends_$corner [ends_under min $corner $hold_margin]
-    if {$setup < $setup_margin} {
-      lappend misses [format "setup at %s %.2f under %s" $corner $setup $setup_margin]
-    }
-    if {$hold < $hold_margin} {
-      lappend misses [format "hold at %s %.2f under %s" $corner $hold $hold_margin]
-    }
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  dict set figures setup $setup
+  dict set figures hold $hold
+  dict set figures setup_ends [ends_under max $setup_margin]
+  dict set figures hold_ends [ends_under min $hold_margin]
+  if {$setup < $setup_margin} {
+    lappend misses [format "setup at %s %.2f under %s" $corner $setup $setup_margin]
+  }
+  if {$hold < $hold_margin} {
+    lappend misses [format "hold at %s %.2f under %s" $corner $hold $hold_margin]
   }
 
-  # Compare the partitions' registers with the top's at the slow corner
-  if {[llength $partitions] > 0} {
-    lassign [clock_shortfall] top_mean short
+  # Compare the partitions' registers with the top's
+  if {$slow_checks && [llength $partitions] > 0} {
+    set top_mean [top_clock_mean]
     dict set figures top_clock $top_mean
-    dict for {name value} $short {
-      dict set figures clock_$name $value
-      puts [format "eco: %s registers %.1f ps before the top's mean of %.1f ps" $name $value $top_mean]
+    foreach inst $partitions {
+      set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+      set value [expr {$top_mean - $arrival - $::partition_latency(slow)}]
+      dict set figures clock_[$inst getName] $value
+      puts [format "eco: %s registers %.1f ps before the top's mean of %.1f ps" [$inst getName] $value $top_mean]
       if {$value > $clock_tolerance} {
-        lappend misses [format "%s registers clocked %.1f ps early" $name $value]
+        lappend misses [format "%s registers clocked %.1f ps early" [$inst getName] $value]
       }
     }
   }
 
-  set slow_clocks [slow_clock_drivers]
-  dict set figures clock_slew [dict size $slow_clocks]
-  if {[dict size $slow_clocks] > 0} {
-    lappend misses "[dict size $slow_clocks] clock buffers driving pins over $clock_slew_limit ps"
+  if {$clock_checks} {
+    set slow_clocks [slow_clock_drivers]
+    dict set figures clock_slew [dict size $slow_clocks]
+    if {[dict size $slow_clocks] > 0} {
+      lappend misses "[dict size $slow_clocks] clock buffers driving pins over $clock_slew_limit ps at $corner"
+    }
   }
 
   # Count the limit misses with the test ports free, because sign-off holds
@@ -169,40 +365,37 @@ proc measure {} {
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
   if {[llength $test_ports] > 0} {
-    read_sdc $::env(TREE_SDC_FILE)
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef_file
-    }
+    read_timing
   }
   foreach limit {slew capacitance fanout} {
     if {[dict get $figures $limit] > 0} {
-      lappend misses "[dict get $figures $limit] $limit violators"
+      lappend misses "[dict get $figures $limit] $limit violators at $corner"
     }
   }
 
-  # Check the routing with the router's own rules, under a marker
-  # category of its own for each call
-  incr marker_index
-  set category eco_$marker_index
-  drt::check_drc -output_file $::env(REPORTS_DIR)/6_1_eco_drc_$marker_index.rpt -marker_name $category
-  set markers [[$block findMarkerCategory $category] getMarkerCount]
-  dict set figures markers $markers
-  if {$markers > 0} {
-    lappend misses "$markers router markers"
-  }
-  set antennas [check_antennas]
-  dict set figures antennas $antennas
-  if {$antennas > 0} {
-    lappend misses "$antennas antenna violations"
-  }
-  if {![design_is_routed]} {
-    lappend misses "unrouted nets"
+  # Check the routing with the router's own rules, under a marker category
+  # of its own for each database
+  if {$slow_checks} {
+    set database [file rootname [file tail $::env(ECO_INPUT)]]
+    set category eco_$database
+    drt::check_drc -output_file $::env(REPORTS_DIR)/6_1_eco_drc_$database.rpt -marker_name $category
+    set markers [[$block findMarkerCategory $category] getMarkerCount]
+    dict set figures markers $markers
+    if {$markers > 0} {
+      lappend misses "$markers router markers"
+    }
+    set antennas [check_antennas]
+    dict set figures antennas $antennas
+    if {$antennas > 0} {
+      lappend misses "$antennas antenna violations"
+    }
+    if {![design_is_routed]} {
+      lappend misses "unrouted nets"
+    }
   }
 
-  foreach corner $::env(CORNERS) {
-    puts [format "eco: %s setup %.2f hold %.2f" $corner [dict get $figures setup_$corner] [dict get $figures hold_$corner]]
-  }
-  puts "eco: [llength $misses] misses[expr {[llength $misses] ? ": [join $misses {, }]" : ""}]"
+  puts [format "eco: %s setup %.2f hold %.2f" $corner $setup $hold]
+  puts "eco: [llength $misses] misses at $corner[expr {[llength $misses] ? ": [join $misses {, }]" : ""}]"
   return [list $figures $misses]
 }
 
@@ -246,6 +439,21 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Write what the driving session reads
+proc write_figures {figures misses changed edits} {
+  set channel [open $::env(ECO_FIGURES) w]
+  puts $channel [list figures $figures misses $misses changed $changed edits $edits]
+  close $channel
+}
+
+# Measure the database
+define_process_corner -ext_model_index 0 X
+lassign [measure] figures misses
+if {$task ne "repair" || [llength $misses] == 0} {
+  write_figures $figures $misses 0 {}
+  exit
+}
+
 # Record what must stay as it is. Legalization may still move a kept cell
 # by a site, which changes neither its function nor its nets.
 set kept_cells {}
@@ -262,11 +470,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $kept_cells] cells and [dict size $kept_nets] nets are dont_touch"
 
-# Measure the routed database
-define_process_corner -ext_model_index 0 X
-lassign [measure] before misses
-set after $before
-
 # Route settings of the stock detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
@@ -281,39 +484,24 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+puts "eco: repairing at $corner"
 set clock_stages 0
 set skew_stages 0
-set added 0
-set resized 0
-set removed 0
-set rerouted 0
-set moved 0
-set round 0
-while {[llength $misses] > 0 && $round < $rounds} {
-  incr round
-  puts "eco: round $round"
 
-  # Take the fillers out and open an incremental route
-  remove_fillers
-  lassign [snapshot] cells nets wires
-  global_route -start_incremental
+# Take the fillers out and open an incremental route
+remove_fillers
+lassign [snapshot] cells nets wires
+global_route -start_incremental
 
-  # Repair what misses
-  set limits [expr {[dict get $after slew] + [dict get $after capacitance] + [dict get $after fanout]}]
-  set setup_miss 0
-  set hold_miss 0
-  foreach corner $::env(CORNERS) {
-    if {[dict get $after setup_$corner] < $setup_margin} {
-      set setup_miss 1
-    }
-    if {[dict get $after hold_$corner] < $hold_margin} {
-      set hold_miss 1
-    }
-  }
+# Repair what misses at this corner
+set limits [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout]}]
+set setup_miss [expr {[dict get $figures setup] < $setup_margin}]
+set hold_miss [expr {[dict get $figures hold] < $hold_margin}]
 
-  # Give each clock buffer that drives a pin over the slew limit the
-  # strongest clock buffer's size, and where it has that already, a buffer
-  # of its own to each such pin, since the wire to it is then too long
+# Give each clock buffer that drives a pin over the slew limit the strongest
+# clock buffer's size, and where it has that already, a buffer of its own to
+# each such pin, since the wire to it is then too long
+if {$clock_checks} {
   dict for {name pins} [slow_clock_drivers] {
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $clock_buffer]
@@ -327,265 +515,192 @@ while {[llength $misses] > 0 && $round < $rounds} {
     }
     foreach pin $pins {
       incr clock_stages
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-        -buffer_name clock_slew_$clock_stages -net_name clock_slew_$clock_stages
+      set buffer [free_name clock_slew]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $buffer -net_name $buffer
       puts "eco: gave [get_full_name $pin] a clock buffer of its own"
     }
   }
+}
 
-  # Delay each early partition's clock pin by one stage a round
+# Delay each early partition's clock pin by one stage a round
+if {$slow_checks} {
   foreach inst $partitions {
-    if {[dict get $after clock_[$inst getName]] > $clock_tolerance} {
+    if {[dict get $figures clock_[$inst getName]] > $clock_tolerance} {
       incr clock_stages
+      set buffer [free_name [$inst getName]_clock_delay]
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$inst getName]/core_clk] \
-        -buffer_name [$inst getName]_clock_delay_$clock_stages -net_name [$inst getName]_clock_delay_$clock_stages
+        -buffer_name $buffer -net_name $buffer
       puts "eco: delayed the clock pin of [$inst getName] by a stage of $delay_cell"
     }
   }
+}
 
-  # Delay the clock of each register that misses setup where its tree
-  # reaches it well before the mean and its own paths have room, since
-  # repair finds nothing more on such a path
-  if {$setup_miss} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-      }
-    }
-    set mean [expr {$sum / $count}]
-    set skewed {}
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-                    -group_path_count $skew_limit -endpoint_path_count 1] {
-      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-      set inst [expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $skewed [get_full_name $cell]]} {
-        continue
-      }
-      set clock_pin ""
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin is_clock]} {
-          set clock_pin $pin
-        }
-      }
-      if {$clock_pin eq ""} {
-        continue
-      }
-      set early [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
-      set launch [find_timing_paths -path_delay max -corner slow -from $cell]
-      set room [expr {$launch eq "" ? 1e9 : [get_property [lindex $launch 0] slack]}]
-      puts [format "eco: %s misses setup, clocked %.1f ps before the mean, %.1f ps of room after it" \
-        [get_full_name $cell] $early $room]
-      if {$early > $skew_early && $room > $skew_room} {
-        incr skew_stages
-        insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
-          -buffer_name clock_skew_$skew_stages -net_name clock_skew_$skew_stages
-        dict set skewed [get_full_name $cell] 1
-        puts "eco: delayed the clock of [get_full_name $cell] by a stage of $delay_cell"
-      }
-    }
-  }
-
-  if {$limits > 0} {
-    set test_ports [get_ports -quiet {scan_en scan_mode}]
-    if {[llength $test_ports] > 0} {
-      unset_case_analysis $test_ports
-    }
-    repair_design_helper
-    if {[llength $test_ports] > 0} {
-      read_sdc $::env(TREE_SDC_FILE)
-    }
-  }
-  if {$setup_miss} {
-    repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS]
-  }
-  if {$hold_miss} {
-    repair_timing_helper -hold {*}[env_var_or_empty ECO_HOLD_ARGS]
-  }
-
-  # Legalize the new and resized cells alone, with every other cell locked
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+# Delay the clock of each register that misses setup where its tree reaches
+# it well before the mean and its own paths have room, since repair finds
+# nothing more on such a path
+if {$slow_checks && $setup_miss} {
+  set mean [top_clock_mean]
+  set skewed {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                  -group_path_count $skew_limit -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    set inst [expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $skewed [get_full_name $cell]]} {
       continue
     }
-    lassign [dict get $cells $name] master location orient
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Find the cells that are new, resized or moved
-  set changed {}
-  set round_added 0
-  set round_resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      incr round_added
-      dict set changed $name 1
-      continue
-    }
-    lassign [dict get $cells $name] master location orient
-    if {[[$inst getMaster] getName] ne $master} {
-      incr round_resized
-      dict set changed $name 1
-    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-      dict set changed $name 1
-    }
-  }
-  set round_removed 0
-  dict for {name record} $cells {
-    if {[$block findInst $name] eq "NULL"} {
-      incr round_removed
-    }
-  }
-
-  # Take the wires off every net whose pins changed or moved, counting
-  # those that the repair has already taken off
-  set round_rerouted 0
-  set taken {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set touched [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
-    if {!$touched && [$net getWire] eq "NULL" && [dict get $wires $name] ne {}} {
-      set touched 1
-    }
-    if {!$touched} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set touched 1
-          break
-        }
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock]} {
+        set clock_pin $pin
       }
     }
-    if {$touched} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set early [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+    set launch [find_timing_paths -path_delay max -from $cell]
+    set room [expr {$launch eq "" ? 1e9 : [get_property [lindex $launch 0] slack]}]
+    puts [format "eco: %s misses setup, clocked %.1f ps before the mean, %.1f ps of room after it" \
+      [get_full_name $cell] $early $room]
+    if {$early > $skew_early && $room > $skew_room} {
+      incr skew_stages
+      set buffer [free_name clock_skew]
+      insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -buffer_name $buffer -net_name $buffer
+      dict set skewed [get_full_name $cell] 1
+      puts "eco: delayed the clock of [get_full_name $cell] by a stage of $delay_cell"
+    }
+  }
+}
+
+if {$limits > 0} {
+  set test_ports [get_ports -quiet {scan_en scan_mode}]
+  if {[llength $test_ports] > 0} {
+    unset_case_analysis $test_ports
+  }
+  repair_design_helper
+  if {[llength $test_ports] > 0} {
+    read_sdc $::env(TREE_SDC_FILE)
+  }
+}
+if {$setup_miss} {
+  repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS]
+}
+if {$hold_miss} {
+  repair_timing_helper -hold {*}[env_var_or_empty ECO_HOLD_ARGS]
+}
+
+# Legalize the new and resized cells alone, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that are new, resized or moved
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    dict set changed $name 1
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+    dict set changed $name 1
+  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    dict set changed $name 1
+  }
+}
+set removed 0
+dict for {name record} $cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# Take the wires off every net whose pins changed or moved, counting those
+# that the repair has already taken off
+set rerouted 0
+set taken {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+  if {!$touched && [$net getWire] eq "NULL" && [dict get $wires $name] ne {}} {
+    set touched 1
+  }
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
       }
-      dict set taken $name 1
-      incr round_rerouted
     }
   }
-  puts "eco: round $round added $round_added cells, resized $round_resized, removed $round_removed, rerouting $round_rerouted nets"
-  incr added $round_added
-  incr resized $round_resized
-  incr removed $round_removed
-  incr rerouted $round_rerouted
-
-  # Check that no dont_touch cell or net was changed
-  dict for {name record} $kept_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $record} {
-      set now [expr {$inst eq "NULL" ? "removed" : [[$inst getMaster] getName]}]
-      error "eco: dont_touch cell $name was changed from $record to $now"
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-  }
-  dict for {name pins} $kept_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [net_pins $net] ne $pins} {
-      error "eco: dont_touch net $name was changed"
-    }
-  }
-
-  # Route the changed nets
-  global_route -end_incremental {*}$end_args
-  detailed_route {*}$route_args
-
-  # Count the other nets that the router wired anew to make way
-  set round_moved 0
-  dict for {name outline} $wires {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![dict exists $taken $name] && [wire_outline $net] ne $outline} {
-      incr round_moved
-    }
-  }
-  puts "eco: round $round the router also rewired $round_moved nets that the ECO left"
-  incr moved $round_moved
-
-  # Fill the rows again and join the new cells to the supplies
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-
-  lassign [measure] after misses
-}
-
-# Lay density fill where the level asks for it, as the stock fill step does
-if {$::env(USE_FILL)} {
-  density_fill -rules $::env(FILL_CONFIG)
-}
-
-# Write the report
-set lines [list "ECO of $::env(DESIGN_NAME) on 5_route.odb" ""]
-lappend lines "Margins: setup $setup_margin ps, hold $hold_margin ps. Rounds run: $round of at most $rounds." ""
-lappend lines [format "%-32s %10s %10s" figure before after]
-foreach corner $::env(CORNERS) {
-  foreach side {setup hold} {
-    lappend lines [format "%-32s %10.2f %10.2f" "worst $side slack $corner (ps)" \
-      [dict get $before ${side}_$corner] [dict get $after ${side}_$corner]]
+    dict set taken $name 1
+    incr rerouted
   }
 }
-foreach corner $::env(CORNERS) {
-  foreach side {setup hold} {
-    lappend lines [format "%-32s %10d %10d" "$side ends under margin $corner" \
-      [dict get $before ${side}_ends_$corner] [dict get $after ${side}_ends_$corner]]
-  }
-}
-foreach {key label} {clock_slew "clock buffers over the slew limit" slew "slew violators" \
-                     capacitance "capacitance violators" fanout "fanout violators" \
-                     markers "router markers" antennas "antenna violations"} {
-  lappend lines [format "%-32s %10d %10d" $label [dict get $before $key] [dict get $after $key]]
-}
-if {[llength $partitions] > 0} {
-  lappend lines [format "%-32s %10.2f %10.2f" "top registers' mean clock (ps)" [dict get $before top_clock] [dict get $after top_clock]]
-  foreach inst $partitions {
-    set key clock_[$inst getName]
-    lappend lines [format "%-32s %10.2f %10.2f" "[$inst getName] registers early (ps)" [dict get $before $key] [dict get $after $key]]
-  }
-}
-lappend lines "" "Clock delay stages added $clock_stages at partition pins and $skew_stages at registers."
-lappend lines "" "Cells added $added, resized $resized, removed $removed. Nets rerouted $rerouted, and other nets rewired by the router $moved."
-if {[llength $misses] > 0} {
-  lappend lines "Result: misses left after round $round: [join $misses {, }]."
-} elseif {$round == 0} {
-  lappend lines "Result: no violation, so 6_1_fill.odb is 5_route.odb unchanged."
-} else {
-  lappend lines "Result: clean after round $round, written as 6_1_fill.odb."
-}
-lappend lines "Run time: [expr {[clock seconds] - $started}] s."
-set channel [open $report_file w]
-puts $channel [join $lines \n]
-close $channel
-puts [join $lines \n]
+puts "eco: $corner added $added cells, resized $resized, removed $removed, rerouting $rerouted nets"
 
-# Write the result under the names that the final report reads. A miss
-# that the rounds leave is reported and left to sign-off, which judges the
-# layout, unless the ECO is asked to stop on it.
-if {[llength $misses] > 0} {
-  if {[env_var_exists_and_non_empty ECO_STOP_ON_MISS] && $::env(ECO_STOP_ON_MISS)} {
-    write_db $::env(RESULTS_DIR)/6_1_eco-failed.odb
-    error "eco: [join $misses {, }]"
+# Check that no dont_touch cell or net was changed
+dict for {name record} $kept_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $record} {
+    set now [expr {$inst eq "NULL" ? "removed" : [[$inst getMaster] getName]}]
+    error "eco: dont_touch cell $name was changed from $record to $now"
   }
-  puts "eco: left [llength $misses] misses to sign-off: [join $misses {, }]"
 }
-if {$round == 0 && !$::env(USE_FILL)} {
-  exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-} else {
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+dict for {name pins} $kept_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [net_pins $net] ne $pins} {
+    error "eco: dont_touch net $name was changed"
+  }
 }
-exec cp $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: wrote 6_1_fill.odb and 6_1_fill.sdc"
+
+# Route the changed nets
+global_route -end_incremental {*}$end_args
+detailed_route {*}$route_args
+
+# Count the other nets that the router wired anew to make way
+set moved 0
+dict for {name outline} $wires {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $taken $name] && [wire_outline $net] ne $outline} {
+    incr moved
+  }
+}
+puts "eco: $corner the router also rewired $moved nets that the ECO left"
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+write_figures $figures $misses 1 [list added $added resized $resized removed $removed rerouted $rerouted \
+  moved $moved clock_stages $clock_stages skew_stages $skew_stages]
+puts "eco: wrote $::env(ECO_OUTPUT)"
