@@ -254,6 +254,10 @@ if {$slow_checks && [llength $partitions] > 0} {
 set clock_tolerance 18.0
 set delay_cell BUFx2_ASAP7_75t_R
 
+# A BUFx2 at a partition's clock pin added 49 ps and left partitions clocked
+# 30 ps early up to 15 ps late. A BUFx6f adds about 40 ps.
+set partition_delay_cell BUFx6f_ASAP7_75t_R
+
 # A register on a port path must be clocked within 30 ps of the mean, and a
 # stage of the delay cell on its clock pin gives about 20 ps at the slow
 # corner, so a register clocked up to 5 ps after the mean may take one
@@ -528,9 +532,9 @@ if {$slow_checks} {
     if {[dict get $figures clock_[$inst getName]] > $clock_tolerance} {
       incr clock_stages
       set buffer [free_name [$inst getName]_clock_delay]
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$inst getName]/core_clk] \
+      insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins [$inst getName]/core_clk] \
         -buffer_name $buffer -net_name $buffer
-      puts "eco: delayed the clock pin of [$inst getName] by a stage of $delay_cell"
+      puts "eco: delayed the clock pin of [$inst getName] by a stage of $partition_delay_cell"
     }
   }
 }
