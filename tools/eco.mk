@@ -27,7 +27,14 @@ ECO_INPUTS_tce_top = $(BUILD)/tce_part/routed/tce_part_latency_slow.tcl $(BUILD)
 # The ECO checks clock-pin slew in a laypnr session at the typical corner,
 # which the top's settings do not name, so its libraries are given here and
 # the platform's list is left for the stock flow to expand
-ECO_VARS_tce_top = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $(abspath $(BUILD)/tce_part/routed/tce_part_typical.lib)'
+# The top's ECO repairs setup to 15 ps. The flat timing counts the port
+# budgets from the mean clock of the top's and the partitions' registers,
+# which stood 12 ps later than the top's own after the partitions' clock
+# pins were delayed, and its worst port path then missed by 1.2 ps where the
+# top alone met by 15.4 ps.
+ECO_SETUP_MARGIN_tce_top ?= 15
+ECO_VARS_tce_top = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $(abspath $(BUILD)/tce_part/routed/tce_part_typical.lib)' \
+  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_tce_top)
 
 # The ECO stage of a level: its hash, its run and a DEF of its result. The
 # settings count as an input, so that a margin given to make reruns it.
@@ -37,7 +44,7 @@ $(call eco_results,$(1))/5_route.odb: $(call eco_results,$(1))/5_3_fillcell.odb
 $(BUILD)/$(1)/6_1_eco.hash: $(call eco_results,$(1))/5_route.odb $(BUILD)/$(1)/synth.sdc flow/$(1)/config.mk flow/scripts/eco.tcl \
   tools/eco_settings.tcl $(ECO_INPUTS_$(1)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(filter-out FORCE,$$^) && echo "settings: $(ECO_SETTINGS)"; } > $$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^) && echo "settings: $(ECO_SETTINGS) $(ECO_VARS_$(1))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
 
 $(call eco_results,$(1))/6_1_fill.odb: $(BUILD)/$(1)/6_1_eco.hash
