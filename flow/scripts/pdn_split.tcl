@@ -356,50 +356,6 @@ puts "grid: [add_vias $m8 $m9 {M8-M9}] M8 to M9 crossings of VDD joined"
 puts "grid: [add_vias $m5 $m8 {M5-M6 M6-M7 M7-M8}] M5 to M8 crossings of VDD joined"
 puts "grid: $unmodelled crossings of VDD left open, with no VSS via of their M8 width to copy"
 
-# Thin the band's stacks from the M2 rails to the M5 straps on the thinned
-# grid. Each stack puts an M4 pad on its rail, and a strap's column otherwise
-# holds a pad on every rail of its net, which takes a quarter of the M4 tracks
-# that cross the band there. Every rail of the band keeps a stack at every
-# other strap of its net, and each column keeps half of its pads. The south
-# strip carries no crossing nets and keeps all of its stacks.
-# A removed stack's fill patches on M3 and M4 go with it, because left alone
-# they float and the final supply check fails on them.
-if {$::outline(thin_grid)} {
-  set m3 [$tech findLayer M3]
-  set m4 [$tech findLayer M4]
-  foreach net [list $vdd $vss] {
-    set stacks [dict create]
-    foreach box [vias_of $net] {
-      if {[via_layers $box] in {{M2 M3} {M3 M4} {M4 M5}} && [lindex [centre $box] 1] > $split_y} {
-        dict lappend stacks [join [centre $box] ,] $box
-      }
-    }
-    if {[dict size $stacks] == 0} {
-      error "grid: no stacks from the band's rails to M5 on [$net getName]"
-    }
-    foreach box [concat [straps_of $net $m3] [straps_of $net $m4]] {
-      set key [join [centre $box] ,]
-      if {[dict exists $stacks $key]} {
-        dict lappend stacks $key $box
-      }
-    }
-    set columns [lsort -integer -unique [lmap key [dict keys $stacks] {lindex [split $key ,] 0}]]
-    set rails [lsort -integer -unique [lmap key [dict keys $stacks] {lindex [split $key ,] 1}]]
-    set removed 0
-    dict for {key boxes} $stacks {
-      lassign [split $key ,] x y
-      if {([lsearch -sorted -integer $columns $x] + [lsearch -sorted -integer $rails $y]) % 2 == 1} {
-        foreach box $boxes {
-          odb::dbSBox_destroy $box
-        }
-        incr removed
-      }
-    }
-    puts "grid: [$net getName] keeps [expr {[dict size $stacks] - $removed}] of [dict size $stacks] rail stacks\
-      of the band on [llength $columns] straps and [llength $rails] rails"
-  }
-}
-
 # Make the M9 straps the supply pins
 foreach net [list $vdd $vddx $vss] {
   set port [lindex [$net getBTerms] 0]

@@ -30,13 +30,8 @@ set row_offset [expr {$::outline(part_y) - $core_y + 1.0}]
 set row_straps [expr {int(($::outline(part_height) - 2.0) / 5.6)}]
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset $row_offset -number_of_straps $row_straps -nets {VSS VDDX}
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset 0.4 -number_of_straps 1 -nets {VSS VDD}
-
-# Space the band's straps twice as far apart on the thinned grid. Each M8
-# strap puts an M6 pad at every M5 strap that it crosses, in the way of the
-# nets that cross the band on M6.
 set band_offset [expr {$::outline(part_y) + $::outline(part_height) - $core_y + 0.5}]
-set band_pitch [expr {$::outline(thin_grid) ? 6.4 : 3.2}]
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch $band_pitch -offset $band_offset -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $band_offset -nets {VSS VDD}
 
 # Run M9 straps over the whole die in one pattern a bump column, 17 straps in
 # 50 um, each as wide as the 1 um spacing that long M8 and M9 edges need
