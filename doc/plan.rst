@@ -408,7 +408,7 @@ VDD and VSS elsewhere, and they are the sources of the IR-drop analysis.
 At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
 power, measured in its own sign-off on the BF16 workload, is therefore entered as
-the partition's draw in the top's power settings (52.83 mW, run part-ir-1),
+the partition's draw in the top's power settings (52.80 mW, run part-ir-3),
 and the top's VDDX current must equal the four partitions' sum.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7

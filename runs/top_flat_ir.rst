@@ -246,7 +246,7 @@ partition rows, top-ir-1         1.39%, column clock     1.48%, u_part1 node    
 ===============================  ======================  ======================  ======================
 
 All three rails are then within the top's 1.6%. The partition with the new
-rows (part-ir-1) reads 0.71% on VDD and 0.63% on VSS in its own sign-off
+rows (part-ir-2) reads 0.71% on VDD and 0.63% on VSS in its own sign-off
 (0.64% and 0.68% before), within its 0.8%, and signs off whole (SIGNOFF
 PASS, setup +22.9 ps at SS, hold +10.0 ps at FF, 52.83 mW). No second or
 third grid change was needed.

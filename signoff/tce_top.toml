@@ -43,90 +43,90 @@ lib = { slow = "build/tce_part/routed/tce_part_slow.lib", typical = "build/tce_p
 # This section is written by scripts/bump_sources.py from the power grid.
 [power]
 sources.VDDX = [
-    ["M9", 14.422, 29.910], ["M9", 14.422, 35.910], ["M9", 14.422, 41.910],
-    ["M9", 17.363, 29.910], ["M9", 17.363, 35.910], ["M9", 17.363, 41.910],
-    ["M9", 20.304, 29.910], ["M9", 20.304, 35.910], ["M9", 20.304, 41.910],
-    ["M9", 23.245, 29.910], ["M9", 23.245, 35.910], ["M9", 23.245, 41.910],
-    ["M9", 26.186, 29.910], ["M9", 26.186, 35.910], ["M9", 26.186, 41.910],
-    ["M9", 114.422, 29.910], ["M9", 114.422, 35.910], ["M9", 114.422, 41.910],
-    ["M9", 117.363, 29.910], ["M9", 117.363, 35.910], ["M9", 117.363, 41.910],
-    ["M9", 120.304, 29.910], ["M9", 120.304, 35.910], ["M9", 120.304, 41.910],
-    ["M9", 123.245, 29.910], ["M9", 123.245, 35.910], ["M9", 123.245, 41.910],
-    ["M9", 126.186, 29.910], ["M9", 126.186, 35.910], ["M9", 126.186, 41.910],
-    ["M9", 214.422, 29.910], ["M9", 214.422, 35.910], ["M9", 214.422, 41.910],
-    ["M9", 217.363, 29.910], ["M9", 217.363, 35.910], ["M9", 217.363, 41.910],
-    ["M9", 220.304, 29.910], ["M9", 220.304, 35.910], ["M9", 220.304, 41.910],
-    ["M9", 223.245, 29.910], ["M9", 223.245, 35.910], ["M9", 223.245, 41.910],
-    ["M9", 226.186, 29.910], ["M9", 226.186, 35.910], ["M9", 226.186, 41.910],
-    ["M9", 64.422, 79.910], ["M9", 64.422, 85.910], ["M9", 64.422, 91.910],
-    ["M9", 67.363, 79.910], ["M9", 67.363, 85.910], ["M9", 67.363, 91.910],
-    ["M9", 70.304, 79.910], ["M9", 70.304, 85.910], ["M9", 70.304, 91.910],
-    ["M9", 73.245, 79.910], ["M9", 73.245, 85.910], ["M9", 73.245, 91.910],
-    ["M9", 76.186, 79.910], ["M9", 76.186, 85.910], ["M9", 76.186, 91.910],
-    ["M9", 164.422, 79.910], ["M9", 164.422, 85.910], ["M9", 164.422, 91.910],
-    ["M9", 167.363, 79.910], ["M9", 167.363, 85.910], ["M9", 167.363, 91.910],
-    ["M9", 170.304, 79.910], ["M9", 170.304, 85.910], ["M9", 170.304, 91.910],
-    ["M9", 173.245, 79.910], ["M9", 173.245, 85.910], ["M9", 173.245, 91.910],
-    ["M9", 176.186, 79.910], ["M9", 176.186, 85.910], ["M9", 176.186, 91.910],
+    ["M9", 6.214, 29.910], ["M9", 6.214, 35.910], ["M9", 6.214, 41.910],
+    ["M9", 9.155, 29.910], ["M9", 9.155, 35.910], ["M9", 9.155, 41.910],
+    ["M9", 12.096, 29.910], ["M9", 12.096, 35.910], ["M9", 12.096, 41.910],
+    ["M9", 15.037, 29.910], ["M9", 15.037, 35.910], ["M9", 15.037, 41.910],
+    ["M9", 17.978, 29.910], ["M9", 17.978, 35.910], ["M9", 17.978, 41.910],
+    ["M9", 106.214, 29.910], ["M9", 106.214, 35.910], ["M9", 106.214, 41.910],
+    ["M9", 109.155, 29.910], ["M9", 109.155, 35.910], ["M9", 109.155, 41.910],
+    ["M9", 112.096, 29.910], ["M9", 112.096, 35.910], ["M9", 112.096, 41.910],
+    ["M9", 115.037, 29.910], ["M9", 115.037, 35.910], ["M9", 115.037, 41.910],
+    ["M9", 117.978, 29.910], ["M9", 117.978, 35.910], ["M9", 117.978, 41.910],
+    ["M9", 206.214, 29.910], ["M9", 206.214, 35.910], ["M9", 206.214, 41.910],
+    ["M9", 209.155, 29.910], ["M9", 209.155, 35.910], ["M9", 209.155, 41.910],
+    ["M9", 212.096, 29.910], ["M9", 212.096, 35.910], ["M9", 212.096, 41.910],
+    ["M9", 215.037, 29.910], ["M9", 215.037, 35.910], ["M9", 215.037, 41.910],
+    ["M9", 217.978, 29.910], ["M9", 217.978, 35.910], ["M9", 217.978, 41.910],
+    ["M9", 56.214, 79.910], ["M9", 56.214, 85.910], ["M9", 56.214, 91.910],
+    ["M9", 59.155, 79.910], ["M9", 59.155, 85.910], ["M9", 59.155, 91.910],
+    ["M9", 62.096, 79.910], ["M9", 62.096, 85.910], ["M9", 62.096, 91.910],
+    ["M9", 65.037, 79.910], ["M9", 65.037, 85.910], ["M9", 65.037, 91.910],
+    ["M9", 67.978, 79.910], ["M9", 67.978, 85.910], ["M9", 67.978, 91.910],
+    ["M9", 156.214, 79.910], ["M9", 156.214, 85.910], ["M9", 156.214, 91.910],
+    ["M9", 159.155, 79.910], ["M9", 159.155, 85.910], ["M9", 159.155, 91.910],
+    ["M9", 162.096, 79.910], ["M9", 162.096, 85.910], ["M9", 162.096, 91.910],
+    ["M9", 165.037, 79.910], ["M9", 165.037, 85.910], ["M9", 165.037, 91.910],
+    ["M9", 167.978, 79.910], ["M9", 167.978, 85.910], ["M9", 167.978, 91.910],
 ]
 sources.VDD = [
-    ["M9", 14.422, 129.910], ["M9", 14.422, 135.910], ["M9", 14.422, 141.910],
-    ["M9", 17.363, 129.910], ["M9", 17.363, 135.910], ["M9", 17.363, 141.910],
-    ["M9", 20.304, 129.910], ["M9", 20.304, 135.910], ["M9", 20.304, 141.910],
-    ["M9", 23.245, 129.910], ["M9", 23.245, 135.910], ["M9", 23.245, 141.910],
-    ["M9", 26.186, 129.910], ["M9", 26.186, 135.910], ["M9", 26.186, 141.910],
-    ["M9", 114.422, 129.910], ["M9", 114.422, 135.910], ["M9", 114.422, 141.910],
-    ["M9", 117.363, 129.910], ["M9", 117.363, 135.910], ["M9", 117.363, 141.910],
-    ["M9", 120.304, 129.910], ["M9", 120.304, 135.910], ["M9", 120.304, 141.910],
-    ["M9", 123.245, 129.910], ["M9", 123.245, 135.910], ["M9", 123.245, 141.910],
-    ["M9", 126.186, 129.910], ["M9", 126.186, 135.910], ["M9", 126.186, 141.910],
-    ["M9", 214.422, 129.910], ["M9", 214.422, 135.910], ["M9", 214.422, 141.910],
-    ["M9", 217.363, 129.910], ["M9", 217.363, 135.910], ["M9", 217.363, 141.910],
-    ["M9", 220.304, 129.910], ["M9", 220.304, 135.910], ["M9", 220.304, 141.910],
-    ["M9", 223.245, 129.910], ["M9", 223.245, 135.910], ["M9", 223.245, 141.910],
-    ["M9", 226.186, 129.910], ["M9", 226.186, 135.910], ["M9", 226.186, 141.910],
+    ["M9", 6.214, 129.910], ["M9", 6.214, 135.910], ["M9", 6.214, 141.910],
+    ["M9", 9.155, 129.910], ["M9", 9.155, 135.910], ["M9", 9.155, 141.910],
+    ["M9", 12.096, 129.910], ["M9", 12.096, 135.910], ["M9", 12.096, 141.910],
+    ["M9", 15.037, 129.910], ["M9", 15.037, 135.910], ["M9", 15.037, 141.910],
+    ["M9", 17.978, 129.910], ["M9", 17.978, 135.910], ["M9", 17.978, 141.910],
+    ["M9", 106.214, 129.910], ["M9", 106.214, 135.910], ["M9", 106.214, 141.910],
+    ["M9", 109.155, 129.910], ["M9", 109.155, 135.910], ["M9", 109.155, 141.910],
+    ["M9", 112.096, 129.910], ["M9", 112.096, 135.910], ["M9", 112.096, 141.910],
+    ["M9", 115.037, 129.910], ["M9", 115.037, 135.910], ["M9", 115.037, 141.910],
+    ["M9", 117.978, 129.910], ["M9", 117.978, 135.910], ["M9", 117.978, 141.910],
+    ["M9", 206.214, 129.910], ["M9", 206.214, 135.910], ["M9", 206.214, 141.910],
+    ["M9", 209.155, 129.910], ["M9", 209.155, 135.910], ["M9", 209.155, 141.910],
+    ["M9", 212.096, 129.910], ["M9", 212.096, 135.910], ["M9", 212.096, 141.910],
+    ["M9", 215.037, 129.910], ["M9", 215.037, 135.910], ["M9", 215.037, 141.910],
+    ["M9", 217.978, 129.910], ["M9", 217.978, 135.910], ["M9", 217.978, 141.910],
 ]
 sources.VSS = [
-    ["M9", 64.422, 29.910], ["M9", 64.422, 35.910], ["M9", 64.422, 41.910],
-    ["M9", 67.363, 29.910], ["M9", 67.363, 35.910], ["M9", 67.363, 41.910],
-    ["M9", 70.304, 29.910], ["M9", 70.304, 35.910], ["M9", 70.304, 41.910],
-    ["M9", 73.245, 29.910], ["M9", 73.245, 35.910], ["M9", 73.245, 41.910],
-    ["M9", 76.186, 29.910], ["M9", 76.186, 35.910], ["M9", 76.186, 41.910],
-    ["M9", 164.422, 29.910], ["M9", 164.422, 35.910], ["M9", 164.422, 41.910],
-    ["M9", 167.363, 29.910], ["M9", 167.363, 35.910], ["M9", 167.363, 41.910],
-    ["M9", 170.304, 29.910], ["M9", 170.304, 35.910], ["M9", 170.304, 41.910],
-    ["M9", 173.245, 29.910], ["M9", 173.245, 35.910], ["M9", 173.245, 41.910],
-    ["M9", 176.186, 29.910], ["M9", 176.186, 35.910], ["M9", 176.186, 41.910],
-    ["M9", 14.422, 79.910], ["M9", 14.422, 85.910], ["M9", 14.422, 91.910],
-    ["M9", 17.363, 79.910], ["M9", 17.363, 85.910], ["M9", 17.363, 91.910],
-    ["M9", 20.304, 79.910], ["M9", 20.304, 85.910], ["M9", 20.304, 91.910],
-    ["M9", 23.245, 79.910], ["M9", 23.245, 85.910], ["M9", 23.245, 91.910],
-    ["M9", 26.186, 79.910], ["M9", 26.186, 85.910], ["M9", 26.186, 91.910],
-    ["M9", 114.422, 79.910], ["M9", 114.422, 85.910], ["M9", 114.422, 91.910],
-    ["M9", 117.363, 79.910], ["M9", 117.363, 85.910], ["M9", 117.363, 91.910],
-    ["M9", 120.304, 79.910], ["M9", 120.304, 85.910], ["M9", 120.304, 91.910],
-    ["M9", 123.245, 79.910], ["M9", 123.245, 85.910], ["M9", 123.245, 91.910],
-    ["M9", 126.186, 79.910], ["M9", 126.186, 85.910], ["M9", 126.186, 91.910],
-    ["M9", 214.422, 79.910], ["M9", 214.422, 85.910], ["M9", 214.422, 91.910],
-    ["M9", 217.363, 79.910], ["M9", 217.363, 85.910], ["M9", 217.363, 91.910],
-    ["M9", 220.304, 79.910], ["M9", 220.304, 85.910], ["M9", 220.304, 91.910],
-    ["M9", 223.245, 79.910], ["M9", 223.245, 85.910], ["M9", 223.245, 91.910],
-    ["M9", 226.186, 79.910], ["M9", 226.186, 85.910], ["M9", 226.186, 91.910],
-    ["M9", 64.422, 129.910], ["M9", 64.422, 135.910], ["M9", 64.422, 141.910],
-    ["M9", 67.363, 129.910], ["M9", 67.363, 135.910], ["M9", 67.363, 141.910],
-    ["M9", 70.304, 129.910], ["M9", 70.304, 135.910], ["M9", 70.304, 141.910],
-    ["M9", 73.245, 129.910], ["M9", 73.245, 135.910], ["M9", 73.245, 141.910],
-    ["M9", 76.186, 129.910], ["M9", 76.186, 135.910], ["M9", 76.186, 141.910],
-    ["M9", 164.422, 129.910], ["M9", 164.422, 135.910], ["M9", 164.422, 141.910],
-    ["M9", 167.363, 129.910], ["M9", 167.363, 135.910], ["M9", 167.363, 141.910],
-    ["M9", 170.304, 129.910], ["M9", 170.304, 135.910], ["M9", 170.304, 141.910],
-    ["M9", 173.245, 129.910], ["M9", 173.245, 135.910], ["M9", 173.245, 141.910],
-    ["M9", 176.186, 129.910], ["M9", 176.186, 135.910], ["M9", 176.186, 141.910],
+    ["M9", 56.214, 29.910], ["M9", 56.214, 35.910], ["M9", 56.214, 41.910],
+    ["M9", 59.155, 29.910], ["M9", 59.155, 35.910], ["M9", 59.155, 41.910],
+    ["M9", 62.096, 29.910], ["M9", 62.096, 35.910], ["M9", 62.096, 41.910],
+    ["M9", 65.037, 29.910], ["M9", 65.037, 35.910], ["M9", 65.037, 41.910],
+    ["M9", 67.978, 29.910], ["M9", 67.978, 35.910], ["M9", 67.978, 41.910],
+    ["M9", 156.214, 29.910], ["M9", 156.214, 35.910], ["M9", 156.214, 41.910],
+    ["M9", 159.155, 29.910], ["M9", 159.155, 35.910], ["M9", 159.155, 41.910],
+    ["M9", 162.096, 29.910], ["M9", 162.096, 35.910], ["M9", 162.096, 41.910],
+    ["M9", 165.037, 29.910], ["M9", 165.037, 35.910], ["M9", 165.037, 41.910],
+    ["M9", 167.978, 29.910], ["M9", 167.978, 35.910], ["M9", 167.978, 41.910],
+    ["M9", 6.214, 79.910], ["M9", 6.214, 85.910], ["M9", 6.214, 91.910],
+    ["M9", 9.155, 79.910], ["M9", 9.155, 85.910], ["M9", 9.155, 91.910],
+    ["M9", 12.096, 79.910], ["M9", 12.096, 85.910], ["M9", 12.096, 91.910],
+    ["M9", 15.037, 79.910], ["M9", 15.037, 85.910], ["M9", 15.037, 91.910],
+    ["M9", 17.978, 79.910], ["M9", 17.978, 85.910], ["M9", 17.978, 91.910],
+    ["M9", 106.214, 79.910], ["M9", 106.214, 85.910], ["M9", 106.214, 91.910],
+    ["M9", 109.155, 79.910], ["M9", 109.155, 85.910], ["M9", 109.155, 91.910],
+    ["M9", 112.096, 79.910], ["M9", 112.096, 85.910], ["M9", 112.096, 91.910],
+    ["M9", 115.037, 79.910], ["M9", 115.037, 85.910], ["M9", 115.037, 91.910],
+    ["M9", 117.978, 79.910], ["M9", 117.978, 85.910], ["M9", 117.978, 91.910],
+    ["M9", 206.214, 79.910], ["M9", 206.214, 85.910], ["M9", 206.214, 91.910],
+    ["M9", 209.155, 79.910], ["M9", 209.155, 85.910], ["M9", 209.155, 91.910],
+    ["M9", 212.096, 79.910], ["M9", 212.096, 85.910], ["M9", 212.096, 91.910],
+    ["M9", 215.037, 79.910], ["M9", 215.037, 85.910], ["M9", 215.037, 91.910],
+    ["M9", 217.978, 79.910], ["M9", 217.978, 85.910], ["M9", 217.978, 91.910],
+    ["M9", 56.214, 129.910], ["M9", 56.214, 135.910], ["M9", 56.214, 141.910],
+    ["M9", 59.155, 129.910], ["M9", 59.155, 135.910], ["M9", 59.155, 141.910],
+    ["M9", 62.096, 129.910], ["M9", 62.096, 135.910], ["M9", 62.096, 141.910],
+    ["M9", 65.037, 129.910], ["M9", 65.037, 135.910], ["M9", 65.037, 141.910],
+    ["M9", 67.978, 129.910], ["M9", 67.978, 135.910], ["M9", 67.978, 141.910],
+    ["M9", 156.214, 129.910], ["M9", 156.214, 135.910], ["M9", 156.214, 141.910],
+    ["M9", 159.155, 129.910], ["M9", 159.155, 135.910], ["M9", 159.155, 141.910],
+    ["M9", 162.096, 129.910], ["M9", 162.096, 135.910], ["M9", 162.096, 141.910],
+    ["M9", 165.037, 129.910], ["M9", 165.037, 135.910], ["M9", 165.037, 141.910],
+    ["M9", 167.978, 129.910], ["M9", 167.978, 135.910], ["M9", 167.978, 141.910],
 ]
 
 # Peak power of one partition, from the partition's whole sign-off on its
-# routed layout (run part-ir-1, power_mw 52.83 on the workload)
-macro_mw.tce_part = 52.83
+# routed layout (run part-ir-3, power_mw 52.80 on the workload)
+macro_mw.tce_part = 52.80
 
 # Functional ports in shift, at the budgets of the functional modes
 [[timing.port]]
