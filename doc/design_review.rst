@@ -87,13 +87,12 @@ line or figure that showed the case.
 ====  ========  ==============================================================  ==============================================================  ================================
 id    severity  failing case                                                    fix                                                             covered by
 ====  ========  ==============================================================  ==============================================================  ================================
-L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  Not fixed. The band and column stand at 38% (a band of          global route of the top (no
-                it on 1,128 horizontal tracks (GRT-1285, overflow 6,589, 22     31.32 um), a miss of the requirement's 52% that the pending     gcell edge without a free
-                shorts after routing).                                          list holds with its best figure. Three attempts at 52% missed   track), top ``routing``,
-                                                                                at global route: the grid as it was (4,781 tracks over), the    top ``goals`` (open)
-                                                                                band's grid thinned (2,718, the best) and placement by data
-                                                                                flow in slices (384,618, with 2,809 nets at the middle cut).
-                                                                                The crossing buses in the RTL were not changed.
+L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  The west column is given to the band, beside partitions of     global route of the top (no
+                it on 1,128 horizontal tracks (GRT-1285, overflow 6,589, 22     the signed-off shape, so the band is 26.46 um tall at 52%, and  gcell edge without a free
+                shorts after routing).                                          the band's stacks from M5 to M8 keep two rows of cuts (review   track), top ``routing``,
+                                                                                of the outline without the west column). Three earlier          top ``goals``
+                                                                                attempts missed at global route (4,781, 2,718 and 384,618
+                                                                                tracks over). The crossing buses in the RTL were not changed.
 L2    serious   The stray-return check selected the pending bit of the          The lookup is made a cycle ahead from the port's tag, in the    top ``slack``, bench ``errors``
                 captured tag through a 96-way select into the partitions'       pending bits' next value, by a decoded AND-OR in two steps,
                 ``ret_valid`` (-173.8 ps).                                      and registered, so ``ret_valid`` is an AND of two registers.

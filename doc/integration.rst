@@ -19,9 +19,8 @@ Pins and edges
 --------------
 
 The die is a 1.6:1 rectangle, wider than tall. The partitions stand in one row
-along the south edge, with an always-on band along the north edge, a column
-along the west edge beside partition 0 and a strip below the partitions for the
-shared-memory clamps and port buffers (the plan, Floorplan). The die size and
+along the south edge, with an always-on band along the north edge and a strip
+below the partitions for the shared-memory clamps and port buffers (the plan, Floorplan). The die size and
 outline are given in the README, Targets and results.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
@@ -32,22 +31,23 @@ move with it.
 ports                                                             pins   edge and place                                    layer
 ================================================================  =====  ================================================  =====
 ``l2_ret_data``                                                   512    north, quarter q above partition q                M5
-``l2_req_*``, ``l2_ret_valid``, ``l2_ret_tag``, ``l2_ret_error``  52     north, west of the first return quarter           M5
+``l2_req_*``                                                      43     north, west of the first return quarter           M5
+``l2_ret_valid``, ``l2_ret_tag``, ``l2_ret_error``                9      north, between return quarters 0 and 1            M5
 ``core_clk``                                                      1      north, at the centre                              M7
 ``smem<p>_*``                                                     1,512  south, below the port of partition p              M5
 ``smem_ready``                                                    1      south, in the channel between partitions 1 and 2  M5
-``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``             66     west, beside partition 0                          M4
-``pwr_vddx_en``, ``pwr_vddx_good``                                2      west, beside partition 0                          M4
-``core_rst_n``, ``hresetn``, ``hclk``                             3      west, beside partition 0                          M4
-``ahb_*``                                                         114    west, beside partition 0                          M4
-``bar_*``                                                         6      west, beside partition 0                          M4
-``desc_*``                                                        116    west, beside partition 0                          M4
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``             66     west end of the band                              M4
+``pwr_vddx_en``, ``pwr_vddx_good``                                2      west end of the band                              M4
+``core_rst_n``, ``hresetn``, ``hclk``                             3      west end of the band                              M4
+``ahb_*``                                                         114    west end of the band                              M4
+``bar_*``                                                         6      west end of the band                              M4
+``desc_*``                                                        116    west end of the band                              M4
 ``pass_in_*``                                                     257    west end of the band                              M6
 ``pass_out_*``                                                    257    east end of the band                              M6
 ================================================================  =====  ================================================  =====
 
-The west groups are spread over the height of the partitions' row in the order
-of the table, from south to north. The passing bus spans the height of the
+The west groups are spread over the height of the band in the order of the
+table, from south to north, on 307 of the edge's 531 M4 tracks. The passing bus spans the height of the
 band at both ends. The supply pins of VDD, VDDX and VSS are the top's M9
 straps. The top's signals route on M2 to M7, and its grid uses M1, M2, M5 and
 M7 to M9, so keep your own wires off the block's area.
@@ -110,7 +110,8 @@ partition output. The strap widths and pitches are in the layout flow notes
 (Power grid, and Top).
 
 The top's IR-drop analysis takes its sources from bumps on a 50 um grid of
-five columns, centred on the die, and three rows: two over the partitions,
+five columns, from 12.096 um (11.232 um east of partition 0's west side), and
+three rows: two over the partitions,
 centred on them, and one in the band. Over the partitions VDDX and VSS
 alternate along each row and column, starting with VDDX at the south-west
 bump. In the band's row the first, middle and last bumps are VDD and the two

@@ -304,10 +304,9 @@ channels                   3.02 um     the partitions' grid and the mesh, no cel
 south strip                3.24 um     1,512 clamps and their port buffers, 12 rows
 =========================  ==========  ===================================================
 
-The outline script (``OUTLINE_WEST=band``) derives this outline. With
-``OUTLINE_WEST=column``, which is the flow's default until the band alone is
-routed, it derives the released outline with the column, whose band is
-31.32 um tall at 38%.
+The outline script derives this outline by default (``OUTLINE_WEST=band``).
+With ``OUTLINE_WEST=column`` it derives the outline of release 1.0 with the
+column, whose band is 31.32 um tall at 38%.
 
 The first estimate of the plan, 24,000 cells a partition, was three times the
 synthesized figure. The staging buffer keeps each entry's placement in 24 bits
@@ -354,26 +353,21 @@ area does not set, because the passing bus, the scan chains and the tracker's
 buses cross the band whatever its height. In run outline52-a3 the worst cut
 had 936 nets for 1,452 free tracks (907 for 1,257 in outline52-a1), global
 routing ended 73 tracks over the router's adjusted capacity with free tracks
-at every gcell edge, and the top routed with no marker. The flow keeps the
-released outline as its default until the drop and the sign-off of this
-outline are judged.
+at every gcell edge, and the top routed with no marker. The flow derives this
+outline by default.
 
-The band's grid is thinned as in run outline52-a1, because every net that
-crosses the band passes every strap column of the grid. Its M8 straps of VSS
-and VDD stand 6.4 um apart instead of 3.2 um, the stacks from M5 to M8 have two
-rows of cuts instead of four, and every other stack from the band's M2 rails
-to the M5 straps is removed, so that each rail is fed at every other strap of
-its net and each strap column keeps half of its M4 pads. The south strip keeps
-all of its rail stacks, because it carries no crossing nets and its worst VSS
-cell is already at the top's share of the drop. The grid builder takes one
-count of cut rows for the whole grid, so the strip's stacks from M5 to M8 have
-two rows as well.
-
-The band's logic draws about 12.5 mW and now lies in 6,104 um2 instead of
-about 8,400 um2, so its current density rises by about 1.4 times. A hand
-estimate puts the band's VSS drop between 1.3% and 1.7% on the thinned grid,
-against the top's share of 1.6%. The drop must be analysed on this outline
-before it is adopted.
+The band's grid keeps its M8 straps of VSS and VDD every 3.2 um and every
+stack from the M2 rails to the M5 straps, and its stacks from M5 to M8 have
+two rows of cuts instead of four, so that each M6 pad of a stack takes fewer
+of the tracks that cross the band. Run outline52-a3 had thinned the band's
+grid further, with its M8 straps 6.4 um apart and every other rail stack
+removed, and routed, but the band's logic draws about 12.5 mW in 6,104 um2
+instead of about 8,400 um2, and on that grid the top's drop read VDD 1.86%
+and VSS 2.33% in the band against the top's 1.6%. M8 carries the band's
+current sideways from its bumps, and the rail stacks carry it down to the
+cells. With the straps every 3.2 um and every rail stack the drop reads VDD
+1.34% and VSS 1.47%, and the band still routes with no marker. The trials are
+in the run record of the top at 52%.
 
 West edge
 ~~~~~~~~~
@@ -412,7 +406,10 @@ the partition's draw in the top's power settings (52.80 mW, run part-ir-3),
 and the top's VDDX current must equal the four partitions' sum.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7
-straps join each partition's M6 pins to it. M9 follows the bumps: in each
+straps join each partition's M6 pins to it. The top's drop analysis draws a
+partition's current at the middle of each of its M6 pin rows, so the rows
+carry it sideways, and they are 0.416 um wide every 2.7 um (42 a net). With
+half as many rows of 0.288 um the top's VDDX read 1.95%. M9 follows the bumps: in each
 50 um bump column the five straps under a pad carry the pad's net, and between
 pads VSS has six straps, VDDX four and VDD two, which cross the partitions to
 feed the south strip (0.9 mW). Over the partitions VDDX and VSS pads alternate
