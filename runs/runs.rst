@@ -53,4 +53,21 @@ top-strip-3                   tce_top    6_1 eco      -133.1  not read  +10.2   
 top-band-1                    tce_top    6_1 eco      -36.6   not read  +10.1   not read  0         not             Closure at 38%
 part-route-10                 tce_part   sign-off     +26.7   0.0       +9.9    0         0, 0      3,617 (59%)     Closure at 38%
 top-route-8                   tce_top    sign-off     +17.9   0.0       +9.2    412       0, 0      4,477 (84%)     Closure at 38%
+part-ir-2                     tce_part   sign-off     +22.9   0.0       +10.0   0         0, 0      not read        Release 1.1
+top-ir-1                      tce_top    sign-off ir  not     not       not     707       not, 0    not read        Release 1.1
+top-ir-2                      tce_top    6_1 eco      -7.8    not read  +10.3   not read  0         not read        Release 1.1
+top-ir-3                      tce_top    sign-off     -0.2    -0.2      +9.2    not read  not, 0    not read        Release 1.1
+top-ir-4                      tce_top    sign-off     +12.3   0.0       +9.5    not read  not, 0    not read        Release 1.1
+part-ir-3                     tce_part   sign-off     +25.7   0.0       +9.6    0         not, 0    not read        Release 1.1
+top-52-1                      tce_top    sign-off     +16.9   0.0       +9.7    not read  not, 0    not read        Release 1.1
+top-52-2                      tce_top    6_1 eco      +14.6   0.0       +10.1   not read  0         not read        Release 1.1
+top-52-3                      tce_top    sign-off     +29.3   0.0       +9.7    not read  not, 0    not read        Release 1.1
+top-52-4                      tce_top    6_1 eco      not     not       not     not read  186       not read        Release 1.1
+top-52-5                      tce_top    6_1 eco      not     not       not     not read  189       not read        Release 1.1
+top-52-6                      tce_top    sign-off     +38.5   0.0       +9.7    798       not, 49   not read        Release 1.1
+top-52-7                      tce_top    sign-off     +17.5   0.0       +9.5    523       not, 0    not read        Release 1.1
+top-52-8                      tce_top    sign-off     +19.0   0.0       +9.6    737       not, 0    not read        Release 1.1
+top-52-9                      tce_top    6_1 eco      -0.8    not read  +10.1   2,167     0         not read        Release 1.1
+top-52-10                     tce_top    6_1 eco      +16.3   0.0       +10.1   1,222     0         not read        Release 1.1
+top-52-11                     tce_top    6_1 eco      +15.5   0.0       +10.1   594       0         not read        Release 1.1
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

@@ -1,0 +1,80 @@
+Release 1.1
+===========
+
+Release 1.1 takes the top to the specification's 52% outline and inside its
+share of the drop. Four changes made it, each judged on a routed layout by the
+sign-off's own checks run alone (``signoff run --only``) and by the project's
+flat timing, before the whole release run.
+
+The partition's M6 pin rows
+---------------------------
+
+The sign-off's drop analysis of the top draws each partition's current at the
+middle of each of its M6 pin rows, and the top's VDDX drop split into M8 40%,
+those rows 23%, M7 17%, M9 10% and vias (the drop record, Sign-off drop of
+the top by layer). The rows went from 0.288 um every 5.4 um to 0.416 um
+every 2.7 um. The partition signed off whole with them (part-ir-2: setup
++22.9 ps at SS, hold +10.0 ps at FF, drop 0.71%), and the top's drop fell to
+VDD 1.39%, VDDX 1.48% and VSS 1.40% (top-ir-1). No other grid change was
+needed at 38%.
+
+The return's tag path
+---------------------
+
+The flat timing's worst path runs from ``l2_ret_tag`` into the reorder
+control's tag compare, with 500 ps of the 909 ps cycle spent outside. Its
+pins stood at the band's west end, 45 um from the compare, behind kept BUFx2
+port buffers with six loads. The pins now stand between the first two return
+quarters, above the compare, with BUFx4f port buffers, and the path from the
+port to the register fell from 321 ps (top-route-8) to 289 to 297 ps
+(top-ir-3, top-52-1). The rest of the path is the compare's seven levels of
+logic. The layouts in between showed how much the path moves with the clock
+tree: with the pins alone the flat timing read -0.4 ps (top-ir-4) and with
+the buffers alone -17.1 ps (top-ir-2).
+
+The outline without the west column
+-----------------------------------
+
+The third attempt at 52% is the one recorded as outline52-a3 (the run record
+of the top at 52%). The band takes the column's logic and pins, the
+partitions keep their signed-off shape, and the die is 232.42 x 145.26 um
+(33,761 um2). Its band grid as first thinned failed the drop, and the trials
+below, each on the routed 52% layout, found a grid that both routes and
+holds the drop:
+
+=========  ==============================================  ========  =====  =====  =====
+run        band grid                                       router    VDD    VDDX   VSS
+=========  ==============================================  ========  =====  =====  =====
+top-52-3   M8 0.6 um every 6.4 um, every other rail        0         1.86%  1.48%  2.33%
+           stack, two cut rows (outline52-a3)
+top-52-4   M8 1.9 um every 6.4 um                          186       not run
+top-52-5   M8 1.8 um every 6.4 um                          189       not run
+top-52-6   M8 0.99 um every 6.4 um                         49        1.63%  1.48%  2.07%
+top-52-7   M8 0.6 um every 3.2 um                          0         1.34%  1.48%  1.86%
+top-52-8   M8 every 6.4 um, every rail stack, four rows    0         1.79%  1.48%  1.52%
+top-52-9   M8 every 3.2 um, every rail stack, four rows    0         1.36%  1.48%  1.43%
+top-52-10  M8 every 3.2 um, every rail stack, two rows     0         1.34%  1.48%  1.47%
+top-52-11  M8 every 3.2 um, every other stack, four rows   0         1.33%  1.48%  1.76%
+=========  ==============================================  ========  =====  =====  =====
+
+The drop figures are the sign-off's, with the worst points in the band's east
+end for VSS and in the band or the strip for VDD. M8 carries the band's
+current sideways from its bumps, so its pitch sets VDD, and the rail stacks
+carry it down to the cells, so they set VSS. Straps of 1.8 um and more broke
+V7's cut spacing at their stacks and shorted at routing (RCX-0577 in the ECO's
+extraction). Four cut rows made the ECO's setup worse (-0.8 ps in top-52-9,
+against +16.3 ps with two), so the flow keeps two. Global routing of
+top-52-10 ended 1,222 tracks over the adjusted capacity, and detailed routing
+left no marker.
+
+The ECO stage
+-------------
+
+The ECO stage now times each corner in a session of its own, as sign-off
+does (the flow notes, ECO stage). On the 52% layout the partitions' registers
+ended 9 to 15 ps after the top's, because the BUFx2 stage at an early
+partition's clock pin added 49 ps, and the flat timing, which counts the port
+budgets from the mean of all registers, missed by 1.2 ps on the tag path
+where the top alone met by 16.9 ps (top-52-1). A BUFx6f stage (5 to 12 ps
+late, top-52-2) and a setup margin of 15 ps for the top's ECO (top-52-3)
+took the flat timing to +25.3 ps at SS.
