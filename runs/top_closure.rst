@@ -45,9 +45,13 @@ register clock pin is over 60 ps                against 60 (top-route-7)
 ==============================================  ==============================================
 
 A miss that the rounds leave is written to ``build/LEVEL/eco.rpt`` and left to
-sign-off. The ECO's own view of setup differs from sign-off's by the choice of
-the register that the port budgets count from: it loads both corners, and
-sign-off one at a time.
+sign-off. The ECO's view of setup in this pass differed from sign-off's by the
+choice of the register that the port budgets count from, since it loaded both
+corners and sign-off one at a time (1.5 ps at the top's slow corner on
+top-route-8), and its clock-pin slew check read the slow corner, which
+upsized six register-file clock buffers that met 60 ps at the typical
+corner. Release 1.1 times each corner in a session of its own (the flow
+notes, ECO stage).
 
 The clamp registers
 -------------------
