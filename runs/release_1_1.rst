@@ -78,3 +78,78 @@ budgets from the mean of all registers, missed by 1.2 ps on the tag path
 where the top alone met by 16.9 ps (top-52-1). A BUFx6f stage (5 to 12 ps
 late, top-52-2) and a setup margin of 15 ps for the top's ECO (top-52-3)
 took the flat timing to +25.3 ps at SS.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of commit
+4c3182c, with an empty build folder and eight sign-off cores, and rebuilt
+both levels from the RTL through synthesis, layout and the ECO stage to GDS
+(about 55 minutes):
+
+=======================================  ==================================================
+step                                     result
+=======================================  ==================================================
+``tce_part`` sign-off (part-route-11)    SIGNOFF PASS, 28 checks passed
+``tce_top`` sign-off (top-route-9)       27 passed; ``placement`` gave no verdict (the
+                                         sign-off's checker stops on the rows' gap), and
+                                         ``goals`` failed only on the pending row of the
+                                         die area, under which nothing failed any more
+scan shift, partition and top            6 of 6 and 32 of 32 chains pass
+bump sources against the grid            match
+flat timing, every mode at SS and FF     pass (setup +23.7 ps at SS, hold +9.4 ps at FF)
+clock report, region check               pass
+isolation check                          pass, 1,584 clamps, none bypassed
+flat drop analysis                       pass (VDD 1.35%, VDDX 2.13%, VSS 2.27%)
+memory BIST, power-off, reset checks     pass
+=======================================  ==================================================
+
+The placement check of the project (``make check-legal``) was added after the
+run and passed on its top (422 row positions filled, no illegal instance). The
+pending list was brought up to date in the same commit: the rows of the drop
+and the die area went, and the placement row came in as a ``tool:`` row.
+
+Against release 1.0
+-------------------
+
+Both releases' figures are those of their release runs (part-route-10 and
+top-route-8 for 1.0, part-route-11 and top-route-9 for 1.1). Slacks are the
+sign-off's worst in every mode.
+
+==========================  =========================  =========================
+class and figure            release 1.0                release 1.1
+==========================  =========================  =========================
+verdict, partition          SIGNOFF PASS               SIGNOFF PASS
+verdict, top                OPEN on ir and goals       open on the sign-off's
+                                                       placement checker (tool)
+setup at SS, partition      +26.7 ps                   +25.7 ps
+hold at FF, partition       +9.9 ps                    +9.6 ps
+setup at SS, top            +17.9 ps                   +29.6 ps
+hold at FF, top             +9.2 ps                    +9.4 ps
+output setup at SS, top     +70.1 ps                   +72.6 ps
+port skew, top              35.1 ps                    34.8 ps
+clock-pin slew at TT        25.6 ps, 28.2 ps           27.1 ps, 34.3 ps
+flat timing, setup at SS    +1.4 ps                    +23.7 ps
+flat timing, hold at FF     +9.2 ps                    +9.4 ps
+drop, partition VDD, VSS    0.64%, 0.68%               0.63%, 0.56%
+drop, top VDD               1.47%                      1.35%
+drop, top VDDX              1.95%                      1.48%
+drop, top VSS               1.76%                      1.47%
+flat drop VDD, VDDX, VSS    1.35%, 2.10%, 2.36% (old   1.35%, 2.13%, 2.27%
+                            resistance of M8 and M9;
+                            2.22% and 2.53% with the
+                            calibrated one)
+die                         240.19 x 150.12 um,        232.42 x 145.26 um,
+                            36,058 um2                 33,761 um2
+starting utilization        band and column 37.8%      band 52.0%
+final cells by region       band 52.4%, column 31.6%,  band 70.0%, strip 43.4%
+                            strip 41.6%
+global route, top           412 tracks over            1,002 tracks over (570
+                                                       edges short), tightest
+                                                       area 103%
+router markers, DRC         0, pass                    0, pass
+power                       224.8 mW (partition        225.3 mW (partition
+                            52.77 mW)                  52.80 mW)
+==========================  =========================  =========================
+
+The release bars (``signoff run --release``) follow in the next section.
