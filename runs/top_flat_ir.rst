@@ -250,3 +250,23 @@ rows (part-ir-2) reads 0.71% on VDD and 0.63% on VSS in its own sign-off
 (0.64% and 0.68% before), within its 0.8%, and signs off whole (SIGNOFF
 PASS, setup +22.9 ps at SS, hold +10.0 ps at FF, 52.83 mW). No second or
 third grid change was needed.
+
+Release 1.1
+-----------
+
+On the layout of top-route-9 (the 52% outline, the partition's denser M6
+rows, the band's grid of the release record of 1.1), with that run's power
+and the calibrated resistance, ``make flat-ir`` in the release run gave:
+
+=====  ==============  ================  ========================================  =======
+rail   worst at peak   at 1.25 x peak    worst place                               verdict
+=====  ==============  ================  ========================================  =======
+VDD    1.35%           1.69%             strip cell output2145 at (150.39, 1.89)   pass
+VDDX   2.13%           2.66%             north-east of u_part3 (219.51, 115.29)    pass
+VSS    2.27%           2.84%             south-east macro of u_part3               pass
+=====  ==============  ================  ========================================  =======
+
+The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
+``..._VSS.png`` are this run's. The sign-off's own analysis of the same layout
+gave VDD 1.35% at that strip cell, VDDX 1.48% at u_part1's terminal and VSS
+1.47% at a strip clamp (91.42, 2.70).

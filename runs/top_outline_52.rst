@@ -264,26 +264,27 @@ tracker (``tce_trk``)
 The picture ``doc/images/tce_top_outline52_band.png`` shows outline52-a3 after
 global routing.
 
-What is open
-------------
+Adopted
+-------
 
 Three different attempts at 52% beside the column are recorded: the grid of
 top-route-6, the band's grid thinned, and placement by data flow (twice). The
 best of them, outline52-a1, overflowed by 2,718 tracks, limited by the nets
-that must cross the band's middle on three horizontal layers. The fourth
-attempt, outline52-a3, gives the column's area to the band, and it routed with
+that must cross the band's middle on three horizontal layers. The attempt
+owed, outline52-a3, gives the column's area to the band, and it routed with
 no marker and met setup and hold in the flow's final report. Its flat timing
-misses by 8.88 ps at SS on one return-tag input.
+missed by 8.88 ps at SS on one return-tag input, and its thinned band grid
+failed the drop (VDD 1.86%, VSS 2.33% in top-52-3).
 
-The following were not judged on outline52-a3, so the flow keeps the released
-outline as its default and the die area stays in the pending list:
-
-- the static drop on the thinned grid and the strip's two cut rows (neither
-  ``make flat-ir`` nor the sign-off's drop check was run),
-- the sign-off of this layout (the sign-off command ran only its parasitic
-  extraction, for the flat timing),
-- the bump sources of the sign-off's configuration, which the script wrote
-  only into a scratch copy (every pad there covers five straps of its net).
+The flow now derives this outline by default. The return's control pins
+stand above the reorder control's tag compare, the ECO repairs the top's
+setup to 15 ps, and the band keeps its M8 straps every 3.2 um and every rail
+stack, with two cut rows in its stacks from M5 to M8 (the release record of
+1.1). Release 1.1's run (top-route-9) met the die-area goal (33,761 um2
+against 34,100), the drop (VDD 1.35%, VDDX 1.48%, VSS 1.47%) and every slack
+in sign-off, and the flat timing at +23.7 ps. Global routing ended 1,002
+tracks over the adjusted capacity, 570 gcell edges short of tracks and 0.1% of
+the die over 100% (tightest 103%), and detailed routing left no marker.
 
 The crossing buses were examined in the RTL (Crossings at the worst cut), and
 no RTL was changed. The scan chains' stitch is the cheapest margin left.
