@@ -270,3 +270,9 @@ The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
 ``..._VSS.png`` are this run's. The sign-off's own analysis of the same layout
 gave VDD 1.35% at that strip cell, VDDX 1.48% at u_part1's terminal and VSS
 1.47% at a strip clamp (91.42, 2.70).
+
+``make flat-ir-calibrate`` on the same release build matched the sign-off's
+partition alone exactly (VDD 0.630%, VSS 0.560%) and the top with its four
+terminals within 0.005 points (VDD 1.349% against 1.349%, VDDX 1.486%
+against 1.481%, VSS 1.471% against 1.468%). The cause of that last difference
+was not looked for.
