@@ -12,16 +12,24 @@ work. The kit is ASAP7, and the block is timed for ``core_clk`` at 1.1 GHz at
 the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 
 The ports, registers and their rules are specified in the Rubirizi-TCE
-interface document, and the structure in the plan. The partition is signed off.
-The top's sign-off ends open on two items, listed at the end of these notes.
+interface document, and the structure in the plan. These notes give the
+figures of release 1.1, whose release run laid out the partition as
+part-route-11 and the top as top-route-9. The partition is signed off. The
+top is not, because one item of its sign-off stays open, as listed at the
+end of these notes.
 
 Pins and edges
 --------------
 
-The die is a 1.6:1 rectangle, wider than tall. The partitions stand in one row
-along the south edge, with an always-on band along the north edge and a strip
-below the partitions for the shared-memory clamps and port buffers (the plan, Floorplan). The die size and
-outline are given in the README, Targets and results.
+The die is a 1.6:1 rectangle of 232.416 x 145.26 um (33,761 um2), wider than
+tall. The four partitions, each 55.296 x 113.40 um, stand in one row along the
+south edge, partition 0 against the west side of the core and the others
+3.024 um apart. An always-on band 26.46 um tall runs along the north edge, and
+a strip 3.24 um tall below the partitions holds the shared-memory clamps and
+port buffers (the plan, Floorplan). The band and the strip hold all of the
+top's logic, and there is no column beside partition 0. These are the figures
+of the release outline, with the band at 52% starting utilization, as laid
+out in top-route-9.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
 group below keeps its edge and layer on a new outline while its coordinates
@@ -63,7 +71,10 @@ Port timing
 Each figure is the time that the outside of the block may take, given as the
 maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
-``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF.
+``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
+every port register's clock within 45.45 ps of that mean in ``func`` and
+``vddx_off``, and the farthest (``u_rob.tag_awaited``) is 34.8 ps late at SS
+in top-route-9.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -87,16 +98,21 @@ it on its own time. Inside the block every path between ``hclk`` and
 ``core_clk`` is bounded by one ``core_clk`` period, with hold cut, and no clock
 groups are declared.
 
+Against these budgets, the flat timing of both final netlists (``make
+flat-timing`` on top-route-9 and part-route-11) leaves +26.8 ps of setup on
+the paths from the inputs and +23.7 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +10.0 ps and +27.9 ps at FF.
+
 Supplies and bumps
 ------------------
 
 =======  ===============================================  ===================  ===========================================
 supply   feeds                                            switched             grid at the top
 =======  ===============================================  ===================  ===========================================
-VDD      every cell of the top, the clamps and the        never                M8 and M9 over the band and the west
-         passing bus included                                                  column, M8 over the south strip, and two
-                                                                               M9 straps a bump column across the
-                                                                               partitions to the strip
+VDD      every cell of the top, the clamps and the        never                M8 and M9 over the band, M8 over the
+         passing bus included                                                  south strip, and two M9 straps a bump
+                                                                               column across the partitions to the
+                                                                               strip
 VDDX     the four partitions                              by the board         M8 and M9 over the partitions' row, dense
                                                                                M7 over each partition to its M6 pins
 VSS      both levels                                      never                M8 and M9 over the whole die
@@ -110,9 +126,10 @@ partition output. The strap widths and pitches are in the layout flow notes
 (Power grid, and Top).
 
 The top's IR-drop analysis takes its sources from bumps on a 50 um grid of
-five columns, from 12.096 um (11.232 um east of partition 0's west side), and
-three rows: two over the partitions,
-centred on them, and one in the band. Over the partitions VDDX and VSS
+five columns and three rows. The columns stand at x 12.096 um (11.232 um east
+of partition 0's west side) and every 50 um east of it, to 212.096 um. Two
+rows stand over the partitions, at y 35.91 and 85.91 um, and one in the band,
+at y 135.91 um. Over the partitions VDDX and VSS
 alternate along each row and column, starting with VDDX at the south-west
 bump. In the band's row the first, middle and last bumps are VDD and the two
 between VSS, so VDDX has five bumps, VSS seven and VDD three. The top's
@@ -130,18 +147,33 @@ Peak power is BF16 expansion of random data, with 2.0 mW counted for each
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 52.77 mW        partition sign-off, part-route-10
-four partitions, on VDDX                       about 300 mA    the plan, Power
-whole engine on the workload at TT             224.8 mW        top sign-off, top-route-8
+one partition at peak, on VDDX                 52.80 mW        partition sign-off, part-route-11
+four partitions, on VDDX                       301.7 mA        ``make flat-ir``, top-route-9
+whole engine on the workload at TT             225.3 mW        top sign-off, top-route-9
 =============================================  ==============  =====================================
 
 The top's timing views of the partitions hold no power, so the top's analysis
-enters the partition's measured peak as its draw. The power of the register
+enters the partition's measured peak as its draw (52.80 mW, measured on the
+layout of part-ir-3 and the same in part-route-11). The power of the register
 files rests on their Liberty and the figures above, so every power and IR-drop
-figure is an estimate. The whole engine's figure comes from the top at 38% (top-route-8). The specification allows a static
-drop of 3% at 1.25 times peak power, which is 2.4% at peak, divided into 1.6% at
-the top and 0.8% in a partition. For the measured drops see the README,
-Targets and results.
+figure is an estimate. The specification allows a static drop of 3% at 1.25
+times peak power, which is 2.4% at peak, divided into 1.6% at the top and 0.8%
+in a partition. Each level's sign-off measures its own drop, and ``make
+flat-ir`` solves the whole die flat, with every rail fed at its bumps. The
+drops at peak power in the release run are:
+
+=======  =================================  ==================  ======================================
+rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
+         (part-route-11)                    (top-route-9)       (top-route-9)
+=======  =================================  ==================  ======================================
+VDD      none                               1.35%               1.35% (1.69% at 1.25 x peak)
+VDDX     0.63% (on the partition's VDD)     1.48%               2.13% (2.66% at 1.25 x peak)
+VSS      0.56%                              1.47%               2.27% (2.84% at 1.25 x peak)
+limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
+=======  =================================  ==================  ======================================
+
+In the flat run the worst points are the north-east corner of ``u_part3`` on
+VDDX and its south-east register file on VSS.
 
 Clocks
 ------
@@ -160,30 +192,33 @@ early and late.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` (top-route-8 and part-route-10). The skew is the spread over the
-top's and the partitions' registers together, and the slew is the worst at a
-register clock pin.
+clock-report`` in the release run (top-route-9 and part-route-11). The skew is
+the spread over the top's and the partitions' registers together, and the slew
+is the worst at a clock pin of a register or a register file.
 
 ============  ======  ==============  ==================  ======  ==========
 clock         corner  top registers   partition           skew    clock slew
                                       registers
 ============  ======  ==============  ==================  ======  ==========
-``core_clk``  SS      341 ps          356 ps              44 ps   50 ps
-``core_clk``  TT      239 ps          251 ps              34 ps   36 ps
-``core_clk``  FF      181 ps          192 ps              30 ps   29 ps
-``hclk``      SS      92 ps           none                1 ps    20 ps
-``hclk``      TT      64 ps           none                1 ps    14 ps
-``hclk``      FF      49 ps           none                1 ps    12 ps
+``core_clk``  SS      334 ps          333 ps              54 ps   84 ps
+``core_clk``  TT      237 ps          239 ps              35 ps   56 ps
+``core_clk``  FF      181 ps          185 ps              26 ps   42 ps
+``hclk``      SS      78 ps           none                1 ps    20 ps
+``hclk``      TT      55 ps           none                1 ps    14 ps
+``hclk``      FF      42 ps           none                1 ps    12 ps
 ============  ======  ==============  ==================  ======  ==========
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
-mean arrival at the top's registers. The ECO stage of the top delays each
-partition's clock pin by a buffer stage, so that the partitions' registers are
-clocked within about 20 ps of the top's (here 12 to 15 ps after them). The
-clock slew is held to 60 ps at TT. The top's tree changes with every new
-layout, so take these figures again from ``make clock-report`` once the top is
-laid out anew.
+mean arrival at the top's registers. The ECO stage of the top delays the
+partitions' clock pins by buffer stages, so that the partitions' registers are
+clocked within about 20 ps of the top's. In top-route-9 it put one stage at
+``u_part0`` and ``u_part1`` and two at ``u_part2`` and ``u_part3``, and each
+partition's mean lies between 13 ps before and 7 ps after the top's, over the
+three corners. The clock slew is held to 60 ps at TT only. Its worst point at
+every corner is a clock pin of a register file in ``u_part0``. The top's tree
+changes with every new layout, so take these figures again from ``make
+clock-report`` once the top is laid out anew.
 
 Modes
 ~~~~~
@@ -346,7 +381,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-8 and part-route-10 in the release run.
+the layouts of top-route-9 and part-route-11 in the release run.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -409,30 +444,53 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of the release run (top-route-8 and
-part-route-10), which the README names in its Status.
+The views come from the layouts of release 1.1's release run (top-route-9 and
+part-route-11), which the README names in its Status.
 
 Open items
 ----------
 
-=======================================  =================================================  ===================================
-item                                     state                                              figures
-=======================================  =================================================  ===================================
-static IR drop of VDDX and VSS at the    open in the sign-off's pending list as a fault of  see the README, Targets and results
-top, in the sign-off                     its analysis, which draws each partition's current
-                                         at one node; the project's flat analysis passes
-top outline at 38% in the band and       open in the sign-off's pending list (goals)        see the README, Targets and results
-column                                   after three attempts at 52%
-sign-off of the top                      SIGNOFF OPEN on these two (top-route-8)            see the README, Status
-=======================================  =================================================  ===================================
+==================================  ===================================================  ======================================
+item                                state                                                figures
+==================================  ===================================================  ======================================
+legality of the top's placement in  open in the sign-off's pending list as a fault of    no verdict from the sign-off, and
+the sign-off (``placement``)        its checker (a ``tool:`` row). ``check_placement``   ``make check-legal`` passes
+                                    reads past the end of its grid because the top's     (top-route-9)
+                                    rows leave a gap over the partitions. ``make
+                                    check-legal`` fills the gap for the checker and
+                                    stands in for it.
+sign-off of the top                 not signed off, open on the item above alone         27 checks pass (top-route-9)
+==================================  ===================================================  ======================================
 
-The die size, outline, IR drops and slacks of the top change with its
-outline, and the README gives the current ones. The ports, clocks,
-modes, reset lengths, scan structure and bump pitch above stay as they are.
+In the release run the top's ``goals`` check also failed, because nothing
+failed any more under the pending row of the die area. After the run that row
+and the rows of the top's VDDX and VSS drop were removed from the pending
+list, because the die area and the drops are now within their limits. The
+release run therefore printed no verdict for the pending list as it now
+stands.
+
+Five mutants survive the testbench in the release run's sign-off, although
+both levels pass the sign-off's mutant check:
+
+=========================  =====  ==========================================================
+file                       line   change that no test catches
+=========================  =====  ==========================================================
+``rtl/part/tce_stage.sv``  273    the commit's byte count reads 1 instead of 0 when no beat
+                                  is taken
+``rtl/part/tce_stage.sv``  265    the commit's error flag is not reset
+``rtl/part/tce_mbist.sv``  55     ``!has_read`` held at 1 in the BIST's write enable
+``rtl/part/tce_mbist.sv``  48     the BIST's ``has_write`` held at 1
+``rtl/top/tce_trk.sv``     38     the reset term of a tracker entry's clock enable held at 0
+=========================  =====  ==========================================================
+
+The first four are the partition's (part-route-11) and the last the top's
+(top-route-9). The slacks of both levels in the release run are in the README
+(Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
-- DRC runs on a sample of the die's windows.
+- DRC runs on a sample of the die's windows (72 of 360 at the top in
+  top-route-9, 36 of 72 in part-route-11).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.

@@ -41,7 +41,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 if {$level eq "tce_top"} {
-  read_lef $build/tce_part/tce_part.lef
+  read_lef $build/tce_part/routed/tce_part.lef
 }
 read_def $build/$level/3_3_place_gp.def
 puts "check_floorplan: $level from $build/$level/3_3_place_gp.def"
@@ -465,6 +465,26 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# Follow a net through buffers to the port that it drives, since the top's
+# scan outputs have port buffers
+proc port_through_buffers {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set out [[$iterm getInst] findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        set port [port_through_buffers [$out getNet]]
+        if {$port ne ""} {
+          return $port
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # Check the scan chains from each scan input to its output
 if {$level eq "tce_part"} {
   set chain_ports {core_clk {0 1 2 3 4 5}}
@@ -499,8 +519,9 @@ dict for {port bits} $chain_ports {
         } elseif {[string match AND2* [[$inst getMaster] getName]]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} {
-            foreach bterm [$out getBTerms] {
-              set ended [$bterm getName]
+            set end_port [port_through_buffers $out]
+            if {$end_port ne ""} {
+              set ended $end_port
             }
           }
         }
