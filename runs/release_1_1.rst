@@ -57,8 +57,16 @@ top-52-10  M8 every 3.2 um, every rail stack, two rows     0         1.34%  1.48
 top-52-11  M8 every 3.2 um, every other stack, four rows   0         1.33%  1.48%  1.76%
 =========  ==============================================  ========  =====  =====  =====
 
-The drop figures are the sign-off's, with the worst points in the band's east
-end for VSS and in the band or the strip for VDD. M8 carries the band's
+The drop figures are the sign-off's. Their worst points (x, y in um), VDD
+then VSS: top-52-3 a band clock buffer (166.05, 130.95) and a hold buffer at
+the band's east end (231.26, 141.48); top-52-6 a strip buffer (145.48, 1.89)
+and a band buffer (230.66, 132.84); top-52-7 a strip buffer (150.34, 3.51)
+and a band buffer (231.15, 139.32); top-52-8 a strip filler (150.53, 3.51)
+and a band clock buffer (215.84, 131.76); top-52-9 a strip tap (150.61,
+1.89) and a strip clamp (91.10, 2.70); top-52-10 a strip buffer (31.48,
+1.89) and a strip clamp (91.04, 2.70); top-52-11 a strip buffer (150.34,
+1.35) and a band buffer (230.72, 142.56). VDDX is 1.48% at u_part1's
+terminal in each. M8 carries the band's
 current sideways from its bumps, so its pitch sets VDD, and the rail stacks
 carry it down to the cells, so they set VSS. Straps of 1.8 um and more broke
 V7's cut spacing at their stacks and shorted at routing (RCX-0577 in the ECO's
