@@ -160,4 +160,19 @@ power                       224.8 mW (partition        225.3 mW (partition
                             52.77 mW)                  52.80 mW)
 ==========================  =========================  =========================
 
-The release bars (``signoff run --release``) follow in the next section.
+The release bars
+----------------
+
+``signoff run --release`` then ran on both levels in the same checkout and
+build, one level after the other, with the pending list brought up to date:
+
+- ``tce_part``: SIGNOFF PASS, 29 checks passed; ``record`` compared 17 of 17
+  figures with the committed record.
+- ``tce_top``: SIGNOFF FAIL, 29 checks passed; ``record`` compared 18 of 18
+  figures, ``goals`` and ``ir`` passed, and only ``placement`` failed: its
+  checker gave no verdict, the item is the ``tool:`` row of the pending list,
+  and the release bars admit no open item.
+
+``make handoff`` in the same checkout wrote the 42 hand-off files and their
+manifest from commit 97fb962 with no changed file. CI (``.ci/run`` in a clean
+clone with an empty HOME) passed at commits 368f061 and 83df31b.
