@@ -585,6 +585,38 @@ group.
 stays high until the next start or reset, and ``bist_fail`` is cleared at the
 start. The top sends no return or release while a test runs.
 
+Memory test
+~~~~~~~~~~~
+
+The test is March C- over word addresses 0 to 127, with the six macros tested
+side by side. Its elements are, in order: ascending write 0; ascending read 0,
+write 1; ascending read 1, write 0; descending read 0, write 1; descending read
+1, write 0; descending read 0. A read and the write of the same word take two
+cycles, and an element with only reads or only writes takes one cycle a word.
+Data are all zeros or all ones in every bit of a word. The 64x64 staging macros
+take part at addresses 0 to 63 only, in the same cycles as the reorder-buffer
+macros, so the test is as long for both macro sizes.
+
+=====================  ========  =================  ======
+element                 words    cycles a word      cycles
+=====================  ========  =================  ======
+up write 0              128      1                  128
+up read 0, write 1      128      2                  256
+up read 1, write 0      128      2                  256
+down read 0, write 1    128      2                  256
+down read 1, write 0    128      2                  256
+down read 0             128      1                  128
+last compare            \-       \-                 2
+total                                               1,282
+=====================  ========  =================  ======
+
+``bist_done`` is first read high 1,282 cycles after the edge that samples
+``bist_start`` high, and ``bist_fail`` is final in the same cycle. At the top,
+``BIST.busy`` is set and ``desc_ready`` falls at the edge that takes the start,
+the start reaches the partitions one cycle later, and the test ends when the
+last partition's ``bist_done`` rises, so with the engine idle ``desc_ready``
+stays low for exactly 1,284 cycles.
+
 In mode 1 a metadata sector that returned an L2 error is not loaded into the
 metadata buffer, so the value sectors that it covers use the previous indices.
 The partition reset clears the buffer, so until the first metadata sector is
