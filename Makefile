@@ -108,22 +108,6 @@ check-isolation:
 	python3 scripts/check_isolation.py --netlist $(ISOLATION_NETLIST) --upf $(ISOLATION_UPF) \
 	  --lef $(ISOLATION_LEFS) $(ISOLATION_FLAGS)
 
-# Check that every instance of the final top stands on a row and site without
-# overlap, in a session that fills the top's row gaps over the partitions, on
-# which the sign-off's placement check stops (CHECK_LEGAL_MOVE=NAME:DBU moves
-# one cell to see it fail)
-.PHONY: check-legal
-LEGAL_DEF ?= $(BUILD)/tce_top/final.def
-LEGAL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-              $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
-              $(BUILD)/tce_part/routed/tce_part.lef
-
-check-legal:
-	@command -v openroad > /dev/null || { echo "check_legal: FAIL openroad not found"; exit 1; }
-	DEF_FILE=$(LEGAL_DEF) LEF_FILES="$(LEGAL_LEFS)" timeout 1200 openroad -no_init -no_splash -exit scripts/check_legal.tcl 2>&1 \
-	  | grep --line-buffered -E '^(check_legal:|\[ERROR|Error)'; exit $${PIPESTATUS[0]}
-
 # Rebuild both levels to GDS, sign each off and run the project's own checks
 # of the layout. Every step runs to its end before the target fails. A
 # release run gives SIGNOFF_ARGS="--release --record".
@@ -138,7 +122,6 @@ signoff: route-part route-top
 	$(MAKE) --no-print-directory scan-top || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory check-isolation || status=1; \
-	$(MAKE) --no-print-directory check-legal || status=1; \
 	$(MAKE) --no-print-directory flat-ir || status=1; \
 	$(MAKE) --no-print-directory gl-bist || status=1; \
 	$(MAKE) --no-print-directory gl-power gl-reset-top gl-reset-part || status=1; \

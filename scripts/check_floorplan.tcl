@@ -58,12 +58,16 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# Sort the instances into macros and standard cells
+# Sort the instances into macros, taps and standard cells
 set macros {}
+set taps {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  set type [[$inst getMaster] getType]
+  if {$type eq "BLOCK"} {
     lappend macros $inst
+  } elseif {$type eq "CORE_WELLTAP"} {
+    lappend taps $inst
   } else {
     lappend cells $inst
   }
@@ -163,6 +167,10 @@ set keepouts $macro_boxes
 if {$level eq "tce_top"} {
   set channels {}
   set blocked 0
+
+  # Each channel's row pieces keep a tap at each end outside the blockage
+  set tap_width [um [[[lindex $taps 0] getMaster] getWidth]]
+  set inset [expr {$halo_x + $tap_width + 0.01}]
   for {set index 1} {$index < 4} {incr index} {
     set left [expr {$::outline(part_x[expr {$index - 1}]) + $::outline(part_width)}]
     set right $::outline(part_x$index)
@@ -172,7 +180,7 @@ if {$level eq "tce_top"} {
       if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft]} {
         lassign [box_of $blockage] b0 c0 b1 c1
         lassign $channel x0 y0 x1 y1
-        if {$b0 <= $x0 + 0.01 && $b1 >= $x1 - 0.01 && $c0 <= $y0 + 0.01 && $c1 >= $y1 - 0.01} {
+        if {$b0 <= $x0 + $inset && $b1 >= $x1 - $inset && $c0 <= $y0 + 0.01 && $c1 >= $y1 - 0.01} {
           incr blocked
         }
       }

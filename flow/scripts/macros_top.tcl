@@ -23,13 +23,19 @@ foreach name $partitions index {0 1 2 3} {
   place_macro -macro_name $name -location [list $::outline(part_x$index) $::outline(part_y)] -orientation R0 -exact
 }
 
-# Keep the top's cells off the row of partitions and out of the channels,
-# whose rows would be too short for taps
-set left [expr {round($::outline(part_x0) * $dbu)}]
-set right [expr {round(($::outline(part_x3) + $::outline(part_width)) * $dbu)}]
+# Keep the top's cells out of the channels between the partitions
+# Each channel keeps a short row piece at every height, with a tap at each
+# end, so the blockage leaves those taps' sites outside it. A tap on a
+# blocked site reads as a cell outside the rows.
 set low [expr {round($::outline(part_y) * $dbu)}]
 set high [expr {round(($::outline(part_y) + $::outline(part_height)) * $dbu)}]
-odb::dbBlockage_create $block $left $low $right $high
+set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set inset [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu) + $tap_width}]
+for {set index 1} {$index < 4} {incr index} {
+  set left [expr {round(($::outline(part_x[expr {$index - 1}]) + $::outline(part_width)) * $dbu) + $inset}]
+  set right [expr {round($::outline(part_x$index) * $dbu) - $inset}]
+  odb::dbBlockage_create $block $left $low $right $high
+}
 
 # Fence the clamps of the shared-memory ports into the south strip. Without
 # the fence, timing-driven placement pulls them along their common enable

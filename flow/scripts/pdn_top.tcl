@@ -20,7 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDX
 define_pdn_grid -name core -voltage_domains {CORE}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 -nets {VDD VSS}
+
+# Space the M5 pairs eleven to a partition's pitch, with one pair in the middle
+# of each channel, where it joins the row pieces to the band's and the
+# strip's rails
+set core_x [lindex [ord::get_core_area] 0]
+set part_pitch [expr {$::outline(part_width) + $::outline(channel)}]
+set m5_pitch [expr {round($part_pitch / 11 / 0.004) * 0.004}]
+set channel_middle [expr {$::outline(part_x0) + $::outline(part_width) + $::outline(channel) / 2}]
+set m5_offset [expr {fmod($channel_middle - 0.156 - $core_x, $m5_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset -nets {VDD VSS}
 
 # Lay M8 straps of VDDX and VSS over the partitions' row, and of VDD and VSS
 # over the south strip and the band. The row's straps run through the
@@ -42,7 +51,6 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $
 # straps' part over the band, and over the west column where there is one.
 set m9_width 1.94
 set m9_step [expr {round($::outline(bump_pitch) / 17 * 1000) / 1000.0}]
-set core_x [lindex [ord::get_core_area] 0]
 set first [expr {int(ceil(($core_x + 0.2 + $m9_width / 2 - $::outline(bump_x0)) / $m9_step))}]
 set gap_nets {-8 VDDX -7 VDD -6 VDDX -5 VSS -4 VSS -3 VSS 3 VSS 4 VDD 5 VDDX 6 VSS 7 VDDX 8 VSS}
 set m9_nets {}

@@ -32,7 +32,9 @@ export FOOTPRINT_TCL = $(DESIGN_DIR)/../scripts/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/macros_top.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 2
+# Row pieces stay in the channels, 0.432 um from each partition, so that every
+# row height of the core has a row. The east strip, 0.432 um wide, keeps none.
+export MACRO_ROWS_HALO_X = 0.432
 # One row between the partitions and the top's rows, so that the south strip
 # keeps 11 of its 12 rows for the clamps and port buffers below the pins
 export MACRO_ROWS_HALO_Y = 0.27
