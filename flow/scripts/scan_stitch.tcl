@@ -85,20 +85,39 @@ proc first_stage {inst} {
   return [regexp {\.stage1(\[\d+\])?\$} [$inst getName]]
 }
 
-# Sort cells into columns of equal count, then up and down each column
-proc serpentine {insts columns} {
+# Sort cells into columns of equal count, one for each chain, and run each
+# chain up and down stripes of its column. A column taken by height alone
+# sends most links across its whole width, which the top's band has no
+# horizontal tracks for, so the top gives a stripe width in its settings.
+proc serpentine {insts columns {stripe 0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [centre $inst] 0]}]]
   set count [llength $by_x]
   set ordered {}
   for {set column 0} {$column < $columns} {incr column} {
     set first [expr {$column * $count / $columns}]
     set last [expr {($column + 1) * $count / $columns - 1}]
-    set slice [lmap item [lrange $by_x $first $last] {lindex $item 0}]
-    set by_y [lsort -integer -index 1 [lmap inst $slice {list $inst [lindex [centre $inst] 1]}]]
-    if {$column % 2} {
-      set by_y [lreverse $by_y]
+    set slice [lrange $by_x $first $last]
+
+    # Group the column's cells into stripes, west to east
+    set x0 [lindex $slice 0 1]
+    set stripes [dict create]
+    foreach item $slice {
+      lassign $item inst x
+      set index [expr {$stripe > 0 ? int(($x - $x0) / ($stripe * $dbu)) : 0}]
+      dict lappend stripes $index $inst
     }
-    lappend ordered [lmap item $by_y {lindex $item 0}]
+
+    # Run up one stripe and down the next
+    set chain {}
+    foreach index [lsort -integer [dict keys $stripes]] {
+      set by_y [lsort -integer -index 1 [lmap inst [dict get $stripes $index] {list $inst [lindex [centre $inst] 1]}]]
+      if {($index + $column) % 2} {
+        set by_y [lreverse $by_y]
+      }
+      lappend chain {*}[lmap item $by_y {lindex $item 0}]
+    }
+    lappend ordered $chain
   }
   return $ordered
 }
@@ -117,12 +136,13 @@ foreach inst [$block getInsts] {
 }
 
 # Stitch each domain's flops into its chains, one column of the die each
+set stripe [expr {[info exists ::env(SCAN_STRIPE_WIDTH)] ? $::env(SCAN_STRIPE_WIDTH) : 0}]
 set scan_mode [port_net scan_mode]
 dict for {port bits} $chain_ports {
   if {![dict exists $domains $port]} {
     error "scan: no flop on $port"
   }
-  set chains [serpentine [dict get $domains $port] [llength $bits]]
+  set chains [serpentine [dict get $domains $port] [llength $bits] $stripe]
   foreach bit $bits chain $chains {
     # Move a synchronizer's first stage off the end of the chain
     set last [expr {[llength $chain] - 1}]

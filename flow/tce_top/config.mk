@@ -49,6 +49,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+# Each chain runs up and down stripes of 2 um, so that its links take the
+# band's free vertical tracks rather than its horizontal ones
+export SCAN_STRIPE_WIDTH = 2
 
 # Ports are buffered by the hook before global placement, which fences the
 # shared-memory buffers into the south strip with their clamps. The stock
