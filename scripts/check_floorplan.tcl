@@ -177,7 +177,7 @@ if {$level eq "tce_top"} {
     set channel [list $left $::outline(part_y) $right [expr {$::outline(part_y) + $::outline(part_height)}]]
     lappend channels $channel
     foreach blockage [$block getBlockages] {
-      if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft]} {
+      if {[$blockage getInstance] eq "NULL"} {
         lassign [box_of $blockage] b0 c0 b1 c1
         lassign $channel x0 y0 x1 y1
         if {$b0 <= $x0 + $inset && $b1 >= $x1 - $inset && $c0 <= $y0 + 0.01 && $c1 >= $y1 - 0.01} {

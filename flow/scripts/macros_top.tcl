@@ -23,10 +23,12 @@ foreach name $partitions index {0 1 2 3} {
   place_macro -macro_name $name -location [list $::outline(part_x$index) $::outline(part_y)] -orientation R0 -exact
 }
 
-# Keep the top's cells out of the channels between the partitions
+# Keep the top's logic out of the channels between the partitions
 # Each channel keeps a short row piece at every height, with a tap at each
 # end, so the blockage leaves those taps' sites outside it. A tap on a
-# blocked site reads as a cell outside the rows.
+# blocked site reads as a cell outside the rows. The blockage is soft, so
+# global placement keeps logic out while repair may legalize a buffer there,
+# on a net between the band and the south strip.
 set low [expr {round($::outline(part_y) * $dbu)}]
 set high [expr {round(($::outline(part_y) + $::outline(part_height)) * $dbu)}]
 set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
@@ -34,7 +36,8 @@ set inset [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu) + $tap_width}]
 for {set index 1} {$index < 4} {incr index} {
   set left [expr {round(($::outline(part_x[expr {$index - 1}]) + $::outline(part_width)) * $dbu) + $inset}]
   set right [expr {round($::outline(part_x$index) * $dbu) - $inset}]
-  odb::dbBlockage_create $block $left $low $right $high
+  set blockage [odb::dbBlockage_create $block $left $low $right $high]
+  $blockage setSoft
 }
 
 # Fence the clamps of the shared-memory ports into the south strip. Without
@@ -58,6 +61,45 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "partitions: $fenced clamps fenced into the south strip"
+
+# Fence the gates that drive only fenced cells, such as the decode of each
+# partition's clamp enable. Placement otherwise pulls them over the partition
+# towards their loads, and legalization then moves them back to the band and
+# leaves the buffers that repair gave them around the partition.
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]} {
+      continue
+    }
+    set outputs 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        incr outside
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getGroup] ne $clamps} {
+          incr outside
+        }
+      }
+    }
+    if {$outputs > 0 && $outside == 0} {
+      $clamps addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+}
+puts "partitions: $joined gates that drive only fenced cells fenced with them"
 
 
 # Fence each partition's other clamps into the band's two lowest rows above
