@@ -273,6 +273,15 @@ high. That gives a band of 26.46 um at 52.0% and a die of 232.42 x 145.26 um
 0.43 um wider than the row of partitions, and that width stays in the core
 east of partition 3, where it holds no rows.
 
+Each channel keeps a row piece of 2.16 um at every height of the core, 0.43 um
+from each partition and with a tap at each end, so that the top has a row at
+every height. A soft blockage keeps logic out of the channels, while repair
+and the clock tree may place buffers there on nets between the band and the
+south strip, and legalization may move a cell there (in top-rows-4, 53 buffers
+and 4 flops). One M5 pair of VDD and VSS runs down the middle of each channel
+and joins the pieces' rails to those of the band and the strip, so the M5
+pairs stand eleven to a partition pitch, 5.300 um apart.
+
 The bump grid keeps its place over the partitions, with its first column
 11.23 um east of partition 0's west side as in the released outline, because
 the drop over the partitions was judged with the bumps there. Centred on the
@@ -300,7 +309,7 @@ region of the top          size        sized by
 =========================  ==========  ===================================================
 north band                 26.46 um    the top's logic at 52% in a 1.6:1 die
 west column                none        its logic and pins are in the band
-channels                   3.02 um     the partitions' grid and the mesh, no cells
+channels                   3.02 um     the mesh, a row piece at every height, few cells
 south strip                3.24 um     1,512 clamps and their port buffers, 12 rows
 =========================  ==========  ===================================================
 
@@ -368,6 +377,16 @@ current sideways from its bumps, and the rail stacks carry it down to the
 cells. With the straps every 3.2 um and every rail stack the drop reads VDD
 1.34% and VSS 1.47%, and the band still routes with no marker. The trials are
 in the run record of the top at 52%.
+
+Most of the band's horizontal demand is set by the logic that crosses it, and
+at the worst cut, 57 um from the west side, about half the nets belong to the
+barrier unit, where it meets the request unit and the tracker. The scan
+chains had added to it, since each chain took its column by height alone and
+most of its links crossed the column's 33 um on horizontal layers. Each chain
+now runs up and down stripes of 2 um within its column, on the vertical
+layers, which were less than a third used. That took the global route's demand
+from 457,475 to 358,349 tracks on the same floorplan. The rows in the channels
+record gives the figures of each layout.
 
 West edge
 ~~~~~~~~~

@@ -70,4 +70,8 @@ top-52-8                      tce_top    sign-off     +19.0   0.0       +9.6    
 top-52-9                      tce_top    6_1 eco      -0.8    not read  +10.1   2,167     0         not read        Release 1.1
 top-52-10                     tce_top    6_1 eco      +16.3   0.0       +10.1   1,222     0         not read        Release 1.1
 top-52-11                     tce_top    6_1 eco      +15.5   0.0       +10.1   594       0         not read        Release 1.1
+top-rows-1                    tce_top    6_1 eco      +13.5   0.0       +10.4   740       0         not read        Rows in the channels
+top-rows-2                    tce_top    6_1 eco      -51.9   not read  +10.3   71        0         not read        Rows in the channels
+top-rows-3                    tce_top    6_1 eco      -9.7    not read  +10.3   155       0         not read        Rows in the channels
+top-rows-4                    tce_top    6_1 eco      +16.7   0.0       +10.3   288       0         not read        Rows in the channels
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
