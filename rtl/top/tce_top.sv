@@ -551,6 +551,25 @@ module tce_top #(
     .scan_out   (part_scan_out[3])
   );
 
+  // Check the commit reports at each partition
+  // The fields of a commit read 0 while cmt_valid is low. The check runs only
+  // while pwr_vddx_good is high, since the board keeps VDDX on then, and
+  // outside OFF, UP_WAIT and LOST, where VDDX can still be off or the
+  // partition reset has not yet acted on a powered partition. In scan mode
+  // the partition reset follows core_rst_n alone, so the check is off.
+  localparam logic [2:0] POWER_OFF     = 3'd1;
+  localparam logic [2:0] POWER_UP_WAIT = 3'd2;
+  localparam logic [2:0] POWER_LOST    = 3'd7;
+
+  always @(posedge core_clk) begin
+    if (pwr_vddx_good && !scan_mode && (power_state != POWER_OFF) && (power_state != POWER_UP_WAIT) &&
+        (power_state != POWER_LOST)) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (part_cmt_valid[p] || ((part_cmt_bar[p] == 4'd0) && (part_cmt_bytes[p] == 6'd0) && !part_cmt_err[p]));
+      end
+    end
+  end
+
   // Clamps
   tce_iso u_iso (
     .clamp           (clamp),
