@@ -87,12 +87,13 @@ line or figure that showed the case.
 ====  ========  ==============================================================  ==============================================================  ================================
 id    severity  failing case                                                    fix                                                             covered by
 ====  ========  ==============================================================  ==============================================================  ================================
-L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  The west column is given to the band, beside partitions of     global route of the top (no
+L1    serious   At 52% the band was 22.95 um tall, and 1,276 nets had to cross  The west column is given to the band, beside partitions of      global route of the top (no
                 it on 1,128 horizontal tracks (GRT-1285, overflow 6,589, 22     the signed-off shape, so the band is 26.46 um tall at 52%, and  gcell edge without a free
                 shorts after routing).                                          the band's stacks from M5 to M8 keep two rows of cuts (review   track), top ``routing``,
                                                                                 of the outline without the west column). Three earlier          top ``goals``
                                                                                 attempts missed at global route (4,781, 2,718 and 384,618
-                                                                                tracks over). The crossing buses in the RTL were not changed.
+                                                                                tracks over). The crossing buses in the RTL were not
+                                                                                changed.
 L2    serious   The stray-return check selected the pending bit of the          The lookup is made a cycle ahead from the port's tag, in the    top ``slack``, bench ``errors``
                 captured tag through a 96-way select into the partitions'       pending bits' next value, by a decoded AND-OR in two steps,
                 ``ret_valid`` (-173.8 ps).                                      and registered, so ``ret_valid`` is an AND of two registers.
@@ -100,8 +101,8 @@ L2    serious   The stray-return check selected the pending bit of the          
 L3    serious   One clamp register drove all 1,512 shared-memory clamps along   The sequencer keeps a copy of the clamp register for each       top ``slack``, bench ``power``
                 the 240 um strip (-264 ps to ``smem3_data``).                   partition's shared-memory clamps, standing above them, with
                                                                                 the same next state.
-L4    serious   The M8 and M9 mesh carried VDD over the partitions, and the     Over the partitions M8 carries VDDX and VSS alone, with dense   top ``ir`` (open, see the
-                west column's VDD had no strap above M5 (VDDX 5.91%, then       M7 over each partition, and M9 follows the bumps, with two VDD  pending list), ``make flat-ir``
+L4    serious   The M8 and M9 mesh carried VDD over the partitions, and the     Over the partitions M8 carries VDDX and VSS alone, with dense   top ``ir``,
+                west column's VDD had no strap above M5 (VDDX 5.91%, then       M7 over each partition, and M9 follows the bumps, with two VDD  ``make flat-ir``
                 VDD 9.50%).                                                     straps a bump column for the south strip. VDD takes the VDDX
                                                                                 straps' part over the band and the west column.
 L5    minor     A return-data clock gate of 128 registers was clocked 160 ps    Each quarter has four gates of 32 registers.                    top ``slack``
@@ -138,4 +139,29 @@ O5    minor     The outline accepted 52.7% with the signed-off partition,       
                 where one more x step gives 52.04%.                             52.0% with the same partition.
 O6    minor     "The tracker and request unit take the west half" cannot hold   The plan gives each unit's span from its area at 52%.           ``scripts/band_cuts.py`` by unit
                 once the column's units are also drawn to the west end.
+====  ========  ==============================================================  ==============================================================  ================================
+
+Mutants that no port shows
+--------------------------
+
+Two mutants of the sign-off's default draw survive every bench run, and
+neither changes a top output in any cycle. Each was simulated beside the
+unmutated design on the same inputs, over all eleven bench runs from a start of
+zeros and of ones, with every top output compared at both edges of both
+clocks. No output differed. The rows give what each mutant changes inside and
+why no port can show it.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    reason for no fix                                               covered by
+====  ========  ==============================================================  ==============================================================  ================================
+M1    none      Partition mutant 90 holds ``!has_read`` at 1 in the memory      The register file returns the old word when one word is read    side-by-side simulation of the
+                test's write enable. Each read cycle of the four elements       and written in one cycle, and a stuck bit reads as its stuck    eleven runs (``registers``: the
+                that read and write also writes its word, with the value that   value whatever was written. Every compare, ``bist_done``,       write enable differed in 13,824
+                the next cycle writes.                                          ``bist_fail`` and the test's 1,282 cycles stay as they were.    cycles, 27 tests of 512 reads)
+M2    none      Top mutant 95 holds the core reset term at 0 in the enable of   An entry is read only into the head register, when the head     side-by-side simulation of the
+                tracker entry 51, so the entry keeps its context through a      moves onto it. A stale entry gets there only while its tag      eleven runs, also in four states
+                core reset.                                                     waits for allocation, and the allocation writes the register    (``power``: head register
+                                                                                before the tag can return, so ``rel_ctx`` never takes the       unknown in 15 cycles after the
+                                                                                stale value. The reset clear keeps the head register, an        core reset, none unmutated)
+                                                                                always-on flop, known in a four-state simulation.
 ====  ========  ==============================================================  ==============================================================  ================================

@@ -47,8 +47,8 @@ run        band grid                                       router    VDD    VDDX
 =========  ==============================================  ========  =====  =====  =====
 top-52-3   M8 0.6 um every 6.4 um, every other rail        0         1.86%  1.48%  2.33%
            stack, two cut rows (outline52-a3)
-top-52-4   M8 1.9 um every 6.4 um                          186       not run
-top-52-5   M8 1.8 um every 6.4 um                          189       not run
+top-52-4   M8 1.9 um every 6.4 um, drop not run            186       \-     \-     \-
+top-52-5   M8 1.8 um every 6.4 um, drop not run            189       \-     \-     \-
 top-52-6   M8 0.99 um every 6.4 um                         49        1.63%  1.48%  2.07%
 top-52-7   M8 0.6 um every 3.2 um                          0         1.34%  1.48%  1.86%
 top-52-8   M8 every 6.4 um, every rail stack, four rows    0         1.79%  1.48%  1.52%

@@ -70,19 +70,19 @@ within their columns, so their links run on M3, M5 and M7, which were 29%,
 Layouts
 -------
 
-===========  ===============================  =========  =======  ==========  ==========  =======
-run          change                            demand     over     tightest    setup SS    hold FF
-===========  ===============================  =========  =======  ==========  ==========  =======
-top-route-9  release 1.1                       450,939    437      103%        +29.6 (so)  +9.4
-top-rows-1   rows at every height, M5 5.300    457,475    740      106%        +13.5       +10.4
-top-rows-2   scan chains in 2 um stripes       358,349    71       96%         -51.9       +10.3
-top-rows-3   clamp-enable decode fenced        381,712    155      98%         -9.7        +10.3
-top-rows-4   soft channel blockage             381,476    288      99%         +16.7       +10.3
-===========  ===============================  =========  =======  ==========  ==========  =======
+===========  ===============================  =========  =======  ==========  ===========  =======
+run          change                           demand     over     tightest    setup SS     hold FF
+===========  ===============================  =========  =======  ==========  ===========  =======
+top-route-9  release 1.1                      450,939    437      103%        +29.6 (so)   +9.4
+top-rows-1   rows at every height, M5 5.300   457,475    740      106%        +13.5        +10.4
+top-rows-2   scan chains in 2 um stripes      358,349    71       96%         -51.9        +10.3
+top-rows-3   clamp-enable decode fenced       381,712    155      98%         -9.7         +10.3
+top-rows-4   soft channel blockage            381,476    288      99%         +16.7        +10.3
+===========  ===============================  =========  =======  ==========  ===========  =======
 
 Demand is the global route's total in tracks, over is the tracks over the
 adjusted capacity at its end (GRT-9010), and slacks in ps are the ECO
-stage's report after its last round (the sign-off's for top-route-9). Every
+stage's report after its last round (so: the sign-off's, for top-route-9). Every
 run ended with 0 router markers. Top-rows-2 cut the demand on M2 from 79,989
 to 53,346 tracks, on M4 from 130,440 to 110,327 and on M6 from 95,900 to
 82,290.
