@@ -141,6 +141,27 @@ O6    minor     "The tracker and request unit take the west half" cannot hold   
                 once the column's units are also drawn to the west end.
 ====  ========  ==============================================================  ==============================================================  ================================
 
+Review of the rows in the channels
+----------------------------------
+
+The plan's channels with a row piece at every height, the M5 pairs at a
+partition's pitch and the scan chains in stripes were reviewed before the
+release run, by reading the plan alone against the requirements.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+C1    major     The plan said that row pieces shorter than 14 um get no taps,   The statement was wrong for this flow, which uses the kit's     top ``placement`` (taps within
+                so each 2.16 um channel piece would have none, and a channel    tap cell as the end cap, so every piece has a tap at each end   12.42 um), 2,748 end caps in
+                cell would break the 30 um rule along its wells.                (2,748 in all). The plan now gives the macros' real reason.     the tap step's log
+C2    minor     Eleven pairs at 5.300 um are 0.02 um short of the partition     No fix. The pairs stand 0.02 and 0.04 um east of the middles    top ``grid``, top ``ir``,
+                pitch, so the second and third channels' pairs stand off        of the second and third channels, still 1.1 um inside their     router markers 0
+                their middles, and a strap off the M5 tracks costs a track.     row pieces, and the plan says so.
+C3    minor     The stripe order ignores where a chain ends, flops outside the  The stitch already moves a synchronizer's first stage off a     top ``crossings``,
+                band cost long links, and the plan did not define a column.     chain's end. The plan defines the columns and gives the cost    ``make scan-top``
+                                                                                of the three flops in the channels (top-rows-4).
+====  ========  ==============================================================  ==============================================================  ================================
+
 Mutants that no port shows
 --------------------------
 

@@ -280,7 +280,10 @@ and the clock tree may place buffers there on nets between the band and the
 south strip, and legalization may move a cell there (in top-rows-4, 53 buffers
 and 4 flops). One M5 pair of VDD and VSS runs down the middle of each channel
 and joins the pieces' rails to those of the band and the strip, so the M5
-pairs stand eleven to a partition pitch, 5.300 um apart.
+pairs stand eleven to a partition pitch, 5.300 um apart. Eleven such steps
+are 0.02 um short of the partition pitch of 58.32 um, so the pairs of the
+second and third channels stand 0.02 and 0.04 um east of their channels'
+middles.
 
 The bump grid keeps its place over the partitions, with its first column
 11.23 um east of partition 0's west side as in the released outline, because
@@ -325,8 +328,10 @@ than the estimate assumed. The die is therefore about 85% of the plan's first
 274 x 171 um. The partition is not padded to reach the estimate.
 
 The four 64x64 macros of a partition stand two stacked in each south corner
-rather than four in a row, because row pieces between four macros in a row
-would be shorter than 14 um and get no taps. Every macro pin is on the macro's
+rather than four in a row, which keeps the rows between the corners whole
+(32 um) instead of cutting them into short pieces between macros. A short
+piece still gets a tap at each end, since the flow uses the kit's tap cell
+as the end cap, as the 2.16 um pieces in the top's channels do. Every macro pin is on the macro's
 west edge, so a macro against the partition's west side is mirrored (MY) and
 one against the east side keeps R0.
 
@@ -381,10 +386,17 @@ in the run record of the top at 52%.
 Most of the band's horizontal demand is set by the logic that crosses it, and
 at the worst cut, 57 um from the west side, about half the nets belong to the
 barrier unit, where it meets the request unit and the tracker. The scan
-chains had added to it, since each chain took its column by height alone and
-most of its links crossed the column's 33 um on horizontal layers. Each chain
-now runs up and down stripes of 2 um within its column, on the vertical
-layers, which were less than a third used. That took the global route's demand
+chains had added to it. The flops of each clock domain are split from west to
+east into as many columns of equal count as the domain has chains (about
+33 um each for the seven ``core_clk`` chains, and the whole AHB slave for the
+``hclk`` chain), and each chain took its column by height alone, so most of
+its links crossed the column's width on horizontal layers. Each chain now
+runs up and down stripes of 2 um within its column, on the vertical layers,
+which were less than a third used. A flop that legalization moves into a
+channel (three in top-rows-4) costs its chain a link down the channel and
+back. As before, a chain that would end on a synchronizer's first stage
+swaps that flop with the last one before it that is not such a stage, and the sign-off's crossing check
+reads every chain end. That took the global route's demand
 from 457,475 to 358,349 tracks on the same floorplan. The rows in the channels
 record gives the figures of each layout.
 
