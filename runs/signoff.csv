@@ -17,16 +17,16 @@ tce_part,wire_length_um,79825.5
 tce_top,bench_cycles,3557
 tce_top,bench_read_bytes_per_kcycle,64000
 tce_top,bench_return_to_write_cycles,11
-tce_top,cell_area_um2,4576.04
+tce_top,cell_area_um2,4509.03
 tce_top,core_area_um2,33011.5
 tce_top,die_area_um2,33760.7
 tce_top,excepted_endpoints,532
 tce_top,exceptions,15
-tce_top,hold_slack_ns,0.009443
+tce_top,hold_slack_ns,0.009172
 tce_top,max_delays_ns,0.909
 tce_top,period_ns,0.909
-tce_top,power_mw,225.279
-tce_top,setup_slack_ns,0.029578
+tce_top,power_mw,224.959
+tce_top,setup_slack_ns,0.017979
 tce_top,synth_cells,17293
 tce_top,timed_endpoints,43094
-tce_top,wire_length_um,261632
+tce_top,wire_length_um,211375
