@@ -74,4 +74,8 @@ top-rows-1                    tce_top    6_1 eco      +13.5   0.0       +10.4   
 top-rows-2                    tce_top    6_1 eco      -51.9   not read  +10.3   71        0         not read        Rows in the channels
 top-rows-3                    tce_top    6_1 eco      -9.7    not read  +10.3   155       0         not read        Rows in the channels
 top-rows-4                    tce_top    6_1 eco      +16.7   0.0       +10.3   288       0         not read        Rows in the channels
+part-route-11                 tce_part   sign-off     +25.7   0.0       +9.6    1         0, 0      3,591 (59%)     Release 1.1
+top-route-9                   tce_top    sign-off     +29.6   0.0       +9.4    437       0, 0      4,576 (90%)     Release 1.1
+part-route-12                 tce_part   sign-off     +25.7   0.0       +9.6    1         0, 0      3,591 (59%)     Release 1.2
+top-route-10                  tce_top    sign-off     +18.0   0.0       +9.2    288       0, 0      4,509 (90%)     Release 1.2
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

@@ -266,8 +266,7 @@ VDDX   2.13%           2.66%             north-east of u_part3 (219.51, 115.29) 
 VSS    2.27%           2.84%             south-east macro of u_part3               pass
 =====  ==============  ================  ========================================  =======
 
-The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
-``..._VSS.png`` are this run's. The sign-off's own analysis of the same layout
+The sign-off's own analysis of the same layout
 gave VDD 1.35% at that strip cell, VDDX 1.48% at u_part1's terminal and VSS
 1.47% at a strip clamp (91.42, 2.70).
 
@@ -276,3 +275,26 @@ partition alone exactly (VDD 0.630%, VSS 0.560%) and the top with its four
 terminals within 0.005 points (VDD 1.349% against 1.349%, VDDX 1.486%
 against 1.481%, VSS 1.471% against 1.468%). The cause of that last difference
 was not looked for.
+
+Release 1.2
+-----------
+
+On the layout of top-route-10 (rows in the channels, the scan chains in
+stripes) with part-route-12, ``make flat-ir`` in release 1.2's run gave:
+
+=====  ==============  ================  ========================================  =======
+rail   worst at peak   at 1.25 x peak    worst place                               verdict
+=====  ==============  ================  ========================================  =======
+VDD    1.37%           1.71%             strip filler at (86.75, 1.35)             pass
+VDDX   2.13%           2.66%             north-east of u_part3 (219.51, 115.29)    pass
+VSS    2.28%           2.84%             south-east macro of u_part3 (226.40,      pass
+                                         18.82)
+=====  ==============  ================  ========================================  =======
+
+The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
+``..._VSS.png`` are this run's. The sign-off's analysis of the same layout gave
+VDD 1.37% at the strip's port buffer output1951 (86.67, 1.35), VDDX 1.48% at
+u_part1's terminal and VSS 1.47% at a strip clamp (92.29, 3.78). The
+calibration was not run again, since the grid's resistance and the analysis
+are unchanged.
+
