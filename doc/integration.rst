@@ -13,10 +13,9 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
-figures of release 1.1, whose release run laid out the partition as
-part-route-11 and the top as top-route-9. The partition is signed off. The
-top is not, because one item of its sign-off stays open, as listed at the
-end of these notes.
+figures of release 1.2, whose release run laid out the partition as
+part-route-12 and the top as top-route-10. Both levels are signed off, also
+under the release bars.
 
 Pins and edges
 --------------
@@ -29,7 +28,8 @@ a strip 3.24 um tall below the partitions holds the shared-memory clamps and
 port buffers (the plan, Floorplan). The band and the strip hold all of the
 top's logic, and there is no column beside partition 0. These are the figures
 of the release outline, with the band at 52% starting utilization, as laid
-out in top-route-9.
+out in top-route-10. Each 3.024 um channel holds a row piece with a tap at
+each end at every height and a few buffers on the top's VDD.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
 group below keeps its edge and layer on a new outline while its coordinates
@@ -73,8 +73,8 @@ maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
 every port register's clock within 45.45 ps of that mean in ``func`` and
-``vddx_off``, and the farthest (``u_rob.tag_awaited``) is 34.8 ps late at SS
-in top-route-9.
+``vddx_off``, and the farthest (``u_req.out_addr[7]``) is 31.8 ps late at SS
+in top-route-10.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -99,9 +99,9 @@ it on its own time. Inside the block every path between ``hclk`` and
 groups are declared.
 
 Against these budgets, the flat timing of both final netlists (``make
-flat-timing`` on top-route-9 and part-route-11) leaves +26.8 ps of setup on
-the paths from the inputs and +23.7 ps on those to the outputs at SS in
-``func``. Hold on the same paths is +10.0 ps and +27.9 ps at FF.
+flat-timing`` on top-route-10 and part-route-12) leaves +19.5 ps of setup on
+the paths from the inputs and +28.8 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +10.1 ps and +34.4 ps at FF.
 
 Supplies and bumps
 ------------------
@@ -147,14 +147,14 @@ Peak power is BF16 expansion of random data, with 2.0 mW counted for each
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 52.80 mW        partition sign-off, part-route-11
-four partitions, on VDDX                       301.7 mA        ``make flat-ir``, top-route-9
-whole engine on the workload at TT             225.3 mW        top sign-off, top-route-9
+one partition at peak, on VDDX                 52.80 mW        partition sign-off, part-route-12
+four partitions, on VDDX                       301.7 mA        ``make flat-ir``, top-route-10
+whole engine on the workload at TT             225.0 mW        top sign-off, top-route-10
 =============================================  ==============  =====================================
 
 The top's timing views of the partitions hold no power, so the top's analysis
 enters the partition's measured peak as its draw (52.80 mW, measured on the
-layout of part-ir-3 and the same in part-route-11). The power of the register
+layout of part-ir-3 and the same in part-route-11 and part-route-12). The power of the register
 files rests on their Liberty and the figures above, so every power and IR-drop
 figure is an estimate. The specification allows a static drop of 3% at 1.25
 times peak power, which is 2.4% at peak, divided into 1.6% at the top and 0.8%
@@ -164,11 +164,11 @@ drops at peak power in the release run are:
 
 =======  =================================  ==================  ======================================
 rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
-         (part-route-11)                    (top-route-9)       (top-route-9)
+         (part-route-12)                    (top-route-10)      (top-route-10)
 =======  =================================  ==================  ======================================
-VDD      none                               1.35%               1.35% (1.69% at 1.25 x peak)
+VDD      none                               1.37%               1.37% (1.71% at 1.25 x peak)
 VDDX     0.63% (on the partition's VDD)     1.48%               2.13% (2.66% at 1.25 x peak)
-VSS      0.56%                              1.47%               2.27% (2.84% at 1.25 x peak)
+VSS      0.56%                              1.47%               2.28% (2.84% at 1.25 x peak)
 limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
 =======  =================================  ==================  ======================================
 
@@ -192,7 +192,7 @@ early and late.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` in the release run (top-route-9 and part-route-11). The skew is
+clock-report`` in the release run (top-route-10 and part-route-12). The skew is
 the spread over the top's and the partitions' registers together, and the slew
 is the worst at a clock pin of a register or a register file.
 
@@ -200,22 +200,21 @@ is the worst at a clock pin of a register or a register file.
 clock         corner  top registers   partition           skew    clock slew
                                       registers
 ============  ======  ==============  ==================  ======  ==========
-``core_clk``  SS      334 ps          333 ps              54 ps   84 ps
-``core_clk``  TT      237 ps          239 ps              35 ps   56 ps
-``core_clk``  FF      181 ps          185 ps              26 ps   42 ps
-``hclk``      SS      78 ps           none                1 ps    20 ps
-``hclk``      TT      55 ps           none                1 ps    14 ps
-``hclk``      FF      42 ps           none                1 ps    12 ps
+``core_clk``  SS      372 ps          366 ps              50 ps   84 ps
+``core_clk``  TT      259 ps          258 ps              34 ps   56 ps
+``core_clk``  FF      194 ps          198 ps              29 ps   42 ps
+``hclk``      SS      76 ps           none                1 ps    20 ps
+``hclk``      TT      54 ps           none                1 ps    15 ps
+``hclk``      FF      41 ps           none                1 ps    13 ps
 ============  ======  ==============  ==================  ======  ==========
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
 mean arrival at the top's registers. The ECO stage of the top delays the
 partitions' clock pins by buffer stages, so that the partitions' registers are
-clocked within about 20 ps of the top's. In top-route-9 it put one stage at
-``u_part0`` and ``u_part1`` and two at ``u_part2`` and ``u_part3``, and each
-partition's mean lies between 13 ps before and 7 ps after the top's, over the
-three corners. The clock slew is held to 60 ps at TT only. Its worst point at
+clocked within about 20 ps of the top's. In top-route-10 it put two stages at
+``u_part1`` and one at each of the others, and the partitions' mean lies
+between 7 ps before and 3 ps after the top's, over the three corners. The clock slew is held to 60 ps at TT only. Its worst point at
 every corner is a clock pin of a register file in ``u_part0``. The top's tree
 changes with every new layout, so take these figures again from ``make
 clock-report`` once the top is laid out anew.
@@ -381,7 +380,9 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-9 and part-route-11 in the release run.
+the layouts of top-route-10 and part-route-12 in the release run. Each top
+chain runs up and down 2 um stripes of its column of the die, so its order
+follows the layout.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -444,53 +445,32 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.1's release run (top-route-9 and
-part-route-11), which the README names in its Status.
+The views come from the layouts of release 1.2's release run (top-route-10 and
+part-route-12), which the README names in its Status.
 
 Open items
 ----------
 
-==================================  ===================================================  ======================================
-item                                state                                                figures
-==================================  ===================================================  ======================================
-legality of the top's placement in  open in the sign-off's pending list as a fault of    no verdict from the sign-off, and
-the sign-off (``placement``)        its checker (a ``tool:`` row). ``check_placement``   ``make check-legal`` passes
-                                    reads past the end of its grid because the top's     (top-route-9)
-                                    rows leave a gap over the partitions. ``make
-                                    check-legal`` fills the gap for the checker and
-                                    stands in for it.
-sign-off of the top                 not signed off, open on the item above alone         27 checks pass (top-route-9)
-==================================  ===================================================  ======================================
-
-In the release run the top's ``goals`` check also failed, because nothing
-failed any more under the pending row of the die area. After the run that row
-and the rows of the top's VDDX and VSS drop were removed from the pending
-list, because the die area and the drops are now within their limits. The
-release run therefore printed no verdict for the pending list as it now
-stands.
-
-Five mutants survive the testbench in the release run's sign-off, although
-both levels pass the sign-off's mutant check:
+No item of either level's sign-off is open, and the pending list is empty.
+Two mutants survive the testbench in the release run's sign-off, although
+both levels pass the sign-off's mutant check, and neither changes a top
+output in any cycle (design review, Mutants that no port shows):
 
 =========================  =====  ==========================================================
 file                       line   change that no test catches
 =========================  =====  ==========================================================
-``rtl/part/tce_stage.sv``  273    the commit's byte count reads 1 instead of 0 when no beat
-                                  is taken
-``rtl/part/tce_stage.sv``  265    the commit's error flag is not reset
 ``rtl/part/tce_mbist.sv``  55     ``!has_read`` held at 1 in the BIST's write enable
-``rtl/part/tce_mbist.sv``  48     the BIST's ``has_write`` held at 1
 ``rtl/top/tce_trk.sv``     38     the reset term of a tracker entry's clock enable held at 0
 =========================  =====  ==========================================================
 
-The first four are the partition's (part-route-11) and the last the top's
-(top-route-9). The slacks of both levels in the release run are in the README
+The first is the partition's (part-route-12) and the second the top's
+(top-route-10). The slacks of both levels in the release run are in the README
 (Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
 - DRC runs on a sample of the die's windows (72 of 360 at the top in
-  top-route-9, 36 of 72 in part-route-11).
+  top-route-10, 36 of 72 in part-route-12).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.
