@@ -277,8 +277,8 @@ Each channel keeps a row piece of 2.16 um at every height of the core, 0.43 um
 from each partition and with a tap at each end, so that the top has a row at
 every height. A soft blockage keeps logic out of the channels, while repair
 and the clock tree may place buffers there on nets between the band and the
-south strip, and legalization may move a cell there (in top-rows-4, 53 buffers
-and 4 flops). One M5 pair of VDD and VSS runs down the middle of each channel
+south strip, and legalization may move a cell there (in top-rows-4, 53 buffers,
+3 flops and a clock gate). One M5 pair of VDD and VSS runs down the middle of each channel
 and joins the pieces' rails to those of the band and the strip, so the M5
 pairs stand eleven to a partition pitch, 5.300 um apart. Eleven such steps
 are 0.02 um short of the partition pitch of 58.32 um, so the pairs of the

@@ -96,8 +96,8 @@ NOR and inverter) are now fenced with the clamps (top-rows-3). The register's
 net to them then crossed 113 um with buffers only at its ends (-0.35 ps on
 smem2 outputs). With the channel blockage soft, global placement still keeps
 logic out of the channels, and legalization may place repair and tree buffers
-there (top-rows-4): 57 cells, of them 16 clock buffers, 37 repair buffers and
-4 flops, all on VDD. The ECO then ended clean, at +16.7 ps (+12.3 ps in the
+there (top-rows-4): 57 cells, of them 16 clock buffers, 37 repair buffers,
+3 flops and a clock gate, all on VDD. The ECO then ended clean, at +16.7 ps (+12.3 ps in the
 flow's final report, on ``u_rob.tag_awaited``), and 32 hold buffers stood in
 the strip.
 
