@@ -3,6 +3,7 @@
 module tce_expand (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Sector and its indices
   input  logic         in_valid,
@@ -34,6 +35,7 @@ module tce_expand (
   logic [255:0] fp8_dense;
   logic [255:0] bf16_dense;
   logic [255:0] result;
+  logic         data_clk;
 
   // Expand eight FP8 groups
   always_comb begin
@@ -84,7 +86,15 @@ module tce_expand (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the output registers only in cycles that bring a sector
+  tce_clkgate u_data_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_err  <= in_err;
     out_wide <= in_wide;
     out_kind <= in_kind;

@@ -35,6 +35,7 @@ module tce_meta (
   logic [127:0] buffer;
   logic [15:0]  index_low;
   logic [15:0]  index_high;
+  logic         data_clk;
 
   // Split the release context
   assign kind = in_ctx[0];
@@ -75,7 +76,15 @@ module tce_meta (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the output registers only in cycles that bring a sector
+  tce_clkgate u_data_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_err   <= in_err;
     out_fmt   <= fmt;
     out_wide  <= (mode == 2'd1) && !kind;

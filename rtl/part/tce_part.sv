@@ -99,6 +99,7 @@ module tce_part (
   tce_rob_slice u_rob (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .ret_valid    (ret_valid),
     .ret_tag      (ret_tag),
     .ret_data     (ret_data),
@@ -143,6 +144,7 @@ module tce_part (
   tce_expand u_expand (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (meta_valid),
     .in_err    (meta_err),
     .in_fmt    (meta_fmt),
@@ -170,6 +172,7 @@ module tce_part (
   tce_swz u_swz (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .part_id   (part_id),
     .in_valid  (dense_valid),
     .in_err    (dense_err),

@@ -3,6 +3,7 @@
 module tce_rob_slice (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Return write
   input  logic         ret_valid,
@@ -40,6 +41,7 @@ module tce_rob_slice (
   logic         read_valid;
   logic         read_err;
   logic [29:0]  read_ctx;
+  logic         data_clk;
 
   // Select the memory test on the macro pins
   // The return and release inputs come late from the top, so one gate is the
@@ -55,6 +57,7 @@ module tce_rob_slice (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     tce_ram_128x64 u_ram (
       .clk     (clk),
+      .scan_en (scan_en),
       .wr_en   (ram_wr_en),
       .wr_addr (ram_wr_addr),
       .wr_data (ram_wr_data[64*lane +: 64]),
@@ -80,6 +83,17 @@ module tce_rob_slice (
   always_ff @(posedge clk) begin
     read_err <= rel_err;
     read_ctx <= rel_ctx;
+  end
+
+  // Clock the output register only in cycles that bring a read
+  tce_clkgate u_data_gate (
+    .clk     (clk),
+    .en      (read_valid),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_err  <= read_err;
     out_ctx  <= read_ctx;
     out_data <= ram_rd_data;

@@ -116,6 +116,7 @@ module tce_stage (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     tce_ram_64x64 u_ram (
       .clk     (clk),
+      .scan_en (scan_en),
       .wr_en   (ram_wr_en),
       .wr_addr (ram_wr_addr),
       .wr_data (ram_wr_data[64*lane +: 64]),

@@ -3,6 +3,7 @@
 module tce_swz (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   part_id,
 
   // Expanded or packed sector
@@ -33,6 +34,7 @@ module tce_swz (
   logic [2:0] placed;
   logic [4:0] packed_bytes;
   logic [5:0] bytes;
+  logic       data_clk;
 
   // Build the chunk mask: 0, 1, 3 or 7 for values, always 7 for metadata
   assign mask = in_kind ? 3'd7 : {in_swz == 2'd3, in_swz[1], in_swz != 2'd0};
@@ -64,7 +66,15 @@ module tce_swz (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the output registers only in cycles that bring a sector
+  tce_clkgate u_data_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_data  <= placed[0] ? {in_data[127:0], in_data[255:128]} : in_data;
     out_group <= placed[2:1];
     out_row   <= in_row;
