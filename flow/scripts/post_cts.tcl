@@ -30,8 +30,8 @@ proc on_free_tree {inst} {
 }
 
 # Find the leaf nets of the free tree, which clock registers straight from a
-# buffer that the clock port reaches through buffers alone. A leaf behind a
-# clock gate would stop the macro's clock with the gate.
+# buffer that the clock port reaches through buffers alone. A leaf behind
+# another clock gate would stop the macro's clock with that gate.
 set leaves {}
 foreach net [$block getNets] {
   set driver "NULL"
@@ -56,30 +56,12 @@ if {[llength $leaves] == 0} {
   error "clock tree: no leaf net of the register tree"
 }
 
-# Group the macro clock pins that the tree hook took off, by macro
-set macro_pins {}
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name pin_name
-  dict lappend macro_pins $inst_name $pin_name
-}
-
-# Give each macro a buffer of its own beside the leaf buffer nearest to it,
-# on the same net, so that the macro is clocked at the registers' latency.
-# The two clock pins of a macro load 50 fF, about twice a whole leaf, which
-# would slow the edges of every register on that leaf.
-set index 0
-dict for {inst_name pin_names} $macro_pins {
-  set inst [$block findInst $inst_name]
-  set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {$sum_x / [llength $iterms]}]
-  set y [expr {$sum_y / [llength $iterms]}]
+# Hang each macro's clock gate on the input net of the leaf buffer nearest to
+# it, so that the gate stands level with the leaf buffers and the macro is
+# clocked at about the registers' latency
+foreach gate_name $::macro_gates {
+  set gate [$block findInst $gate_name]
+  lassign [$gate getLocation] x y
 
   set nearest "NULL"
   set nearest_distance 0
@@ -91,39 +73,12 @@ dict for {inst_name pin_names} $macro_pins {
       set nearest_distance $distance
     }
   }
-  set input_net "NULL"
   foreach iterm [$nearest getITerms] {
     if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
+      [$gate findITerm CLK] connect [$iterm getNet]
     }
   }
-
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-
-  # Place the buffer 2.5 um off the pin edge, on the side of the logic
-  set macro_box [$inst getBBox]
-  set offset [expr {round(2.5 * $dbu)}]
-  if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {$x + $offset}]
-  } else {
-    set buffer_x [expr {$x - $offset - [[$buffer getMaster] getWidth]}]
-  }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: $inst_name on macro_clock_buffer_$index beside [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
-  incr index
+  puts "clock tree: $gate_name beside [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
 }
 
 # Buffer each output port that a gate drives, which the scan stitch leaves
