@@ -6,6 +6,13 @@ synth = "build/tce_part/synth.v"
 def = "build/tce_part/final.def"
 gds = "build/tce_part/final.gds"
 
+# Peak power on the workload run's full-rate window, from the L2 request of
+# the first sector of tile 3 to that of tile 21, over which the bench
+# measures the read rate
+[power]
+from_ns = 1367.591
+to_ns = 3723.719
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tce_part.sdc"]
