@@ -294,7 +294,6 @@ def main():
             "bump_pitch": BUMP_PITCH, "bump_pad": BUMP_PAD, "bump_columns": bump_columns,
             "bump_x0": bump_x0, "bump_y0": bump_y0,
             "west_pin_low": spans["M4"][0] + PIN_INSET, "west_pin_high": spans["M4"][1] - PIN_INSET,
-            "thin_grid": 1.0 if args.west == "band" else 0.0,
         }
         for index, x in enumerate(part_x):
             values["part_x%d" % index] = x

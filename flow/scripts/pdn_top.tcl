@@ -45,14 +45,15 @@ add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 3.2 -offset $
 # Run M9 straps over the whole die in one pattern a bump column, 17 straps in
 # 50 um, each as wide as the 1 um spacing that long M8 and M9 edges need
 # leaves. The step after the grid gives the five under each pad to the pad's
-# own net. Between pads VSS has six straps, VDDX four and VDD two, which
+# own net. Between pads VSS has six straps, VDDX three and VDD three, which
 # cross the partitions to feed the south strip, which has no bump and whose
-# clamps and port buffers draw about 1 mW. The same step gives VDD the VDDX
-# straps' part over the band, and over the west column where there is one.
+# clamps and port buffers draw 1.65 mW at peak. With two, VDD dropped 0.9% on
+# these straps alone. The same step gives VDD the VDDX straps' part over the
+# band, and over the west column where there is one.
 set m9_width 1.94
 set m9_step [expr {round($::outline(bump_pitch) / 17 * 1000) / 1000.0}]
 set first [expr {int(ceil(($core_x + 0.2 + $m9_width / 2 - $::outline(bump_x0)) / $m9_step))}]
-set gap_nets {-8 VDDX -7 VDD -6 VDDX -5 VSS -4 VSS -3 VSS 3 VSS 4 VDD 5 VDDX 6 VSS 7 VDDX 8 VSS}
+set gap_nets {-8 VDDX -7 VDD -6 VDDX -5 VSS -4 VSS -3 VSS 3 VSS 4 VDD 5 VDDX 6 VSS 7 VDD 8 VSS}
 set m9_nets {}
 for {set index 0} {$index < 17} {incr index} {
   set k [expr {$first + $index}]
@@ -63,12 +64,13 @@ set m9_offset [expr {$::outline(bump_x0) + $first * $m9_step - $core_x}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
   -pitch $::outline(bump_pitch) -offset $m9_offset -nets $m9_nets
 
-# Keep each via stack from M5 to M8 to a few rows of cuts, because its M6 pad
+# Keep each via stack from M5 to M8 to four rows of cuts, because its M6 pad
 # otherwise takes the M8 strap's width and M6 may be no wider than 0.64 um.
-# The thinned grid keeps two rows, so that each pad takes fewer M6 tracks.
+# The south strip's cells draw their current through these stacks, and with
+# two rows its densest spots dropped about 0.1% more on VDD and VSS.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows [expr {$::outline(thin_grid) ? 2 : 4}]
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join each partition's M6 pins to the M8 straps through dense M7 straps
