@@ -22,6 +22,7 @@ module power_window_probe;
   always @(tb.dut.power_state) $display("PROBE power_state %0d %0.3f", tb.dut.power_state, $realtime);
   always @(tb.dut.pwr_vddx_good) $display("PROBE vddx_good %0d %0.3f", tb.dut.pwr_vddx_good, $realtime);
   always @(tb.dut.engine_idle) $display("PROBE engine_idle %0d %0.3f", tb.dut.engine_idle, $realtime);
+  always @(tb.dut.u_regs.busy_q) $display("PROBE bist_busy %0d %0.3f", tb.dut.u_regs.busy_q, $realtime);
 
   // Count cycles that read and write one word of a register file
   // The lanes of each buffer share their enables and addresses, so lane 0

@@ -38,9 +38,10 @@ def read(path):
     return events, end
 
 
-# Stretches with VDDX on, the core out of reset and no descriptor held
+# Stretches with VDDX on, the core out of reset, no descriptor held and no
+# memory test running
 def idle_stretches(events, end):
-    state = {"core_rst_n": 0, "power_state": 0, "vddx_good": 0, "engine_idle": 0}
+    state = {"core_rst_n": 0, "power_state": 0, "vddx_good": 0, "engine_idle": 0, "bist_busy": 1}
     stretches = []
     start = None
     times = sorted({t for _, _, t in events} | {end})
@@ -52,7 +53,8 @@ def idle_stretches(events, end):
             if name in state:
                 state[name] = value
         quiet = (state["core_rst_n"] == 1 and state["power_state"] == POWER_ON
-                 and state["vddx_good"] == 1 and state["engine_idle"] == 1)
+                 and state["vddx_good"] == 1 and state["engine_idle"] == 1
+                 and state["bist_busy"] == 0)
         if quiet and start is None:
             start = t
         elif (not quiet or t == end) and start is not None:

@@ -124,9 +124,15 @@ sources.VSS = [
     ["M9", 167.978, 129.910], ["M9", 167.978, 135.910], ["M9", 167.978, 141.910],
 ]
 
-# Peak power of one partition, from the partition's whole sign-off on its
-# routed layout (run part-ir-3, power_mw 52.80 on the workload)
-macro_mw.tce_part = 52.80
+# Peak power of one partition, from the partition's own power analysis on
+# the same window (run part-gate-1, power_mw 54.057)
+macro_mw.tce_part = 54.057
+
+# Peak power on the workload run's full-rate window, from the L2 request of
+# the first sector of tile 3 to that of tile 21, over which the bench
+# measures the read rate
+from_ns = 1367.591
+to_ns = 3723.719
 
 # Functional ports in shift, at the budgets of the functional modes
 [[timing.port]]
