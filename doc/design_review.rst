@@ -186,3 +186,44 @@ M2    none      Top mutant 95 holds the core reset term at 0 in the enable of   
                                                                                 stale value. The reset clear keeps the head register, an        core reset, none unmutated)
                                                                                 always-on flop, known in a four-state simulation.
 ====  ========  ==============================================================  ==============================================================  ================================
+
+Review of the clock gates
+-------------------------
+
+The clock gating of release 1.3 was reviewed before the release run, by reading
+the plan's changed sections against the requirements alone: the resets in
+Clocks, resets and modes, Clock gates, the first paragraph of Clock trees and
+the first four paragraphs of Power. Cell figures were recomputed from the kit's
+Liberty files at SS. The fixes and the runs that cover each row were added
+afterwards.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+G1    major     At SS the ICGx8DC needs a rising enable 107 to 125 ps before    No change. The partition's constraints budget ``ret_*`` at 300  partition ``timing`` and top
+                its clock edge, where the macro's ``ren_in`` and ``wen_in``     ps and ``rel_*`` at 400 ps, which the top meets, and the        ``timing`` at SS, flat timing
+                need 50 ps, and its clock pin leads the macro's by its own      sign-off times each gate's enable as a clock gating check. The  (part-route-13, top-route-11)
+                delay. Each enable must therefore arrive about 130 ps earlier   worst checks at SS are 61.3 ps for a write gate (``ret_valid``
+                than in release 1.2, and ``ret_valid`` and ``rel_valid`` come   through its OR), 160.2 ps for a read gate, 277.7 ps for a side
+                from the top.                                                   entry gate and 437.3 ps for a data gate. The plan now says so.
+G2    major     The plan counts 2.0 and 1.4 mW a macro and also 1.345 pJ an     The plan now says that the sign-off counts both: the view's     partition ``power`` by group
+                edge, which with every port enabled is 5.92 mW a macro. The     energy at every clock edge, and the specification's 2.0 or 1.4  (macro 46.2 mW at peak, of
+                partition's draw of 54.057 mW then holds more than the          mW added to each macro. Release 1.2's partition drew 46.2 of    which 9.6 mW added)
+                specification's count.                                          its 53.9 mW at peak in its macros by that count.
+G3    minor     The drop readings in the plan were taken on release 1.2's       Measured again on the window. The top's VDD read 1.66% against  top ``ir`` (rel12-top-peak,
+                whole-run mean, which holds 1,024 cycles of core reset, so the  1.6% on release 1.2's layout, a finding of that release. The    top-grid-12, top-route-11),
+                windowed peak may be higher and take a rail past 1.6%.          grid now gives VDD a third M9 strap and four rows of cuts in    ``make flat-ir``
+                                                                                every M5 to M8 stack (Power).
+G4    minor     In the first cycle after VDDX returns no partition register     The plan now says that a register file may take a write at      ``make gl-power`` (no unknown
+                has seen a reset edge, so the staging pointers and the          the first edge of the partition reset, into an entry that is    at a block output or always-on
+                memory test's enable are unknown, and a gate can pass the       written again before it is read, as the ungated macros of       flop through power-off and
+                first edge and write a random word.                             release 1.2 could. No enable is ANDed with the reset.           power-on)
+G5    minor     Review row M1 has no fix only because the model returns the     No change in this release, in which the bench and the models    window trace (``make
+                old word when one word is read and written in one cycle, which  stay as in release 1.2. The window trace counts such cycles in  power-windows``, no such cycle
+                the wrapper no longer guarantees. A memory test with mutant     all eleven runs and found none, and the README lists mutant 90  in any run)
+                90's fault would pass every bench run.                          as a weakness.
+G6    minor     The idle window is bounded only by the power-up and the first   The window trace now ends an idle stretch where the memory      ``make power-windows``, idle
+                descriptor, and the memory test, started over AHB-Lite, would   test runs (``BIST`` busy), and the crossing run's window holds  power by group (register files
+                open every register file gate for 1,282 cycles.                 no test. The idle power confirms it: the partition's register   10.4 mW, 9.6 mW of it the
+                                                                                files draw 10.4 mW there, 9.6 mW of it the added count.         added count)
+====  ========  ==============================================================  ==============================================================  ================================

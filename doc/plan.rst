@@ -154,11 +154,12 @@ The partition has the modes ``func`` and ``shift``.
 
 Every register has a synchronous reset where it needs one, because no ASAP7 scan
 flop has an asynchronous reset. Every register that drives a partition output or
-a top output has a reset, and every clock gate is held open while its domain is
-in reset, so that a synchronous reset reaches gated registers. The staging
-buffer's side entries are the one gated bank without a reset. Their gates open
-only on writes, which is safe because an entry is read only after it has been
-written. ``core_rst_n``
+a top output has a reset, and every clock gate of a bank with a reset is held
+open while its domain is in reset, so that a synchronous reset reaches gated
+registers. The gated banks without a reset are the staging buffer's side
+entries, the four pipeline output banks of the partition and the register
+files (Clock gates). Their gates open only with the data that they hold, which
+is safe because each is read only after it has been written. ``core_rst_n``
 and ``hresetn`` are each synchronized in their own domain by two stages, and
 each is also synchronized into the other domain for the register handshake. The
 partitions' reset comes from the power sequencer. The passing bus has no reset.
@@ -166,16 +167,83 @@ partitions' reset comes from the power sequencer. The passing bus has no reset.
 The minimum reset lengths and what a reset of each domain alone does are given
 in the interface document (Resets).
 
+Clock gates
+-----------
+
+Every clock gate is a ``tce_clkgate``, a latch-based integrated clock gate whose
+test enable is ``scan_en``, so that every gated register is clocked in the
+``shift`` mode. The partition's gates stop the register files' clocks, and its
+widest pipeline banks, in every cycle without work for them. A register file
+draws 1.345 pJ at every rising and falling edge of ``rclk`` and of ``wclk``,
+whatever ``ren_in`` and ``wen_in`` hold, which at 1.1 GHz is about 3.0 mW a clock
+pin. Ungated, the 24 register files drew about 142 mW of the die's 225 mW in
+release 1.2, in reset and idle cycles as much as in busy ones.
+
+================================  =====  ======================================  ==============================
+gate                              count  enable                                  clocks
+================================  =====  ======================================  ==============================
+register file read gate           6      the wrapper's ``rd_en``                 the macro's ``rclk``
+register file write gate          6      the wrapper's ``wr_en``                 the macro's ``wclk``
+reorder buffer output             1      ``read_valid``, the release registered  about 160 registers
+metadata stage output             1      ``in_valid``                            about 190 registers
+expansion output                  1      ``in_valid``                            about 280 registers
+swizzle output                    1      ``in_valid``                            about 280 registers
+staging buffer side entry         64     a write to the entry                    24 registers each
+================================  =====  ======================================  ==============================
+
+The counts are a partition's. The top's gates (tracker entries, request slots,
+barrier counters and the reorder buffer's return registers) are unchanged since
+release 1.2.
+
+A register file's enables are the nets that drive its ``ren_in`` and
+``wen_in``. In the reorder buffer they are ``rel_valid`` and ``ret_valid`` from
+the top, each ORed with the memory test's enable. In the staging buffer they
+are the buffer's own read and write enables, ORed likewise. The gate passes an
+edge in exactly the cycles in which the macro acts on that port, and the macro
+holds its output through a cycle without a read, so the gates change no value
+at any register or port. The memory test drives the same enables and so opens
+the gates for each of its reads and writes. After VDDX returns, the partition's registers are
+unknown until the first edge of the 16-cycle partition reset, so a gate may
+pass that edge and a register file may take one write of an unknown word, as
+the ungated register files of release 1.2 could. Every entry is written again
+before it is read. From the second edge the top sends no release or return and
+the staging buffer is empty, so no register file is clocked until work
+arrives. The pipeline output gates take the valid bit that travels with the
+data, which is a register in every case.
+
+A read and a write of one word in one cycle have no defined result behind the
+wrapper. The two edges come from two gates and the macro's view has no check
+between them, although the macro's model returns the old word. The design never
+does it. The reorder buffer reads a tag only after its return was written in an
+earlier cycle. The staging buffer's pointers meet only when it is empty, when
+nothing is read, or full, when nothing is written, and the memory test reads
+and writes in separate cycles. The window trace (``make power-windows``) counts
+such cycles in each of the eleven bench runs and found none (Power). Review row
+M1 is a mutant of the memory test that would do it.
+
+The sign-off times every gate's enable against the rising edge at its clock pin
+at SS and FF in every mode, as a clock gating check from the cell's view. The
+register file gates are the kit's strongest (ICGx8DC), because a clock pin of a
+register file loads 25 fF, on which the smallest gate's edge took 380 ps at SS in
+a first layout. That gate needs its enable about 110 ps ahead of the edge at
+SS, where the macro's own enable pins needed 50 ps, and ``ret_valid`` and
+``rel_valid`` reach it within their budgets of 300 and 400 ps through one OR.
+The worst checks at SS are 61.3 ps for a write gate, 160.2 ps for a read gate,
+277.7 ps for a side entry gate and 437.3 ps for a data gate (part-route-13).
+The data gates use the smallest gate (ICGx1) and drive a tree of their own.
+
 Clock trees
 -----------
 
 ``core_clk`` enters each level at the middle of its north edge. In the
 partition the tree builder drives the registers and clock gates, with clock
-wires estimated as M5, on which the tree runs. The six register files' clock
-pins are taken off the clock while the tree is built, because the builder would
-give them a tree of their own well ahead of the registers. Each is then hung on
-a buffer of its own beside the nearest leaf buffer that the clock port reaches
-through buffers alone, so that no clock gate lies ahead of a register file.
+wires estimated as M5, on which the tree runs. The twelve register
+file gates are taken off the clock while the tree is built, because the builder
+would give them a tree of their own, so that each register file would be
+clocked a gate's delay after the registers. Each gate is then hung on the input
+net of the leaf buffer nearest to it, among those that the clock port reaches
+through buffers alone, so that the gate stands level with the leaf buffers and
+its register file is clocked at about the registers' latency.
 
 At the top the tree runs from the port at the north centre through the band to
 the top's registers, the copies of the clamp register and the four partitions'
@@ -371,9 +439,9 @@ at every gcell edge, and the top routed with no marker. The flow derives this
 outline by default.
 
 The band's grid keeps its M8 straps of VSS and VDD every 3.2 um and every
-stack from the M2 rails to the M5 straps, and its stacks from M5 to M8 have
-two rows of cuts instead of four, so that each M6 pad of a stack takes fewer
-of the tracks that cross the band. Run outline52-a3 had thinned the band's
+stack from the M2 rails to the M5 straps. Its stacks from M5 to M8 had two rows
+of cuts until release 1.3, so that each M6 pad of a stack took fewer of the
+tracks that cross the band, and have four since (Power). Run outline52-a3 had thinned the band's
 grid further, with its M8 straps 6.4 um apart and every other rail stack
 removed, and routed, but the band's logic draws about 12.5 mW in 6,104 um2
 instead of about 8,400 um2, and on that grid the top's drop read VDD 1.86%
@@ -424,17 +492,36 @@ all on M4                                          M4     307    531
 Power
 -----
 
-Peak power is BF16 expansion of random data, with 2.0 mW counted for each 128x64
-macro and 1.4 mW for each 64x64. Static drop is linear in current, so 3% at 1.25
-times peak power is 2.4% at peak. That is shared as 1.6% at the top and 0.8% in
-a partition. Bumps stand on a 50 um grid, VDDX and VSS over the partitions and
-VDD and VSS elsewhere, and they are the sources of the IR-drop analysis.
+Peak power is BF16 expansion of random data at the full read rate. The
+sign-off counts each register file's view, 1.345 pJ at every edge of an
+enabled clock pin, and adds 2.0 mW for each 128x64 macro and 1.4 mW for each
+64x64. The sign-off measures it
+on a window of the bench's workload run, from the L2 request of the first
+sector of tile 3 to that of tile 21, over which the bench measures the read
+rate. That is 1,367.591 to 3,723.719 ns of the run, 2,592 cycles in which every
+register file port is enabled in every cycle. Release 1.2 took the mean over
+the whole run instead, which holds 1,024 cycles of core reset and the power-up
+ahead of the first descriptor.
+
+Idle power is measured in the same way on the ``crossing`` run, from the end of
+its power-up to its first descriptor, 969.449 to 4,224.578 ns (3,581 cycles).
+Both clocks run, VDDX is on, no descriptor is held and only the AHB-Lite side
+has traffic (``make power-idle``). The window trace (``make power-windows``)
+derives both windows from the RTL's runs of the bench, whose cycles the final
+netlists repeat. The sign-off's simulation of the workload ends at 4,219.578 ns,
+as the trace does.
+
+Static drop is linear in current, so 3% at 1.25 times peak power is 2.4% at
+peak. That is shared as 1.6% at the top and 0.8% in a partition. Bumps stand on
+a 50 um grid, VDDX and VSS over the partitions and VDD and VSS elsewhere, and
+they are the sources of the IR-drop analysis.
 
 At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
-power, measured in its own sign-off on the BF16 workload, is therefore entered as
-the partition's draw in the top's power settings (52.80 mW, run part-ir-3),
-and the top's VDDX current must equal the four partitions' sum.
+power, measured by the partition's power analysis on the same window, is
+therefore entered as the partition's draw in the top's power settings
+(54.057 mW, run gate1-part-peak), and the top's VDDX current must equal the four
+partitions' sum. For idle power the partition's idle figure is entered instead.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7
 straps join each partition's M6 pins to it. The top's drop analysis draws a
@@ -442,13 +529,27 @@ partition's current at the middle of each of its M6 pin rows, so the rows
 carry it sideways, and they are 0.416 um wide every 2.7 um (42 a net). With
 half as many rows of 0.288 um the top's VDDX read 1.95%. M9 follows the bumps: in each
 50 um bump column the five straps under a pad carry the pad's net, and between
-pads VSS has six straps, VDDX four and VDD two, which cross the partitions to
-feed the south strip (0.9 mW). Over the partitions VDDX and VSS pads alternate
+pads VSS has six straps, VDDX three and VDD three, which cross the partitions to
+feed the south strip (1.65 mW at peak). Over the partitions VDDX and VSS pads alternate
 along each row and column, two rows centred on the partitions, and in the band
 VDD has the first, middle and last pads and VSS the two between, so VDDX has
 five pads, VSS seven and VDD three. Long straps must stand 1 um apart
 on M8 and M9 whatever their width, so a narrower strap gives its net less of a
 layer. The flow's notes give the widths and pitches (Top).
+
+Measured on the full-rate window, release 1.2's top read VDD 1.66% in the
+south strip, against the top's 1.6%, where its whole-run mean had read 1.37%
+(run rel12-top-peak). Its flat drop held (VDD 1.66%, VDDX 2.16% and VSS 2.32%
+at peak, 2.08%, 2.70% and 2.89% at 1.25 times peak, run rel12-flat-peak). The
+strip's clamps and port buffers draw 1.65 mW at peak, and VDD reaches them
+only over the M9 straps that cross the partitions from the band, 115 um long,
+two in each bump column, so those straps alone dropped about 0.9%. The cells
+then draw their current from the strip's M8 straps through the M5 to M8 stacks,
+whose two rows of cuts added about 0.3% at the strip's densest spots on VDD and
+on VSS. Release 1.3 gives VDD a third strap between pads, taken from VDDX, and
+gives every M5 to M8 stack four rows of cuts. With the gated partitions the
+windowed drop then read VDD 1.38%, VDDX 1.54% and VSS 1.52% (run top-grid-12),
+against 1.86%, 1.52% and 1.61% on release 1.2's grid (run top-gate-1).
 
 Test
 ----
@@ -473,5 +574,14 @@ RTL freeze
 
 The RTL is frozen at commit dc5f84e. After it, a change under ``rtl/`` needs a
 reason from a report, a review or a failing test, given in its commit message.
+Release 1.3 changed the partition's RTL after freeze for a reason from the
+sign-off's power report. Release 1.2's partition drew 36.3 of its 49.7 mW
+idle, and 36.6 of its 53.9 mW at peak, in its register files' clock pins,
+which were clocked in every cycle whatever their enables held (runs
+rel12-part-idle and rel12-part-peak). The register files' wrappers and four
+pipeline banks gained clock gates (Clock gates). No port changed its
+behaviour. A gated pipeline bank keeps its last value in a cycle without
+valid data, in which it used to load data that nothing read.
+
 The testbench covers 99.1% of the RTL's lines and 98.6% of its branches at the
 top (run top-route-3), and CI holds coverage to 90% of each.
