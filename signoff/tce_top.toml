@@ -124,9 +124,9 @@ sources.VSS = [
     ["M9", 167.978, 129.910], ["M9", 167.978, 135.910], ["M9", 167.978, 141.910],
 ]
 
-# Peak power of one partition, from the partition's own sign-off on the same
-# window (run part-route-14, power_mw 54.048)
-macro_mw.tce_part = 54.048
+# Peak power of one partition, from the partition's own power analysis on
+# the same window (run part-gate-1, power_mw 54.057)
+macro_mw.tce_part = 54.057
 
 # Peak power on the workload run's full-rate window, from the L2 request of
 # the first sector of tile 3 to that of tile 21, over which the bench
