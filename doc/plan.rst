@@ -228,8 +228,8 @@ register file loads 25 fF, on which the smallest gate's edge took 380 ps at SS i
 a first layout. That gate needs its enable about 110 ps ahead of the edge at
 SS, where the macro's own enable pins needed 50 ps, and ``ret_valid`` and
 ``rel_valid`` reach it within their budgets of 300 and 400 ps through one OR.
-The worst checks at SS are 91.4 ps for a write gate, 185.0 ps for a read gate,
-286.6 ps for a side entry gate and 434.9 ps for a data gate (part-route-14).
+The worst checks at SS are 61.3 ps for a write gate, 160.2 ps for a read gate,
+277.7 ps for a side entry gate and 437.3 ps for a data gate (part-route-13).
 The data gates use the smallest gate (ICGx1) and drive a tree of their own.
 
 Clock trees
@@ -242,10 +242,8 @@ file gates are taken off the clock while the tree is built, because the builder
 would give them a tree of their own, so that each register file would be
 clocked a gate's delay after the registers. Each gate is then hung on the input
 net of the leaf buffer nearest to it, among those that the clock port reaches
-through buffers alone, and moved beside that buffer, so that the gate stands
-level with the leaf buffers and its register file is clocked at about the
-registers' latency. Left at its register file, 20 um from that net, a gate took
-a 62 ps edge at TT in the flat clock report, against the limit of 60 ps.
+through buffers alone, so that the gate stands level with the leaf buffers and
+its register file is clocked at about the registers' latency.
 
 At the top the tree runs from the port at the north centre through the band to
 the top's registers, the copies of the clamp register and the four partitions'
@@ -522,7 +520,7 @@ At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
 power, measured by the partition's power analysis on the same window, is
 therefore entered as the partition's draw in the top's power settings
-(54.048 mW, run part-route-14), and the top's VDDX current must equal the four
+(54.057 mW, run gate1-part-peak), and the top's VDDX current must equal the four
 partitions' sum. For idle power the partition's idle figure is entered instead.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7

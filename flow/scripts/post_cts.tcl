@@ -58,9 +58,7 @@ if {[llength $leaves] == 0} {
 
 # Hang each macro's clock gate on the input net of the leaf buffer nearest to
 # it, so that the gate stands level with the leaf buffers and the macro is
-# clocked at about the registers' latency. Move the gate beside that buffer,
-# because a gate left at its macro, 20 um from the net, took a 62 ps edge at
-# TT, and the gate's own output drives the macro's pin with a sharp edge.
+# clocked at about the registers' latency
 foreach gate_name $::macro_gates {
   set gate [$block findInst $gate_name]
   lassign [$gate getLocation] x y
@@ -80,10 +78,7 @@ foreach gate_name $::macro_gates {
       [$gate findITerm CLK] connect [$iterm getNet]
     }
   }
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $gate setLocation [expr {$leaf_x + [[$nearest getMaster] getWidth]}] $leaf_y
-  $gate setPlacementStatus PLACED
-  puts "clock tree: $gate_name moved beside [$nearest getName], [expr {$nearest_distance / double($dbu)}] um from where it stood"
+  puts "clock tree: $gate_name beside [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
 }
 
 # Buffer each output port that a gate drives, which the scan stitch leaves
