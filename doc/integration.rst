@@ -13,9 +13,11 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
-figures of release 1.2, whose release run laid out the partition as
-part-route-12 and the top as top-route-10. Both levels are signed off, also
-under the release bars.
+figures of release 1.3, whose release run laid out the partition as
+part-route-13 and the top as top-route-11. Both levels are signed off, also
+under the release bars. One project check is missed: the flat clock report
+reads a 62.46 ps edge at TT at one register file gate's clock pin, against 60
+ps (Open items).
 
 Pins and edges
 --------------
@@ -28,7 +30,7 @@ a strip 3.24 um tall below the partitions holds the shared-memory clamps and
 port buffers (the plan, Floorplan). The band and the strip hold all of the
 top's logic, and there is no column beside partition 0. These are the figures
 of the release outline, with the band at 52% starting utilization, as laid
-out in top-route-10. Each 3.024 um channel holds a row piece with a tap at
+out in top-route-11. Each 3.024 um channel holds a row piece with a tap at
 each end at every height and a few buffers on the top's VDD.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
@@ -73,8 +75,8 @@ maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
 every port register's clock within 45.45 ps of that mean in ``func`` and
-``vddx_off``, and the farthest (``u_req.out_addr[7]``) is 31.8 ps late at SS
-in top-route-10.
+``vddx_off``, and the farthest (``u_rob.tag_awaited``) is 31.3 ps late at SS
+in top-route-11.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -99,9 +101,9 @@ it on its own time. Inside the block every path between ``hclk`` and
 groups are declared.
 
 Against these budgets, the flat timing of both final netlists (``make
-flat-timing`` on top-route-10 and part-route-12) leaves +19.5 ps of setup on
-the paths from the inputs and +28.8 ps on those to the outputs at SS in
-``func``. Hold on the same paths is +10.1 ps and +34.4 ps at FF.
+flat-timing`` on top-route-11 and part-route-13) leaves +11.4 ps of setup on
+the paths from the inputs and +5.5 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +10.0 ps and +22.6 ps at FF.
 
 Supplies and bumps
 ------------------
@@ -141,22 +143,31 @@ sources from the grid and prints every bump with its position and net, and
 covers a strap of another net. Your package must put its bumps at these
 positions, or the top's IR analysis must be run again on yours.
 
-Peak power is BF16 expansion of random data, with 2.0 mW counted for each
-128x64 register file and 1.4 mW for each 64x64.
+Peak power is BF16 expansion of random data at the full read rate, measured
+on a window of the bench's workload run (1,367.591 to 3,723.719 ns, the 2,592
+cycles over which the bench measures the read rate). Idle power is measured
+on the ``crossing`` run after its power-up (969.449 to 4,224.578 ns, 3,581
+cycles), with both clocks running, VDDX on and no descriptor held. The power
+of the register files rests on their Liberty, 1.345 pJ at every edge of an
+enabled clock pin, with 2.0 mW added for each 128x64 register file and 1.4 mW
+for each 64x64, so every power and IR-drop figure is an estimate. Budget these
+draws:
 
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 52.80 mW        partition sign-off, part-route-12
-four partitions, on VDDX                       301.7 mA        ``make flat-ir``, top-route-10
-whole engine on the workload at TT             225.0 mW        top sign-off, top-route-10
+one partition at peak, on VDDX                 54.06 mW        partition sign-off, part-route-13
+one partition idle, on VDDX                    12.31 mW        ``make power-idle``, part-route-13
+whole engine at peak, at TT                    229.1 mW        top sign-off, top-route-11
+whole engine idle, at TT                       56.0 mW         ``make power-idle``, top-route-11
 =============================================  ==============  =====================================
 
-The top's timing views of the partitions hold no power, so the top's analysis
-enters the partition's measured peak as its draw (52.80 mW, measured on the
-layout of part-ir-3 and the same in part-route-11 and part-route-12). The power of the register
-files rests on their Liberty and the figures above, so every power and IR-drop
-figure is an estimate. The specification allows a static drop of 3% at 1.25
+Each register file's read and write clocks stop in every cycle in which its
+port is not enabled, so the engine draws about a quarter of its peak with no
+work. At peak every port is enabled in every cycle, and the gates save
+nothing there. The top's timing views of the partitions hold no power, so the
+top's analysis enters the partition's peak, measured on the same window, as
+its draw (54.06 mW). The specification allows a static drop of 3% at 1.25
 times peak power, which is 2.4% at peak, divided into 1.6% at the top and 0.8%
 in a partition. Each level's sign-off measures its own drop, and ``make
 flat-ir`` solves the whole die flat, with every rail fed at its bumps. The
@@ -164,13 +175,18 @@ drops at peak power in the release run are:
 
 =======  =================================  ==================  ======================================
 rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
-         (part-route-12)                    (top-route-10)      (top-route-10)
+         (part-route-13)                    (top-route-11)      (top-route-11)
 =======  =================================  ==================  ======================================
-VDD      none                               1.37%               1.37% (1.71% at 1.25 x peak)
-VDDX     0.63% (on the partition's VDD)     1.48%               2.13% (2.66% at 1.25 x peak)
-VSS      0.56%                              1.47%               2.28% (2.84% at 1.25 x peak)
+VDD      none                               1.38%               1.38% (1.73% at 1.25 x peak)
+VDDX     0.51% (on the partition's VDD)     1.54%               2.06% (2.57% at 1.25 x peak)
+VSS      0.65%                              1.52%               2.32% (2.90% at 1.25 x peak)
 limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
 =======  =================================  ==================  ======================================
+
+Release 1.2 had signed off its drop on the mean power over the whole workload
+run. On the window its top read VDD 1.66% in the south strip, over the top's
+1.6%, while its flat drop held. Release 1.3's grid gives VDD a third M9 strap
+across the partitions and four cut rows in every M5 to M8 stack.
 
 In the flat run the worst points are the north-east corner of ``u_part3`` on
 VDDX and its south-east register file on VSS.
@@ -192,30 +208,32 @@ early and late.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` in the release run (top-route-10 and part-route-12). The skew is
-the spread over the top's and the partitions' registers together, and the slew
-is the worst at a clock pin of a register or a register file.
+clock-report`` in the release run (top-route-11 and part-route-13). The skew is
+the spread over the top's and the partitions' registers together. The slew is
+the worst at a register's clock pin, and then at any load of a clock net, the
+register file gates' clock pins included.
 
-============  ======  ==============  ==================  ======  ==========
-clock         corner  top registers   partition           skew    clock slew
-                                      registers
-============  ======  ==============  ==================  ======  ==========
-``core_clk``  SS      372 ps          366 ps              50 ps   84 ps
-``core_clk``  TT      259 ps          258 ps              34 ps   56 ps
-``core_clk``  FF      194 ps          198 ps              29 ps   42 ps
-``hclk``      SS      76 ps           none                1 ps    20 ps
-``hclk``      TT      54 ps           none                1 ps    15 ps
-``hclk``      FF      41 ps           none                1 ps    13 ps
-============  ======  ==============  ==================  ======  ==========
+============  ======  ==============  ==================  ======  ==================
+clock         corner  top registers   partition           skew    clock slew,
+                                      registers                   registers, loads
+============  ======  ==============  ==================  ======  ==================
+``core_clk``  SS      365 ps          368 ps              50 ps   46 ps, 89 ps
+``core_clk``  TT      256 ps          262 ps              39 ps   33 ps, 62 ps
+``core_clk``  FF      194 ps          202 ps              33 ps   28 ps, 50 ps
+``hclk``      SS      76 ps           none                1 ps    20 ps, 21 ps
+``hclk``      TT      54 ps           none                1 ps    14 ps, 15 ps
+``hclk``      FF      41 ps           none                1 ps    12 ps, 12 ps
+============  ======  ==============  ==================  ======  ==================
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
 mean arrival at the top's registers. The ECO stage of the top delays the
 partitions' clock pins by buffer stages, so that the partitions' registers are
-clocked within about 20 ps of the top's. In top-route-10 it put two stages at
-``u_part1`` and one at each of the others, and the partitions' mean lies
-between 7 ps before and 3 ps after the top's, over the three corners. The clock slew is held to 60 ps at TT only. Its worst point at
-every corner is a clock pin of a register file in ``u_part0``. The top's tree
+clocked within about 20 ps of the top's. In top-route-11 it put eight stages
+at the partitions' clock pins, and the partitions' mean lies 3 to 7 ps after
+the top's over the three corners. The clock slew is held to 60 ps at TT only. Its
+worst point at every corner is the clock pin of the read gate of ``u_part0``'s
+second reorder-buffer register file, which misses it at TT. The top's tree
 changes with every new layout, so take these figures again from ``make
 clock-report`` once the top is laid out anew.
 
@@ -380,7 +398,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-10 and part-route-12 in the release run. Each top
+the layouts of top-route-11 and part-route-13 in the release run. Each top
 chain runs up and down 2 um stripes of its column of the die, so its order
 follows the layout.
 
@@ -445,13 +463,20 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.2's release run (top-route-10 and
-part-route-12), which the README names in its Status.
+The views come from the layouts of release 1.3's release run (top-route-11 and
+part-route-13), which the README names in its Status.
 
 Open items
 ----------
 
 No item of either level's sign-off is open, and the pending list is empty.
+The project's flat clock report misses its limit at TT: the clock pin of the
+read gate of ``u_part0``'s second reorder-buffer register file sees a 62.46 ps
+edge against 60 ps, because the gate stands 20 um from the leaf buffer's net
+that clocks it. The sign-off's own check reads at most 32.7 ps at the
+registers' clock pins. Count on that gate's edge at TT when you judge the
+partition's clocking.
+
 Two mutants survive the testbench in the release run's sign-off, although
 both levels pass the sign-off's mutant check, and neither changes a top
 output in any cycle (design review, Mutants that no port shows):
@@ -463,14 +488,14 @@ file                       line   change that no test catches
 ``rtl/top/tce_trk.sv``     38     the reset term of a tracker entry's clock enable held at 0
 =========================  =====  ==========================================================
 
-The first is the partition's (part-route-12) and the second the top's
-(top-route-10). The slacks of both levels in the release run are in the README
+The first is the partition's (part-route-13) and the second the top's
+(top-route-11). The slacks of both levels in the release run are in the README
 (Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
 - DRC runs on a sample of the die's windows (72 of 360 at the top in
-  top-route-10, 36 of 72 in part-route-12).
+  top-route-11, 36 of 72 in part-route-13).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.

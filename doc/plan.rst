@@ -232,6 +232,15 @@ The worst checks at SS are 61.3 ps for a write gate, 160.2 ps for a read gate,
 277.7 ps for a side entry gate and 437.3 ps for a data gate (part-route-13).
 The data gates use the smallest gate (ICGx1) and drive a tree of their own.
 
+The register file gates stay where placement put them, by their register
+files and up to 20 um from the leaf buffer's net that clocks them. The flat
+clock report reads a 62.46 ps edge at TT at the clock pin of ``u_part0``'s
+reorder-buffer read gate, over the limit of 60 ps, where the sign-off's own
+check of the clock pins reads 26 ps in the partition (top-route-11 and
+part-route-13). Moving each gate beside its leaf buffer cured it (53.8 ps), but
+the top laid out afresh on that partition missed setup, so release 1.3 keeps
+the gates in place and lists the miss.
+
 Clock trees
 -----------
 
@@ -520,7 +529,7 @@ At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
 power, measured by the partition's power analysis on the same window, is
 therefore entered as the partition's draw in the top's power settings
-(54.057 mW, run gate1-part-peak), and the top's VDDX current must equal the four
+(54.057 mW, run part-route-13), and the top's VDDX current must equal the four
 partitions' sum. For idle power the partition's idle figure is entered instead.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7

@@ -78,4 +78,23 @@ part-route-11                 tce_part   sign-off     +25.7   0.0       +9.6    
 top-route-9                   tce_top    sign-off     +29.6   0.0       +9.4    437       0, 0      4,576 (90%)     Release 1.1
 part-route-12                 tce_part   sign-off     +25.7   0.0       +9.6    1         0, 0      3,591 (59%)     Release 1.2
 top-route-10                  tce_top    sign-off     +18.0   0.0       +9.2    288       0, 0      4,509 (90%)     Release 1.2
+part-gate-1                   tce_part   6_1 eco      +17.6   0.0       +10.1   not read  0         not read        Release 1.3
+top-gate-1                    tce_top    6_1 eco      +15.9   0.0       +10.4   not read  0         not read        Release 1.3
+top-grid-1                    tce_top    6_1 eco      not     not       not     not read  not       not read        Release 1.3
+top-grid-2                    tce_top    6_1 eco      +0.3    0.0       +10.4   not read  0         not read        Release 1.3
+top-grid-3                    tce_top    6_1 eco      +15.3   0.0       not     not read  0         not read        Release 1.3
+top-grid-4                    tce_top    6_1 eco      -4.8    not read  not     not read  0         not read        Release 1.3
+top-grid-5                    tce_top    6_1 eco      +22.6   0.0       +10.1   not read  0         not read        Release 1.3
+top-grid-6                    tce_top    6_1 eco      -1.2    not read  +10.1   not read  0         not read        Release 1.3
+top-grid-7                    tce_top    6_1 eco      -6.4    not read  +10.1   not read  0         not read        Release 1.3
+top-grid-8                    tce_top    6_1 eco      +11.1   0.0       not     not read  0         not read        Release 1.3
+top-grid-9                    tce_top    6_1 eco      +20.9   0.0       +10.1   not read  0         not read        Release 1.3
+top-grid-10                   tce_top    6_1 eco      -3.8    not read  +10.2   not read  0         not read        Release 1.3
+top-grid-11                   tce_top    6_1 eco      +15.7   0.0       +10.4   not read  0         not read        Release 1.3
+top-grid-12                   tce_top    6_1 eco      +14.3   0.0       +10.1   not read  0         not read        Release 1.3
+part-route-13                 tce_part   sign-off     +19.8   0.0       +9.9    0         0, 0      3,623 (60%)     Release 1.3
+top-route-11                  tce_top    sign-off     +14.2   0.0       +10.1   160       0, 0      4,416 (90%)     Release 1.3
+part-gate-2                   tce_part   6_1 eco      +17.2   0.0       +10.1   not read  0         not read        Release 1.3
+top-gate-2                    tce_top    6_1 eco      -7.3    not read  +10.1   not read  0         not read        Release 1.3
+top-gate-3                    tce_top    sign-off     +5.7    0.0       +9.5    not read  not       not read        Release 1.3
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

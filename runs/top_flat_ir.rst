@@ -291,10 +291,35 @@ VSS    2.28%           2.84%             south-east macro of u_part3 (226.40,   
                                          18.82)
 =====  ==============  ================  ========================================  =======
 
-The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
-``..._VSS.png`` are this run's. The sign-off's analysis of the same layout gave
+The maps of this run were replaced by release 1.3's. The sign-off's analysis of the same layout gave
 VDD 1.37% at the strip's port buffer output1951 (86.67, 1.35), VDDX 1.48% at
 u_part1's terminal and VSS 1.47% at a strip clamp (92.29, 3.78). The
 calibration was not run again, since the grid's resistance and the analysis
 are unchanged.
 
+Release 1.3
+-----------
+
+From release 1.3 on, both levels' power analysis takes the workload run's
+full-rate window (the plan, Power), so the flat analysis too counts the
+windowed peak. On release 1.2's layouts (top-route-10, part-route-12) with
+that power, ``make flat-ir`` gave VDD 1.66%, VDDX 2.16% and VSS 2.32% at peak
+(2.08%, 2.70% and 2.89% at 1.25 x peak), all passing (run rel12-flat-peak).
+On release 1.3's layouts (top-route-11, part-route-13), with the gated
+partitions and the top's grid with a third VDD strap and four cut rows in
+every M5 to M8 stack, ``make flat-ir`` in the release run gave:
+
+=====  ==============  ================  ========================================  =======
+rail   worst at peak   at 1.25 x peak    worst place                               verdict
+=====  ==============  ================  ========================================  =======
+VDD    1.38%           1.73%             strip port buffer output2146 (150.34,     pass
+                                         1.35)
+VDDX   2.06%           2.57%             u_part3's reorder-buffer read gate        pass
+                                         (218.65, 114.75)
+VSS    2.32%           2.90%             south-east macro of u_part3 (226.40,      pass
+                                         18.82)
+=====  ==============  ================  ========================================  =======
+
+The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
+``..._VSS.png`` are this run's. The sign-off's analysis of the same layout gave
+VDD 1.38%, VDDX 1.54% and VSS 1.52%. The calibration was not run again.
