@@ -233,13 +233,17 @@ The worst checks at SS are 61.3 ps for a write gate, 160.2 ps for a read gate,
 The data gates use the smallest gate (ICGx1) and drive a tree of their own.
 
 The register file gates stay where placement put them, by their register
-files and up to 20 um from the leaf buffer's net that clocks them. The flat
-clock report reads a 62.46 ps edge at TT at the clock pin of ``u_part0``'s
-reorder-buffer read gate, over the limit of 60 ps, where the sign-off's own
-check of the clock pins reads 26 ps in the partition (top-route-11 and
-part-route-13). Moving each gate beside its leaf buffer cured it (53.8 ps), but
-the top laid out afresh on that partition missed setup, so release 1.3 keeps
-the gates in place and lists the miss.
+files and up to 21 um from the leaf buffer's net that clocks them. The tree
+sizes that net's driver before the gates hang on it, and in release 1.3's first
+layout (part-route-13) a BUFx6f drove the reorder buffer's gates, and the
+flat clock report read a 62.46 ps edge at TT at ``u_part0``'s second read
+gate, over the clock slew limit of 60 ps. The hook that hangs the gates now gives each
+such driver the strongest clock buffer's size (BUFx16f; five drivers), and
+the ECO stage holds every load of a clock net, not only register clock pins,
+to the limit. The flat clock report then reads 45.34 ps at loads at TT
+(part-gate-3 with top-gate-6). Moving the gates beside their leaf buffers
+(part-gate-2) had also cured the edge, with more change to the partition's
+placement.
 
 Clock trees
 -----------
@@ -252,7 +256,9 @@ would give them a tree of their own, so that each register file would be
 clocked a gate's delay after the registers. Each gate is then hung on the input
 net of the leaf buffer nearest to it, among those that the clock port reaches
 through buffers alone, so that the gate stands level with the leaf buffers and
-its register file is clocked at about the registers' latency.
+its register file is clocked at about the registers' latency. The buffer that
+drives such a net is given the strongest clock buffer's size, since the tree
+sized it without the gates' load.
 
 At the top the tree runs from the port at the north centre through the band to
 the top's registers, the copies of the clamp register and the four partitions'

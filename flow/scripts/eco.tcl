@@ -267,15 +267,22 @@ set skew_limit 200
 
 # Sign-off holds every register's clock pin to a slew of 60 ps at the
 # typical corner, and a clock buffer that drives a long wire to a few far
-# registers misses it
+# registers misses it. The project's clock report holds every load of a clock
+# net to the same limit: a register file's clock gate, hung on a leaf
+# buffer's input net after the tree was built, took a 62.46 ps edge there.
 set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 60.0}]
 set clock_buffer BUFx16f_ASAP7_75t_R
 
-# Give the clock buffers that drive register clock pins over the slew limit
+# Give the drivers of clock nets whose loads see a slew over the limit: every
+# input pin that a clock reaches as a clock, on a register, a clock gate, a
+# buffer of the tree, a macro or a partition
 proc slow_clock_drivers {} {
   global clock_slew_limit
   set drivers {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]] == 0} {
+      continue
+    }
     if {[get_property $pin slew_max_rise] <= $clock_slew_limit && [get_property $pin slew_max_fall] <= $clock_slew_limit} {
       continue
     }
@@ -512,7 +519,9 @@ if {$clock_checks} {
     if {$inst eq "NULL" || $master eq "NULL"} {
       error "eco: cannot resize the clock buffer $name"
     }
-    if {[[$inst getMaster] getName] ne $clock_buffer} {
+    # Only a buffer of the tree takes the strong buffer's size; a clock gate
+    # keeps its own and gives each slow pin a buffer
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $clock_buffer} {
       $inst swapMaster $master
       puts "eco: gave $name, which drives [llength $pins] pins over the limit, the size $clock_buffer"
       continue

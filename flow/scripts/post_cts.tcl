@@ -81,6 +81,32 @@ foreach gate_name $::macro_gates {
   puts "clock tree: $gate_name beside [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
 }
 
+# The tree sized the drivers of those nets without the gates, each of which
+# adds a large clock pin and up to 21 um of wire: the reorder buffer's gates
+# then took a 62.46 ps edge at TT behind a BUFx6f in the flat clock report,
+# against the clock slew limit of 60 ps. Give each such driver the strongest
+# clock buffer's size.
+set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set resized {}
+foreach gate_name $::macro_gates {
+  set net [[[$block findInst $gate_name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $resized [$driver getName]]} {
+      continue
+    }
+    set old_master [[$driver getMaster] getName]
+    if {![regexp {^BUF} $old_master]} {
+      error "clock tree: the net of $gate_name is driven by [$driver getName], not a buffer"
+    }
+    dict set resized [$driver getName] $old_master
+    if {$old_master ne [$strong_buffer getName]} {
+      $driver swapMaster $strong_buffer
+    }
+    puts "clock tree: [$driver getName] drives register file gates, $old_master to [$strong_buffer getName]"
+  }
+}
+
 # Buffer each output port that a gate drives, which the scan stitch leaves
 # on the chains' ends
 set port_index 0

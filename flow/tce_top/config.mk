@@ -70,6 +70,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Repair setup to 20 ps before routing: the top's worst paths (l2_ret_tag into
+# u_rob.tag_awaited, the shared-memory outputs) moved by -6.4 to +22.6 ps from
+# layout to layout after routing, and the ECO only trims what is left.
+export SETUP_SLACK_MARGIN = 20
 
 # Routing. Global routing may end with a few gcell edges over the capacity
 # that the layer adjustments leave, as long as every one of them still has
