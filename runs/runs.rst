@@ -97,4 +97,10 @@ top-route-11                  tce_top    sign-off     +14.2   0.0       +10.1   
 part-gate-2                   tce_part   6_1 eco      +17.2   0.0       +10.1   not read  0         not read        Release 1.3
 top-gate-2                    tce_top    6_1 eco      -7.3    not read  +10.1   not read  0         not read        Release 1.3
 top-gate-3                    tce_top    sign-off     +5.7    0.0       +9.5    not read  not       not read        Release 1.3
+part-gate-3                   tce_part   6_1 eco      +18.3   0.0       +10.3   not read  0         not read        Release 1.3
+top-gate-4                    tce_top    6_1 eco      +2.4    0.0       +10.1   not read  0         not read        Release 1.3
+part-gate-4                   tce_part   6_1 eco      +9.9    0.0       +10.1   not read  0         not read        Release 1.3
+top-gate-5                    tce_top    6_1 eco      -16.9   not read  +10.0   not read  0         not read        Release 1.3
+top-gate-6                    tce_top    6_1 eco      +26.0   0.0       +10.1   not read  0         not read        Release 1.3
+top-gate-7                    tce_top    6_1 eco      +27.7   0.0       +10.1   not read  0         not read        Release 1.3
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

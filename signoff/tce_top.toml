@@ -125,8 +125,8 @@ sources.VSS = [
 ]
 
 # Peak power of one partition, from the partition's own power analysis on
-# the same window (run part-gate-1, power_mw 54.057)
-macro_mw.tce_part = 54.057
+# the same window (the layout of run part-route-14, power_mw 54.009)
+macro_mw.tce_part = 54.009
 
 # Peak power on the workload run's full-rate window, from the L2 request of
 # the first sector of tile 3 to that of tile 21, over which the bench
