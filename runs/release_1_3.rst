@@ -160,28 +160,37 @@ global route then had 1.1% fewer M6 tracks.
 The run
 -------
 
-In a new clone of the repository under the project's parent folder, with an
-empty build folder, ``make route-part route-top`` at commit a8d0f3f laid out
-both levels from the RTL to GDS through the ECO stage (6 minutes at four
-threads). Its layouts were byte-identical to those of part-gate-1 and
-top-grid-12 (the same DEF checksums). ``make signoff SIGNOFF_ARGS=--record``
-then ran whole in the same clone with eight sign-off cores (50 minutes). The
-partition's run is named part-route-13 and the top's top-route-11. The lock
+Release 1.3 was run twice. The first run, at commit a8d0f3f, laid out the
+partition as part-route-13 and the top as top-route-11 (byte-identical to
+part-gate-1 and top-grid-12). Both levels signed off, also under the release
+bars at commit 0a92c58, but the flat clock report failed at TT (The clock
+report, below). Its excerpts are ``runs/part_thirteenth_route_signoff.txt`` and
+``runs/top_eleventh_route_signoff.txt``.
+
+The second run is the release. In a new clone of the repository under the
+project's parent folder, with an empty build folder, ``make route-part
+route-top`` at commit 0692276 laid out both levels from the RTL to GDS through
+the ECO stage (7 minutes at four threads). Its layouts were byte-identical to
+those of part-gate-3 and top-gate-6 (the same DEF and netlist checksums).
+Commit 9c61ff4 then entered the partition's windowed peak of that layout,
+54.009 mW, as its draw at the top, and ``make signoff SIGNOFF_ARGS=--record``
+ran whole in the same clone with eight sign-off cores (48 minutes). The
+partition's run is named part-route-14 and the top's top-route-12. The lock
 was compared in this run. ``signoff run --release`` then ran on both levels in
-the same clone, pulled to commit 0a92c58 (the recorded figures, with the same
+the same clone, pulled to commit 5666f9a (the recorded figures, with the same
 design and flow), on the same build.
 
 =========================================  ======================================================
 run                                        verdict
 =========================================  ======================================================
-``tce_part`` sign-off (part-route-13)      SIGNOFF PASS, 28 checks passed
-``tce_top`` sign-off (top-route-11)        SIGNOFF PASS, 29 checks passed
+``tce_part`` sign-off (part-route-14)      SIGNOFF PASS, 28 checks passed
+``tce_top`` sign-off (top-route-12)        SIGNOFF PASS, 29 checks passed
 ``tce_part`` ``--release``                 SIGNOFF PASS, 29 checks passed (lock, record 17 of 17)
 ``tce_top`` ``--release``                  SIGNOFF PASS, 30 checks passed (lock, record 18 of 18)
-project checks in ``make signoff``         every one passed but the clock report (below)
+project checks in ``make signoff``         every one passed
 =========================================  ======================================================
 
-``make handoff`` in the same clone at 0a92c58 then wrote the 42 hand-off files
+``make handoff`` in the same clone at 5666f9a then wrote the 42 hand-off files
 and their manifest, with a clean tree. The project's checks in ``make signoff``:
 
 =============================  ===================================================================
@@ -191,8 +200,8 @@ check                          result
 ``make scan-top``              32 chains: PASS
 bump sources                   the bump section of the top's configuration matches the grid
 ``make flat-timing``           PASS in every mode at SS and FF (below)
-``make clock-report``          FAIL: at TT, a 62.46 ps edge at the clock pin of
-                               ``u_part0/u_rob.g_lane[1].u_ram.u_read_gate`` against 60 ps
+``make clock-report``          PASS: at TT, 33.05 ps at register clock pins and 45.34 ps at
+                               every load of the trees, against 60 ps; skew 28.32 ps
 ``make check-regions``         PASS
 ``make check-isolation``       PASS, 1,584 outputs to 1,584 clamps
 ``make flat-ir``               PASS (below)
@@ -202,92 +211,136 @@ bump sources                   the bump section of the top's configuration match
 ``make gl-reset-part``         PASS, control outputs known within 401 cycles
 =============================  ===================================================================
 
-The clock report's miss
------------------------
+The excerpts of the release run are ``runs/part_fourteenth_route_signoff.txt``
+and ``runs/top_twelfth_route_signoff.txt``.
 
-The register file gates stand where placement put them, by their register
-files. The tree hook hangs each on the input net of the nearest leaf buffer,
-and for ``u_rob``'s second register file that buffer stood 20 um away. Its
-driver then saw a 58.3 ps edge and the gate's clock pin 62.46 ps at TT in the
-flat report, over the limit of 60 ps. The sign-off's own clock check reads
-26 ps in the partition and 32.7 ps at the top, at register clock pins.
+The clock report
+----------------
 
-The hook was changed to move each gate beside its leaf buffer (part-gate-2).
-The flat report then read 53.8 ps at TT at loads and the partition signed off
-with setup +18.3 ps, but the top, laid out afresh on the new partition views,
-missed setup: -7.3 ps at SS after its ECO stage (top-gate-2). An ECO at laypnr's
-highest area price and three rounds reached +5.7 ps in the top's sign-off, but
-the flat timing then read -3.8 ps on the shared-memory outputs (top-gate-3).
-The change was taken back, and release 1.3 keeps the first layout with the
-clock report's miss listed. The trial also showed that an incremental build
-of the top after a change of the partition's views reruns only the top's
-synthesis and ECO stages, while a clean build reruns every stage: the
-incremental top of part-gate-2 had +14.3 ps where the clean one had -7.3 ps.
+The first release run (part-route-13, top-route-11) signed off both levels,
+but ``make clock-report`` failed at TT. The register file gates stand where
+placement put them, by their register files, and the tree hook hangs each on
+the input net of the nearest leaf buffer; for ``u_rob``'s second register
+file that buffer stood 20 um away. The tree had sized the net's driver, a
+BUFx6f, before the gates hung on it. The driver then saw a 58.3 ps edge and the
+gate's clock pin 62.46 ps at TT in the flat report, over the limit of 60 ps.
+The sign-off's own clock check read 26 ps in the partition and 32.7 ps at the
+top, at register clock pins only.
+
+The hook was first changed to move each gate beside its leaf buffer
+(part-gate-2). The flat report then read 53.8 ps at TT at loads and the
+partition signed off with setup +18.3 ps, but the top, laid out afresh on the
+new partition views, missed setup: -7.3 ps at SS after its ECO stage
+(top-gate-2). An ECO at laypnr's highest area price and three rounds reached
++5.7 ps in the top's sign-off, but the flat timing then read -3.8 ps on the
+shared-memory outputs (top-gate-3). That change was taken back. The trial also
+showed that an incremental build of the top after a change of the partition's
+views reruns only the top's synthesis and ECO stages, while a clean build
+reruns every stage: the incremental top of part-gate-2 had +14.3 ps where the
+clean one had -7.3 ps.
+
+The cure that stands: the hook gives each buffer that drives a register file
+gate's net the strongest clock buffer's size (BUFx16f, five drivers: four
+BUFx6f and a BUFx4f), and the ECO stage's typical session holds every load of
+a clock net to 60 ps, where it held only register clock pins. Each level was
+laid out from a clean build folder:
+
+===========  ==============================================  ==================  ===================================
+run          change                                          setup SS after ECO  result
+===========  ==============================================  ==================  ===================================
+part-gate-3  drivers sized in the hook, wider ECO check      +18.3 ps            no clock pin over 45 ps at TT in
+                                                                                 the partition
+top-gate-4   top on part-gate-3, as released                 +2.4 ps             under the ECO's margin of 15 ps;
+                                                                                 the wider check put BUFx2 stages
+                                                                                 into the trunk
+part-gate-4  wider ECO check alone                           +9.9 ps             the ECO sized the one driver, and
+                                                                                 setup fell 7.7 ps in that round
+top-gate-5   top on part-gate-4, as released                 -16.9 ps            missed
+top-gate-6   top on part-gate-3, repaired to 20 ps before    +26.0 ps            clean ECO round; flat clock report
+             routing                                                             45.34 ps at loads at TT
+top-gate-7   top on part-gate-4, repaired to 20 ps before    +27.7 ps            one leaf buffer's input over 60 ps
+             routing                                                             after the ECO
+===========  ==============================================  ==================  ===================================
+
+The tops on the same flow missed or met by chance (top-gate-4 and -5), as the
+grid trials had shown, so the top's flow now repairs setup to 20 ps before
+routing (``SETUP_SLACK_MARGIN``), and both tops laid out so met by 26 ps or
+more on different partitions. On part-gate-3 and top-gate-6, partial sign-off
+runs (parasitics, electrical and slack on both levels, clocks on the
+partition) read setup
++19.1 ps and hold +9.1 ps in the partition, +30.8 ps and +9.8 ps at the top,
+and the flat timing +23.5 ps. The release takes part-gate-3 and top-gate-6.
 
 Before and after
 ----------------
 
 Both designs are measured on the same windows by the sign-off's power analysis
 at TT, with their own partition figure entered at the top. Power is in mW.
+Release 1.3 is the second run's layouts (part-route-14, top-route-12).
 
 =================  ==============  ==============  ==============  ==============
 figure             release 1.2     release 1.3     release 1.2     release 1.3
                    peak            peak            idle            idle
 =================  ==============  ==============  ==============  ==============
-partition total    53.853          54.057          49.654          12.308
-internal           40.345          40.438          38.345          1.421
-switching          3.131           3.243           0.932           0.510
+partition total    53.853          54.009          49.654          12.335
+internal           40.345          40.415          38.345          1.446
+switching          3.131           3.218           0.932           0.513
 leakage            0.777           0.776           0.777           0.776
-clock              1.437           1.588           1.410           0.783
-sequential         3.622           3.652           2.342           1.134
-combinational      2.618           2.654           0.017           0.017
-macro              46.176          46.162          45.885          10.373
-top total          228.623         229.133         205.730         55.968
-internal           7.883           7.613           4.199           3.881
-switching          5.318           5.283           2.905           2.845
-leakage            0.009           0.010           0.010           0.011
-clock              2.249           1.952           1.863           1.620
-sequential         3.995           3.987           2.486           2.479
-combinational      6.967           6.966           2.766           2.637
-macro              215.412         216.228         198.616         49.232
+clock              1.437           1.617           1.410           0.810
+sequential         3.622           3.654           2.342           1.134
+combinational      2.618           2.575           0.017           0.017
+macro              46.176          46.163          45.885          10.373
+top total          228.623         229.716         205.730         56.681
+internal           7.883           8.279           4.199           4.430
+switching          5.318           5.390           2.905           2.898
+leakage            0.009           0.011           0.010           0.013
+clock              2.249           2.346           1.863           1.959
+sequential         3.995           3.999           2.486           2.483
+combinational      6.967           7.335           2.766           2.899
+macro              215.412         216.036         198.616         49.340
 =================  ==============  ==============  ==============  ==============
 
 The top's groups hold its own cells, and its macro group the four partitions
 at their own figures. Release 1.3's idle figures come from ``make power-idle``
-on the layouts of the release (the same DEFs as part-gate-1 and top-grid-12),
-release 1.2's from runs rel12-part-idle and rel12-top-idle on its release
-layouts. Idle power is 24.8% of release 1.2's in the partition and 27.2% at
-the top, against at most half. Peak power rose 0.204 mW in the partition and
-0.510 mW at the top, since the gates save nothing at the peak window.
+on the release layouts, release 1.2's from runs rel12-part-idle and
+rel12-top-idle on its release layouts. Idle power is 24.8% of release 1.2's in
+the partition and 27.6% at the top, against at most half. Peak power rose
+0.156 mW in the partition and 1.093 mW at the top, since the gates save
+nothing at the peak window. The first run's layouts drew 54.057 and
+229.133 mW at peak and 12.308 and 55.968 mW idle: the top's repair to 20 ps
+before routing costs 0.58 mW at peak (internal 0.67 mW more, combinational
+0.37 mW, clock 0.39 mW) and 103 um2 of cells.
 
-=====================================  ==============================  ==============================
-figure                                 release 1.2                     release 1.3
-=====================================  ==============================  ==============================
-partition setup SS / hold FF           +25.7 / +9.6 ps                 +19.8 / +9.9 ps
-top setup SS / hold FF (every mode)    +18.0 / +9.2 ps                 +14.2 / +10.1 ps
-top shift setup SS                     +294.3 ps                       +292.9 ps
-flat setup SS (func, vddx_off)         +19.5, +18.7 ps                 +5.5, +11.4 ps
-flat hold FF                           +9.2 ps                         +9.9 ps
-partition drop at peak, VDD / VSS      0.63% / 0.56%                   0.51% / 0.65%
-top drop at peak, VDD / VDDX / VSS     1.66% / 1.51% / 1.58%           1.38% / 1.54% / 1.52%
-flat drop at peak                      1.66% / 2.16% / 2.32%           1.38% / 2.06% / 2.32%
-flat drop at 1.25 x peak               2.08% / 2.70% / 2.89%           1.73% / 2.57% / 2.90%
-clock slew at TT, flat, at loads       56.1 ps                         62.46 ps (miss)
-cells after synthesis, part / top      8,673 / 17,293                  8,596 / 17,293
-partition cells and macros             3,591 um2 (59.5%)               3,623 um2 (60.0%)
-top cell area                          4,509 um2                       4,416 um2
-die, partition / top                   6,270.6 / 33,760.7 um2          6,270.6 / 33,760.7 um2
-band, channels, south strip            68.7%, 7.1 to 8.7%, 43.7%       66.9%, 7.2 to 8.0%, 47.1%
-global route over capacity (top)       288 tracks                      160 tracks
-router markers, DRC                    0, pass                         0, pass
-mutants, partition                     30/30, 19/20 (90 survives)      30/30, 19/20 (90 survives)
-mutants, top                           30/30, 19/20 (95 survives)      30/30, 19/20 (95 survives)
-=====================================  ==============================  ==============================
+=====================================  ==============================  ==============================  ==============================
+figure                                 release 1.2                     release 1.3, first run          release 1.3
+=====================================  ==============================  ==============================  ==============================
+partition setup SS / hold FF           +25.7 / +9.6 ps                 +19.8 / +9.9 ps                 +19.1 / +9.1 ps
+top setup SS / hold FF (every mode)    +18.0 / +9.2 ps                 +14.2 / +10.1 ps                +30.8 / +9.8 ps
+top shift setup SS                     +294.3 ps                       +292.9 ps                       +291.2 ps
+flat setup SS (func, vddx_off)         +19.5, +18.7 ps                 +5.5, +11.4 ps                  +23.5, +23.5 ps
+flat hold FF                           +9.2 ps                         +9.9 ps                         +9.8 ps
+top port skew at SS                    31.8 ps                         31.3 ps                         12.7 ps
+partition drop at peak, VDD / VSS      0.63% / 0.56%                   0.51% / 0.65%                   0.40% / 0.64%
+top drop at peak, VDD / VDDX / VSS     1.66% / 1.51% / 1.58%           1.38% / 1.54% / 1.52%           1.38% / 1.53% / 1.52%
+flat drop at peak                      1.66% / 2.16% / 2.32%           1.38% / 2.06% / 2.32%           1.38% / 1.93% / 2.32%
+flat drop at 1.25 x peak               2.08% / 2.70% / 2.89%           1.73% / 2.57% / 2.90%           1.72% / 2.42% / 2.90%
+clock slew at TT, flat, at loads       56.1 ps                         62.46 ps (miss)                 45.34 ps
+cells after synthesis, part / top      8,673 / 17,293                  8,596 / 17,293                  8,596 / 17,293
+partition cells and macros             3,591 um2 (59.5%)               3,623 um2 (60.0%)               3,600 um2 (59.6%)
+top cell area                          4,509 um2                       4,416 um2                       4,519 um2
+die, partition / top                   6,270.6 / 33,760.7 um2          6,270.6 / 33,760.7 um2          6,270.6 / 33,760.7 um2
+band, channels, south strip            68.7%, 7.1 to 8.7%, 43.7%       66.9%, 7.2 to 8.0%, 47.1%       68.7%, 7.3 to 8.4%, 46.1%
+global route over capacity (top)       288 tracks                      160 tracks                      155 tracks
+router markers, DRC                    0, pass                         0, pass                         0, pass
+mutants, partition                     30/30, 19/20 (90 survives)      30/30, 19/20 (90 survives)      30/30, 19/20 (90 survives)
+mutants, top                           30/30, 19/20 (95 survives)      30/30, 19/20 (95 survives)      30/30, 19/20 (95 survives)
+=====================================  ==============================  ==============================  ==============================
 
 Release 1.2's timing and drop rows are those of its own runs on the whole-run
 mean (part-route-12, top-route-10), except the drop rows, which are its
 windowed runs (rel12-top-peak, rel12-flat-peak). The partition has 77 cells
-fewer after synthesis, whose cause was not traced. No mutant of the sign-off's draw fell on a gate's enable.
-Setup fell by 3.8 ps at the top, on the same path as in release 1.2
-(``l2_ret_tag[1]`` to ``u_rob.tag_awaited``), and the flat timing's worst setup
-is now on the shared-memory outputs, +5.5 ps in ``func``.
+fewer after synthesis, whose cause was not traced. No mutant of the
+sign-off's draw fell on a gate's enable. The top's worst setup path is still
+``l2_ret_tag[1]`` to ``u_rob.tag_awaited``, now at +30.8 ps, and the flat
+timing's worst setup is on the inputs, +23.5 ps in ``func`` and
+``vddx_off``.

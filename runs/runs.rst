@@ -103,4 +103,6 @@ part-gate-4                   tce_part   6_1 eco      +9.9    0.0       +10.1   
 top-gate-5                    tce_top    6_1 eco      -16.9   not read  +10.0   not read  0         not read        Release 1.3
 top-gate-6                    tce_top    6_1 eco      +26.0   0.0       +10.1   not read  0         not read        Release 1.3
 top-gate-7                    tce_top    6_1 eco      +27.7   0.0       +10.1   not read  0         not read        Release 1.3
+part-route-14                 tce_part   sign-off     +19.1   0.0       +9.1    0         0, 0      3,600 (60%)     Release 1.3
+top-route-12                  tce_top    sign-off     +30.8   0.0       +9.8    155       0, 0      4,519 (90%)     Release 1.3
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================

@@ -320,6 +320,24 @@ VSS    2.32%           2.90%             south-east macro of u_part3 (226.40,   
                                          18.82)
 =====  ==============  ================  ========================================  =======
 
+The sign-off's analysis of the same layout gave VDD 1.38%, VDDX 1.54% and
+VSS 1.52%.
+
+Release 1.3's second run (top-route-12, part-route-14), in which the buffers
+that clock the register file gates are BUFx16f and the top is repaired to
+20 ps before routing, gave in ``make flat-ir``:
+
+=====  ==============  ================  ========================================  =======
+rail   worst at peak   at 1.25 x peak    worst place                               verdict
+=====  ==============  ================  ========================================  =======
+VDD    1.38%           1.72%             strip port buffer output2455 (203.77,     pass
+                                         1.35)
+VDDX   1.93%           2.42%             u_part3's reorder-buffer read gate        pass
+                                         (218.65, 114.75)
+VSS    2.32%           2.90%             south-east macro of u_part3 (226.40,      pass
+                                         18.82)
+=====  ==============  ================  ========================================  =======
+
 The maps ``doc/images/tce_top_flat_ir_VDD.png``, ``..._VDDX.png`` and
 ``..._VSS.png`` are this run's. The sign-off's analysis of the same layout gave
-VDD 1.38%, VDDX 1.54% and VSS 1.52%. The calibration was not run again.
+VDD 1.38%, VDDX 1.53% and VSS 1.52%. The calibration was not run again.
