@@ -14,10 +14,8 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
 figures of release 1.3, whose release run laid out the partition as
-part-route-13 and the top as top-route-11. Both levels are signed off, also
-under the release bars. One project check is missed: the flat clock report
-reads a 62.46 ps edge at TT at one register file gate's clock pin, against 60
-ps (Open items).
+part-route-14 and the top as top-route-12. Both levels are signed off, also
+under the release bars, and every project check of ``make signoff`` passes.
 
 Pins and edges
 --------------
@@ -30,7 +28,7 @@ a strip 3.24 um tall below the partitions holds the shared-memory clamps and
 port buffers (the plan, Floorplan). The band and the strip hold all of the
 top's logic, and there is no column beside partition 0. These are the figures
 of the release outline, with the band at 52% starting utilization, as laid
-out in top-route-11. Each 3.024 um channel holds a row piece with a tap at
+out in top-route-12. Each 3.024 um channel holds a row piece with a tap at
 each end at every height and a few buffers on the top's VDD.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
@@ -75,8 +73,8 @@ maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
 every port register's clock within 45.45 ps of that mean in ``func`` and
-``vddx_off``, and the farthest (``u_rob.tag_awaited``) is 31.3 ps late at SS
-in top-route-11.
+``vddx_off``, and the farthest (``u_rob.capture_error``) is 12.7 ps late at SS
+in top-route-12.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -101,9 +99,9 @@ it on its own time. Inside the block every path between ``hclk`` and
 groups are declared.
 
 Against these budgets, the flat timing of both final netlists (``make
-flat-timing`` on top-route-11 and part-route-13) leaves +11.4 ps of setup on
-the paths from the inputs and +5.5 ps on those to the outputs at SS in
-``func``. Hold on the same paths is +10.0 ps and +22.6 ps at FF.
+flat-timing`` on top-route-12 and part-route-14) leaves +23.5 ps of setup on
+the paths from the inputs and +63.8 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +9.9 ps and +25.1 ps at FF.
 
 Supplies and bumps
 ------------------
@@ -156,10 +154,10 @@ draws:
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 54.06 mW        partition sign-off, part-route-13
-one partition idle, on VDDX                    12.31 mW        ``make power-idle``, part-route-13
-whole engine at peak, at TT                    229.1 mW        top sign-off, top-route-11
-whole engine idle, at TT                       56.0 mW         ``make power-idle``, top-route-11
+one partition at peak, on VDDX                 54.01 mW        partition sign-off, part-route-14
+one partition idle, on VDDX                    12.34 mW        ``make power-idle``, part-route-14
+whole engine at peak, at TT                    229.7 mW        top sign-off, top-route-12
+whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-12
 =============================================  ==============  =====================================
 
 Each register file's read and write clocks stop in every cycle in which its
@@ -167,7 +165,7 @@ port is not enabled, so the engine draws about a quarter of its peak with no
 work. At peak every port is enabled in every cycle, and the gates save
 nothing there. The top's timing views of the partitions hold no power, so the
 top's analysis enters the partition's peak, measured on the same window, as
-its draw (54.06 mW). The specification allows a static drop of 3% at 1.25
+its draw (54.01 mW). The specification allows a static drop of 3% at 1.25
 times peak power, which is 2.4% at peak, divided into 1.6% at the top and 0.8%
 in a partition. Each level's sign-off measures its own drop, and ``make
 flat-ir`` solves the whole die flat, with every rail fed at its bumps. The
@@ -175,11 +173,11 @@ drops at peak power in the release run are:
 
 =======  =================================  ==================  ======================================
 rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
-         (part-route-13)                    (top-route-11)      (top-route-11)
+         (part-route-14)                    (top-route-12)      (top-route-12)
 =======  =================================  ==================  ======================================
-VDD      none                               1.38%               1.38% (1.73% at 1.25 x peak)
-VDDX     0.51% (on the partition's VDD)     1.54%               2.06% (2.57% at 1.25 x peak)
-VSS      0.65%                              1.52%               2.32% (2.90% at 1.25 x peak)
+VDD      none                               1.38%               1.38% (1.72% at 1.25 x peak)
+VDDX     0.40% (on the partition's VDD)     1.53%               1.93% (2.42% at 1.25 x peak)
+VSS      0.64%                              1.52%               2.32% (2.90% at 1.25 x peak)
 limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
 =======  =================================  ==================  ======================================
 
@@ -188,8 +186,9 @@ run. On the window its top read VDD 1.66% in the south strip, over the top's
 1.6%, while its flat drop held. Release 1.3's grid gives VDD a third M9 strap
 across the partitions and four cut rows in every M5 to M8 stack.
 
-In the flat run the worst points are the north-east corner of ``u_part3`` on
-VDDX and its south-east register file on VSS.
+In the flat run the worst points are the reorder-buffer read gate in the
+north-east corner of ``u_part3`` on VDDX and its south-east register file on
+VSS.
 
 Clocks
 ------
@@ -208,7 +207,7 @@ early and late.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` in the release run (top-route-11 and part-route-13). The skew is
+clock-report`` in the release run (top-route-12 and part-route-14). The skew is
 the spread over the top's and the partitions' registers together. The slew is
 the worst at a register's clock pin, and then at any load of a clock net, the
 register file gates' clock pins included.
@@ -217,23 +216,24 @@ register file gates' clock pins included.
 clock         corner  top registers   partition           skew    clock slew,
                                       registers                   registers, loads
 ============  ======  ==============  ==================  ======  ==================
-``core_clk``  SS      365 ps          368 ps              50 ps   46 ps, 89 ps
-``core_clk``  TT      256 ps          262 ps              39 ps   33 ps, 62 ps
-``core_clk``  FF      194 ps          202 ps              33 ps   28 ps, 50 ps
-``hclk``      SS      76 ps           none                1 ps    20 ps, 21 ps
-``hclk``      TT      54 ps           none                1 ps    14 ps, 15 ps
-``hclk``      FF      41 ps           none                1 ps    12 ps, 12 ps
+``core_clk``  SS      377 ps          380 ps              34 ps   47 ps, 58 ps
+``core_clk``  TT      266 ps          269 ps              28 ps   33 ps, 45 ps
+``core_clk``  FF      203 ps          206 ps              26 ps   28 ps, 42 ps
+``hclk``      SS      77 ps           none                1 ps    19 ps, 21 ps
+``hclk``      TT      55 ps           none                1 ps    14 ps, 15 ps
+``hclk``      FF      42 ps           none                1 ps    11 ps, 12 ps
 ============  ======  ==============  ==================  ======  ==================
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
 mean arrival at the top's registers. The ECO stage of the top delays the
 partitions' clock pins by buffer stages, so that the partitions' registers are
-clocked within about 20 ps of the top's. In top-route-11 it put eight stages
-at the partitions' clock pins, and the partitions' mean lies 3 to 7 ps after
-the top's over the three corners. The clock slew is held to 60 ps at TT only. Its
-worst point at every corner is the clock pin of the read gate of ``u_part0``'s
-second reorder-buffer register file, which misses it at TT. The top's tree
+clocked within about 20 ps of the top's. In top-route-12 it put one stage at
+each partition's clock pin, and the partitions' mean lies 3 to 4 ps after the
+top's over the three corners. The clock slew is held to 60 ps at TT only, and
+is met there at every load. The buffers that drive the register file gates'
+nets have the strongest clock buffer's size, since release 1.3's first layout
+read 62.46 ps at one gate's clock pin. The top's tree
 changes with every new layout, so take these figures again from ``make
 clock-report`` once the top is laid out anew.
 
@@ -398,7 +398,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-11 and part-route-13 in the release run. Each top
+the layouts of top-route-12 and part-route-14 in the release run. Each top
 chain runs up and down 2 um stripes of its column of the die, so its order
 follows the layout.
 
@@ -463,19 +463,14 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.3's release run (top-route-11 and
-part-route-13), which the README names in its Status.
+The views come from the layouts of release 1.3's release run (top-route-12 and
+part-route-14), which the README names in its Status.
 
 Open items
 ----------
 
-No item of either level's sign-off is open, and the pending list is empty.
-The project's flat clock report misses its limit at TT: the clock pin of the
-read gate of ``u_part0``'s second reorder-buffer register file sees a 62.46 ps
-edge against 60 ps, because the gate stands 20 um from the leaf buffer's net
-that clocks it. The sign-off's own check reads at most 32.7 ps at the
-registers' clock pins. Count on that gate's edge at TT when you judge the
-partition's clocking.
+No item of either level's sign-off is open, the pending list is empty, and
+every project check of ``make signoff`` passes in the release run.
 
 Two mutants survive the testbench in the release run's sign-off, although
 both levels pass the sign-off's mutant check, and neither changes a top
@@ -488,14 +483,14 @@ file                       line   change that no test catches
 ``rtl/top/tce_trk.sv``     38     the reset term of a tracker entry's clock enable held at 0
 =========================  =====  ==========================================================
 
-The first is the partition's (part-route-13) and the second the top's
-(top-route-11). The slacks of both levels in the release run are in the README
+The first is the partition's (part-route-14) and the second the top's
+(top-route-12). The slacks of both levels in the release run are in the README
 (Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
 - DRC runs on a sample of the die's windows (72 of 360 at the top in
-  top-route-11, 36 of 72 in part-route-13).
+  top-route-12, 36 of 72 in part-route-14).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.

@@ -228,8 +228,9 @@ register file loads 25 fF, on which the smallest gate's edge took 380 ps at SS i
 a first layout. That gate needs its enable about 110 ps ahead of the edge at
 SS, where the macro's own enable pins needed 50 ps, and ``ret_valid`` and
 ``rel_valid`` reach it within their budgets of 300 and 400 ps through one OR.
-The worst checks at SS are 61.3 ps for a write gate, 160.2 ps for a read gate,
-277.7 ps for a side entry gate and 437.3 ps for a data gate (part-route-13).
+The worst checks at SS are 87.3 ps for a write gate, 211.0 ps for a read gate,
+290.0 ps for a side entry gate and 455.2 ps for a data gate (part-route-14;
+61.3, 160.2, 277.7 and 437.3 ps in release 1.3's first layout, part-route-13).
 The data gates use the smallest gate (ICGx1) and drive a tree of their own.
 
 The register file gates stay where placement put them, by their register
@@ -241,7 +242,8 @@ gate, over the clock slew limit of 60 ps. The hook that hangs the gates now give
 such driver the strongest clock buffer's size (BUFx16f; five drivers), and
 the ECO stage holds every load of a clock net, not only register clock pins,
 to the limit. The flat clock report then reads 45.34 ps at loads at TT
-(part-gate-3 with top-gate-6). Moving the gates beside their leaf buffers
+(part-route-14 with top-route-12, the same layouts as the trials part-gate-3
+and top-gate-6). Moving the gates beside their leaf buffers
 (part-gate-2) had also cured the edge, with more change to the partition's
 placement.
 
@@ -268,32 +270,33 @@ pin to its registers, and the builder balances the top's registers against it.
 west end.
 
 The project's clock report (``make clock-report``) measures both levels flat, on
-the final netlists and the sign-off's parasitics (run top-route-5, partition
-part-route-7). Latencies are means over the registers. The slew is held to 60 ps
-at TT, as the sign-off holds it.
+the final netlists and the sign-off's parasitics (run top-route-12, partition
+part-route-14, mode ``func``). Latencies are means over the registers. The slew
+is held to 60 ps at TT, as the sign-off holds it, at register clock pins and at
+every other load of the trees (clock gates, macros, the trees' own buffers).
 
-============  ======  ==============  ==================  ======  ==============
-clock         corner  top registers   partition           skew    clock slew
-                                      registers
-============  ======  ==============  ==================  ======  ==============
-``core_clk``  SS      356 ps          317 ps              57 ps   84 ps
-``core_clk``  TT      252 ps          227 ps              41 ps   56 ps
-``core_clk``  FF      192 ps          176 ps              34 ps   41 ps
-``hclk``      SS      85 ps           none                1 ps    19 ps
-``hclk``      TT      59 ps           none                1 ps    14 ps
-``hclk``      FF      45 ps           none                1 ps    11 ps
-============  ======  ==============  ==================  ======  ==============
+============  ======  ==============  ==================  ========  ==============
+clock         corner  top registers   partition           skew      clock slew at
+                                      registers                     loads
+============  ======  ==============  ==================  ========  ==============
+``core_clk``  SS      376.5 ps        380.1 ps            33.5 ps   57.6 ps
+``core_clk``  TT      266.1 ps        268.7 ps            28.3 ps   45.3 ps
+``core_clk``  FF      203.5 ps        206.2 ps            25.7 ps   42.1 ps
+``hclk``      SS      76.8 ps         none                0.8 ps    20.9 ps
+``hclk``      TT      54.6 ps         none                0.8 ps    14.6 ps
+``hclk``      FF      41.6 ps         none                0.9 ps    11.7 ps
+============  ======  ==============  ==================  ========  ==============
 
 The flat skew of ``core_clk`` is the spread over the top's and the partitions'
-registers together. Within the partition alone the sign-off measures 16.7 ps,
-and within the top alone, on the partitions' views, 16.3 ps (top-route-5). The
-partitions' registers are reached about 39 ps before the top's at SS, because
-the tree builder balances the top's registers against the insertion delay of
-the partitions' views, which is shorter than the partitions' own tree in the
-routed layout. Read flat, the mean clock arrival that the port budgets count
-from includes the partitions' registers and moves earlier, and the flat timing
-misses setup by 5.5 ps at SS on shared-memory outputs (top-route-5). The README
-lists this miss. The sign-off's pending list takes only its own checks.
+registers together. Within the partition alone the sign-off measures 25.9 ps,
+and within the top alone, on the partitions' views, 20.6 ps (part-route-14,
+top-route-12). The tree builder balances the top's registers against the
+insertion delay of the partitions' views, which is shorter than the
+partitions' own tree in the routed layout, so the ECO stage delays each
+partition's clock pin by a stage until its registers are clocked no more than
+18 ps before the top's mean. In top-route-12 the partitions' registers are reached
+3.6 ps after the top's at SS on average, and the flat timing meets setup by
+23.5 ps at SS (``make flat-timing``).
 
 Switched domain
 ---------------
@@ -535,7 +538,7 @@ At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
 power, measured by the partition's power analysis on the same window, is
 therefore entered as the partition's draw in the top's power settings
-(54.057 mW, run part-route-13), and the top's VDDX current must equal the four
+(54.009 mW, the layout of run part-route-14), and the top's VDDX current must equal the four
 partitions' sum. For idle power the partition's idle figure is entered instead.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7
@@ -564,7 +567,8 @@ whose two rows of cuts added about 0.3% at the strip's densest spots on VDD and
 on VSS. Release 1.3 gives VDD a third strap between pads, taken from VDDX, and
 gives every M5 to M8 stack four rows of cuts. With the gated partitions the
 windowed drop then read VDD 1.38%, VDDX 1.54% and VSS 1.52% (run top-grid-12),
-against 1.86%, 1.52% and 1.61% on release 1.2's grid (run top-gate-1).
+against 1.86%, 1.52% and 1.61% on release 1.2's grid (run top-gate-1), and
+1.38%, 1.53% and 1.52% in release 1.3's release run (top-route-12).
 
 Test
 ----
