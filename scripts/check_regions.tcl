@@ -78,6 +78,103 @@ proc slvt_count {cells} {
   return $count
 }
 
+# Kinds of a full spare cluster, by the suffix of the instance's name
+set spare_kinds {
+  tielo TIELOx1_ASAP7_75t_R  tiehi TIEHIx1_ASAP7_75t_R
+  sdff0 SDFHx1_ASAP7_75t_R  sdff1 SDFHx1_ASAP7_75t_R
+  inv0 INVx1_ASAP7_75t_R  inv1 INVx1_ASAP7_75t_R  buf BUFx2_ASAP7_75t_R
+  nand0 NAND2x1_ASAP7_75t_R  nand1 NAND2x1_ASAP7_75t_R  nor0 NOR2x1_ASAP7_75t_R
+  nor1 NOR2x1_ASAP7_75t_R  and AND2x2_ASAP7_75t_R  aoi AOI21x1_ASAP7_75t_R
+  oai OAI22x1_ASAP7_75t_R  xor XOR2x2_ASAP7_75t_R
+}
+set spare_rows {}
+set spare_reach {}
+
+# Count a level's spare cells by kind, check that each cluster is whole and
+# unchanged, and find the placed cell farthest from a whole cluster
+proc check_spares {level cells} {
+  set clusters {}
+  set by_master {}
+  set spare_area 0.0
+  set cell_area 0.0
+  set logic {}
+  foreach inst $cells {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set cell_area [expr {$cell_area + $area}]
+    set name [$inst getName]
+    if {![regexp {^(spare_c[0-9]+)_([a-z0-9]+)$} $name -> cluster kind]} {
+      lappend logic [list $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    dict lappend clusters $cluster [list $kind $master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    dict incr by_master $master
+    set spare_area [expr {$spare_area + $area}]
+  }
+  if {[dict size $clusters] == 0} {
+    problem "$level holds no spare cell"
+    return
+  }
+
+  # Whole clusters, at the centre of their cells
+  set centres {}
+  dict for {cluster members} $clusters {
+    set missing {}
+    dict for {kind master} $::spare_kinds {
+      set found [lsearch -inline -index 0 $members $kind]
+      if {$found eq ""} {
+        lappend missing $kind
+      } elseif {[lindex $found 1] ne $master} {
+        problem "$level $cluster\_$kind is [lindex $found 1], not $master"
+      }
+    }
+    if {[llength $missing] > 0 || [llength $members] != [dict size $::spare_kinds]} {
+      problem "$level $cluster is not whole: [llength $members] cells, missing [join $missing {, }]"
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 2]}]
+      set sy [expr {$sy + [lindex $member 3]}]
+    }
+    lappend centres [list $cluster [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  }
+
+  # Farthest placed cell from its nearest whole cluster
+  set worst 0.0
+  set worst_cell ""
+  foreach cell $logic {
+    lassign $cell name x y
+    set nearest ""
+    foreach centre $centres {
+      set d [expr {hypot($x - [lindex $centre 1], $y - [lindex $centre 2])}]
+      if {$nearest eq "" || $d < $nearest} {
+        set nearest $d
+      }
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+      set worst_cell [list $name $x $y]
+    }
+  }
+  set count [expr {[llength $cells] - [llength $logic]}]
+  set share [expr {100.0 * $count / [llength $cells]}]
+  set area_share [expr {100.0 * $spare_area / $cell_area}]
+  progress [format "%s spares: %d cells in %d clusters, %d whole, %.2f%% of %d placed cells, %.2f%% of their area" \
+    $level $count [dict size $clusters] [llength $centres] $share [llength $cells] $area_share]
+  progress [format "%s spares: farthest placed cell %.1f um from a whole cluster (%s at %.2f, %.2f)" \
+    $level $worst {*}$worst_cell]
+  dict for {master number} $by_master {
+    lappend ::spare_rows [list $level $master $number]
+  }
+  dict set ::spare_reach $level [list $count [dict size $clusters] [llength $centres] $share $area_share $worst {*}$worst_cell]
+  if {$worst > $::env(SPARE_REACH_UM)} {
+    problem [format "%s has a placed cell %.1f um from the nearest whole spare cluster, over %s um" $level $worst $::env(SPARE_REACH_UM)]
+  }
+}
+
 # Add up the area of the cells whose centres lie in a box
 proc cell_area_in {cells box} {
   lassign $box x0 y0 x1 y1
@@ -121,6 +218,7 @@ if {[read_level $::env(PART_DB)]} {
   dict set part_figures cells [llength $cells]
   dict set part_figures slvt [slvt_count $cells]
   dict set part_figures utilization_pct [expr {100.0 * ($cell_area + $macro_area) / [area_of $core_box]}]
+  check_spares tce_part $cells
   ord::clear
 }
 
@@ -199,6 +297,7 @@ if {[read_level $::env(TOP_DB)]} {
     }
   }
   set cells [dict get $sorted cells]
+  check_spares tce_top $cells
   dict set top_figures cells [llength $cells]
   dict set top_figures slvt [slvt_count $cells]
   dict set top_figures partitions [llength $partitions]
@@ -268,6 +367,19 @@ dict for {level triple} $shares {
   puts $report [format "  %-9s %6d of %6d, %6.2f%%" $level {*}$triple]
 }
 puts $report ""
+puts $report "Spare cells: count, share of the level's placed cells and of their area, and the placed"
+puts $report "cell farthest from the centre of a whole cluster, at most $::env(SPARE_REACH_UM) um"
+dict for {level figures} $spare_reach {
+  lassign $figures count clusters whole share area_share worst name x y
+  puts $report [format "  %-9s %4d cells, %2d clusters (%2d whole), %5.2f%% of cells, %5.2f%% of area, farthest %5.1f um (%s at %.2f, %.2f)" \
+    $level $count $clusters $whole $share $area_share $worst $name $x $y]
+}
+puts $report ""
+puts $report [format "  %-9s %-24s %6s" level cell count]
+foreach row $spare_rows {
+  puts $report [format "  %-9s %-24s %6d" {*}$row]
+}
+puts $report ""
 puts $report "Result: [string toupper $status]"
 foreach text $problems {
   puts $report "  $text"
@@ -281,6 +393,8 @@ puts $json "  \"status\": \"$status\","
 puts $json "  \"utilization_pct\": \{[join [lmap row $rows {format {"%s %s": %.2f} [lindex $row 0] [lindex $row 1] [lindex $row 5]}] {, }]\},"
 puts $json "  \"width_um\": \{[join [lmap {region width} $widths {format {"%s": %.3f} $region $width}] {, }]\},"
 puts $json "  \"slvt_pct\": \{[join [lmap {level triple} $shares {format {"%s": %.2f} $level [lindex $triple 2]}] {, }]\},"
+puts $json "  \"spare_cells\": \{[join [lmap {level figures} $spare_reach {format {"%s": %d} $level [lindex $figures 0]}] {, }]\},"
+puts $json "  \"spare_farthest_um\": \{[join [lmap {level figures} $spare_reach {format {"%s": %.2f} $level [lindex $figures 5]}] {, }]\},"
 puts $json "  \"problems\": \[[join [lmap text $problems {format {"%s"} [string map {\" '} $text]}] {, }]\]"
 puts $json "\}"
 close $json
