@@ -91,7 +91,9 @@ def read(path):
 
 
 def flops(cells):
-    return [(name, "QN" if "QN" in pins else "Q") for cell, name, pins in cells if re.match(r"(SDF|DFF)", cell)]
+    # A flop whose output is open, such as a spare, lists no output pin
+    return [(name, "QN" if "QN" in pins or re.match(r"(SDFH|DFF[HL]QN)", cell) else "Q")
+            for cell, name, pins in cells if re.match(r"(SDF|DFF)", cell)]
 
 
 def plain(name):

@@ -229,6 +229,18 @@ $(foreach file,$(HANDOFF_FLAT_IR_IMAGES) $(HANDOFF_FLAT_IR_VALUES), \
   $(eval $(call handoff_copy,ir/flat/$(file),$(HANDOFF_FLAT_IR_DIR)/$(file),$(HANDOFF_WORK)/flat_ir.hash)) \
   $(eval $(call handoff_entry,ir/flat/$(file),tce_top,$(HANDOFF_FLAT_IR_DIR)/$(file),-,-)))
 
+# Spare cells of both levels: instance, cell, place, orientation and supply.
+# The partition's rows stand for each of its four instances in the die.
+$(HANDOFF_DIR)/reports/spares.tsv: $(HANDOFF_WORK)/tce_top.hash $(HANDOFF_WORK)/tce_part.hash scripts/spare_report.tcl
+	@test -x "$(LAYPNR)" || { echo "handoff: FAIL: laypnr not found"; exit 1; }
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	@PART_DB=$(HANDOFF_PART_DB) TOP_DB=$(HANDOFF_TOP_DB) OUT_FILE=$@ \
+	  $(LAYPNR) -no_init -no_splash -exit scripts/spare_report.tcl > $(HANDOFF_WORK)/logs/spare_report.log 2>&1; \
+	  result=$$?; grep -E '^spare_report:' $(HANDOFF_WORK)/logs/spare_report.log | sed 's/^/  /'; \
+	  if [ $$result -ne 0 ] || grep -q 'spare_report: FAIL' $(HANDOFF_WORK)/logs/spare_report.log; then \
+	    rm -f $@; echo "handoff: FAIL: spare report"; exit 1; fi
+$(eval $(call handoff_entry,reports/spares.tsv,tce_top+tce_part,$(HANDOFF_TOP_DB) $(HANDOFF_PART_DB),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_RUN)))
+
 # Record each file's size, hash and source, and the commit of this checkout
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(HANDOFF_CHECK) write --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_ENTRIES)

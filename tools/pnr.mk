@@ -44,7 +44,9 @@ $(BUILD)/$(1)/$(2).hash: $(call results,$(1))/$(3).odb $(BUILD)/$(1)/synth.sdc f
 
 $(call results,$(1))/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@echo "layout: $(1) $(2)"
+	@rm -f $$@
 	$$(call orfs,$(1)) $(if $(5),$(5),do-$(2))
+	@test -s $$@ || { echo "layout: $(1) $(2) wrote no database"; exit 1; }
 	ODB_FILE=$$@ DEF_FILE=$(BUILD)/$(1)/$(2).def $(LAYPNR) -no_init -no_splash -exit \
 	  flow/scripts/export_def.tcl > $(BUILD)/$(1)/$(2).def.log 2>&1
 
@@ -129,13 +131,22 @@ endef
 
 $(foreach level,tce_part tce_top,$(eval $(call flow_checks,$(level))))
 
+# Spare cells in both levels, a stage of their own after global placement.
+# Design repair then runs the stock step on the spare stage's database, and
+# the stage's database is checked to exist, since the stock flow's run target
+# ends with the status of its log's tee.
+SPARE_STAGE = run RUN_SCRIPT=$(abspath flow/scripts/spares.tcl) RUN_LOG_NAME_STEM=3_3_place_spares
+RESIZE_STAGE = run RUN_SCRIPT=$(abspath flow/scripts/resize_spares.tcl) RUN_LOG_NAME_STEM=3_4_place_resized
+$(foreach level,tce_part tce_top, \
+  $(eval $(call flow_stage,$(level),3_3_place_spares,3_3_place_gp,flow/scripts/spares.tcl,$(SPARE_STAGE))))
+
 # Partition from global placement to GDS. Each stage of the stock flow that
 # copies its database to the name that the next one reads runs that copy too.
 PART_TREE = flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
 PART_ROUTE = flow/scripts/pin_access.tcl
 PART_FINAL = flow/scripts/report_final.tcl
 
-$(eval $(call flow_stage,tce_part,3_4_place_resized,3_3_place_gp,))
+$(eval $(call flow_stage,tce_part,3_4_place_resized,3_3_place_spares,flow/scripts/resize_spares.tcl,$(RESIZE_STAGE)))
 $(eval $(call flow_stage,tce_part,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call flow_stage,tce_part,4_1_cts,3_5_place_dp,$(PART_TREE),do-4_1_cts do-4_cts))
 $(eval $(call flow_stage,tce_part,5_1_grt,4_1_cts,$(PART_ROUTE)))
@@ -176,7 +187,7 @@ $(PART_ROUTED_DIR)/tce_part_%.lib: $(PART_ROUTED_INPUTS)
 TOP_TREE = flow/scripts/clock_tree_top.tcl flow/scripts/post_cts_top.tcl
 TOP_FINAL = flow/scripts/report_final.tcl
 
-$(eval $(call flow_stage,tce_top,3_4_place_resized,3_3_place_gp,$(RESIZE_HOOKS_tce_top)))
+$(eval $(call flow_stage,tce_top,3_4_place_resized,3_3_place_spares,flow/scripts/resize_spares.tcl $(RESIZE_HOOKS_tce_top),$(RESIZE_STAGE)))
 $(eval $(call flow_stage,tce_top,3_5_place_dp,3_4_place_resized,,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call flow_stage,tce_top,4_1_cts,3_5_place_dp,$(TOP_TREE),do-4_1_cts do-4_cts))
 $(eval $(call flow_stage,tce_top,5_1_grt,4_1_cts,))

@@ -51,6 +51,8 @@ CLOCK_SLEW_CORNERS ?= TT
 CHANNEL_LIMIT_UM ?= 10
 COLUMN_LIMIT_UM ?= 10
 SLVT_LIMIT_PCT ?= 25
+# Largest distance from a placed cell to a whole spare cluster (plan, Spare cells)
+SPARE_REACH_UM ?= 25
 
 # Inputs of a flat session, by corner
 REPORT_SESSION_ENV = TOP_NETLIST=$(REPORT_TOP_NETLIST) PART_NETLIST=$(REPORT_PART_NETLIST) SDC_FILE=$(REPORT_SDC) \
@@ -102,6 +104,7 @@ check-regions:
 	@rm -rf $(REPORTS_DIR)/regions && mkdir -p $(REPORTS_DIR)/regions
 	@TOP_DB=$(REPORT_TOP_DB) PART_DB=$(REPORT_PART_DB) LEF_FILES="$(REPORT_LEFS)" \
 	  CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) COLUMN_LIMIT_UM=$(COLUMN_LIMIT_UM) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  SPARE_REACH_UM=$(SPARE_REACH_UM) \
 	  OUT_DIR=$(REPORTS_DIR)/regions $(REPORTS_LAYPNR) scripts/check_regions.tcl 2>&1 \
 	  | tee $(REPORTS_DIR)/regions/check_regions.log | grep --line-buffered -E '^(check_regions:|Error|\[ERROR)'; \
 	  exit $${PIPESTATUS[0]}
