@@ -227,3 +227,82 @@ G6    minor     The idle window is bounded only by the power-up and the first   
                 open every register file gate for 1,282 cycles.                 no test. The idle power confirms it: the partition's register   10.4 mW, 9.6 mW of it the
                                                                                 files draw 10.4 mW there, 9.6 mW of it the added count.         added count)
 ====  ========  ==============================================================  ==============================================================  ================================
+
+Review of the spare cells
+-------------------------
+
+The plan's section Spare cells was reviewed by reading it against the
+requirements and the rest of the plan. The flow scripts, the RTL and the run
+reports were not read, and nothing was laid out for the review. Cell figures
+come from the kit's RVT Liberty files at SS (0.63 V, 100 C), TT and FF, with an
+input slew of 40 ps where a delay is given, and from its LEF. The state of an
+unclocked SDFHx1 was read from the kit's Verilog model, and its treatment in
+timing from OpenSTA's setup check on a netlist of one tied spare. The fixes
+and the runs that cover each row were added afterwards. The rows are numbered
+SC, since the second review's rows are S1 to S6.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+SC1   major     Each cluster holds one flop in 14 cells (7%), where flops are   Each cluster now holds two SDFHx1, so a partition has 24 spare  partition and top ``regions``
+                39% of the partition's cells (3,423 of 8,673) and 35% of the    flops and the top 66 (plan, Spare cells). Four were not taken:  figures of the release run
+                top's. A partition has 12 spare flops in all. A fix that adds   a fix mostly changes the logic in front of registers, and a
+                a byte-wide register in the middle of a partition takes 8 of    register wider than a few bits is better made in the base
+                them, from three grid rows and both stack gaps up to about 35   layers, as the plan now says.
+                um away, and leaves 4 for every later fix. At the top, one
+                more bit in the committed count of each of the 16 barriers
+                needs 16 of the band's 18 flops.
+SC2   major     A used flop takes its clock from the nearest leaf net, gated    Taken. The spare stage connects every spare flop's clock to     ``clocks`` and ``slack`` of both
+                or not. In a partition about 2,446 of the 3,423 flops (64 side  ``core_clk`` before the tree is built, so each is a sink of     levels, flat clock report
+                entries of 24 and the 910 of the four pipeline banks) are       the ungated tree, balanced with the rest, and an ECO moves no
+                behind clock gates, so the nearest leaf is most often gated. A  clock pin. An ``hclk`` fix moves a spare flop's clock pin to
+                sticky error bit added in ``tce_stage`` and hung on a side      the ``hclk`` tree, as the plan says.
+                entry's leaf is clocked only when that entry is written, and
+                never sees its reset, since the side entries' gates are not
+                held open in reset. Its stub of up to 25 um and its pin put
+                about 5.5 fF on a net sized without them, about one ICGx8DC
+                clock pin (5.94 fF at TT), the load that took a leaf's edge to
+                62.46 ps at TT in part-route-13.
+SC3   major     The top's 33 spare flops are always-on flops with their clock   Taken, as in SC2: each spare flop loads its tied 0 at the       ``make gl-power`` on the release
+                tied low. In the kit's model of SDFHx1 (a UDP without an        first edge. The power simulation's list of always-on flops      layouts
+                initial value) a flop that never sees a rising clock edge       also had to learn that a flop with an open output lists no
+                stays unknown, so the four-state simulation of the final        output pin.
+                netlist through power-off and power-on shows 33 unknown
+                always-on flops from start to end, which the requirements'
+                done criterion forbids. OpenSTA's setup check also lists each
+                spare's CLK as an unclocked register pin, 12 in a partition
+                and 33 at the top.
+SC4   minor     The plan puts a 25 um patch net at 5 fF and a few picoseconds   The plan now gives the cost from the Liberty and says that      open
+                at SS. By the kit's SS Liberty, 5 fF more adds 32 to 34 ps at   spares suit paths with a period of slack, not the one-cycle
+                the output of an INVx1, NAND2x1, NOR2x1 or OAI22x1, 15 ps at    release and barrier paths. Spare gates stay x1 in RVT, and no
+                an AND2x2 or BUFx2 and 39 ps at the QN of SDFHx1. A spare       faster cluster was added near the release logic: open.
+                NAND2x1 put in series 25 um from the logic adds about 95 ps
+                (62 ps of its own into 6 fF and 33 ps on an x1 driver), four
+                times the flat timing's setup margin of 23.5 ps at SS. In RVT
+                it takes 62 ps where SLVT takes 43 ps, and the one-cycle paths
+                of release and barrier counting have no faster spare.
+SC5   minor     The plan puts always-on spares beside the clamps but gives no   Taken as a rule in the plan: a net from VDDX enters an always-  rule only, no ECO has used it
+                rule for a net from VDDX. A fix that inverts a partition's      on spare only through a clamp, and a polarity change replaces
+                commit report to ``tce_bar`` with a band INVx1 after its AND    the clamp with a NAND2 or NOR2 of the signal and the clamp
+                clamp makes the clamped value 1, so with VDDX off the barrier   enable, with the power intent updated.
+                unit counts a commit in every cycle, and the four-state
+                simulation, which sees no unknown, passes. Put ahead of the
+                clamp, the INVx1 is an always-on cell whose input floats while
+                VDDX is off.
+SC6   minor     A used flop becomes the last flop of the chain nearest to it,   Taken as a rule in the plan: a used flop joins a chain of its   rule only, no ECO has used it
+                which can break two rules of Test. A fix in ``tce_ahb`` at the  own clock between the two linked flops nearest to it, never
+                band's west end, where ``core_clk`` chains also run, can put    behind a synchronizer's first stage.
+                an ``hclk`` flop on a ``core_clk`` chain. A fix that adds a
+                synchronizer from two spares ends a chain on the
+                synchronizer's first stage if that flop is the one stitched
+                last.
+SC7   minor     The region check measures distance to a whole cluster, but the  Taken in part. The plan says that the distance is a figure of   open for the check
+                plan does not say what a used spare counts as. After an ECO     the base layout, that an ECO lists the spares that it used and
+                uses a cell of a strip cluster, the strip cells beside it are   detaches only the pins that it uses. The check does not yet
+                about 39 um (six clusters along 232 um) from the next whole     measure distance kind by kind to unused spares.
+                cluster, and the channels' clusters stand at least 28 um above
+                the strip, so the ECO fails the 25 um limit that it keeps. If
+                used cells count as present, the check reports clusters whose
+                useful cells are gone. Nor does the plan say how an ECO frees
+                a used spare's inputs from its dont-touch tie net.
+====  ========  ==============================================================  ==============================================================  ================================

@@ -588,6 +588,102 @@ zeros, ones and a random pattern through every chain of the final netlists,
 with random bits in the sequencer's chain. On the routed layouts of this pass
 all 6 chains of the partition and all 32 of the top pass.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a change of
+function after tape-out can be made in metal alone. The spares stand in
+clusters, and every cluster holds the same mix. Its kinds are taken from the
+cells that the design's own logic uses most in the final netlists of release
+1.3, so that a patch maps onto the same functions that synthesis chose:
+
+=====================  =====  ======================================================
+cell                   count  use in a patch
+=====================  =====  ======================================================
+``SDFHx1``             2      a new register, the scan flop that the design uses
+``INVx1``              2      inversions, and a delay on a short hold path
+``BUFx2``              1      a repeater on a long patch wire
+``NAND2x1``            2      decodes and enables
+``NOR2x1``             2      decodes and enables
+``AND2x2``             1      the design's most used two-input gate
+``AOI21x1``            1      a set or hold term with an enable
+``OAI22x1``            1      a two-way select (the design has no mux cell)
+``XOR2x2``             1      a compare or a toggle
+``TIELOx1``            1      ties the inputs of the cluster
+``TIEHIx1``            1      ties the inputs of the cluster
+=====================  =====  ======================================================
+
+Every spare is RVT, the flavour of every flop and of most of the logic. A
+spare cannot later be swapped to LVT without changing the base layers, so a
+patch on a path with little slack must be placed with that in mind.
+
+The partition holds 12 clusters (180 cells, 1.5% of its placed cells) and the
+top 33 (495 cells, 1.7%). Each partition instance carries its own 12, so the
+die holds 1,215 spares, 162 of them flops. Flops are over a third of the
+design's cells, but a fix mostly changes the logic in front of registers, so a
+cluster holds two flops to ten gates. A register wider than a few bits needs
+the flops of several clusters, and its fix is better made as a change of the
+base layers. The sites follow the floorplan:
+
+- in a partition, a grid of two columns by five rows over the logic between
+  the west and east macro stacks, and one cluster in each stack's gap between
+  the staging and reorder-buffer macros;
+- in the top's band, two rows of nine, clear of the two lowest rows that hold
+  the partitions' clamps;
+- in the south strip, six clusters inside the strip's fence, beside the
+  isolation clamps and port buffers;
+- in each channel between partitions, three clusters at a quarter, a half and
+  three quarters of its height.
+
+The pitch keeps every placed cell within about 25 um of the centre of a whole
+cluster. A patch net of 25 um on M2 to M4 adds about 5 fF, which costs 32 to 34
+ps at SS at the output of an x1 inverter, NAND2, NOR2 or OAI22 and about 15 ps
+at an AND2x2 or BUFx2, so a spare NAND2x1 put in series 25 um away adds about
+95 ps. A patch therefore suits logic with a clock period of slack, such as
+the register block's control, and not the one-cycle paths of the release and
+barrier logic. The region check (``make check-regions``) reports the largest
+such distance for each level on the base layout, and fails above 25 um.
+
+The partition's spares are on its VDD pin, which is VDDX at the top, so they
+serve a fix inside the switched domain. The top's spares in the band, the strip
+and the channels are on VDD, so an always-on fix, such as one beside the
+isolation clamps in the strip, has always-on cells near it. A net from VDDX may
+enter an always-on spare only through a clamp. A fix that changes the polarity
+of a clamped signal replaces its clamp with a spare NAND2 or NOR2 of the
+signal and the clamp enable, so that the clamped value stays defined, and the
+power intent's isolation rules follow the change.
+
+Each cluster has one ``TIELOx1`` and one ``TIEHIx1``. The low tie drives the
+inputs of the inverters, the buffer, the NOR2, XOR2 and AOI21 gates and the
+data, scan-in and scan-enable pins of the flops. The high tie drives the inputs
+of the NAND2, AND2 and OAI22 gates. Outputs are left open. The gates, the ties
+and the tie nets are dont-touch, so that design repair and the timing ECO
+neither resize nor remove them. The flops are left free, because a dont-touch
+flop stops the clock tree builder. The region check fails if a cluster has
+lost a cell or holds another size. An ECO detaches from a tie net only the pins
+that it uses, and the rest of the cluster stays tied and dont-touch. The
+region check's distance is a figure of the base layout, and an ECO lists the
+spares that it used.
+
+The spare flops are clocked by ``core_clk`` from the start, as sinks of the
+ungated tree that the tree builder balances. Each loads its tied 0 at the first
+edge, so that no always-on flop stays unknown in the four-state simulation
+through power-off and power-on, and an ECO that uses a flop moves no clock pin.
+Their clock pins cost about 0.9 uW a flop at TT. A fix in the ``hclk`` domain
+moves a spare flop's clock pin to a leaf of the ``hclk`` tree.
+
+Spare flops are not in the scan chains. A flop that an ECO uses is either
+stitched into a chain of its own clock by metal, between the two linked flops
+of that chain nearest to it and never behind a synchronizer's first stage, or
+listed as unscanned with the reason.
+
+The flow inserts the spares in a stage of its own after global placement
+(``3_3_place_spares``), before design repair and the clock tree. The stage
+lays each cluster out row by row around its site, and detailed placement then
+legalizes it with the rest of the cells, within the rows, taps and halos of the
+floorplan. The strip's clusters join the strip's fence. The stage reads only the
+floorplan's macros and partitions, so it is the same at every run.
+
 RTL freeze
 ----------
 
