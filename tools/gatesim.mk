@@ -116,6 +116,9 @@ loads = []
 for cell, name, pins in part_cells:
     if "_ASAP7_75t_" in cell and any(net in input_bits for pin, net in pins.items() if pin not in OUTPUT_PINS):
         loads.extend((name, pin) for pin in OUTPUT_PINS if pin in pins)
+    # Tie cells lose their value with VDDX as well, the spare flops' ties too
+    elif cell.startswith(("TIEHI", "TIELO")):
+        loads.append((name, "H" if cell.startswith("TIEHI") else "L"))
 macros = [(name, int(re.match(r"fakeregfile_(\d+)x", cell).group(1))) for cell, name, pins in part_cells
           if cell.startswith("fakeregfile_")]
 if not (outputs and parts and always_on and part_flops and part_outputs and loads):
