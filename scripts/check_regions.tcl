@@ -91,8 +91,9 @@ set spare_rows {}
 set spare_reach {}
 
 # Count a level's spare cells by kind, check that each cluster is whole and
-# unchanged, and find the placed cell farthest from a whole cluster
-proc check_spares {level cells} {
+# unchanged, and find the placed cell farthest from a whole cluster. A
+# cluster in one of the boxes given holds no flops.
+proc check_spares {level cells {flopless {}}} {
   set clusters {}
   set by_master {}
   set spare_area 0.0
@@ -121,7 +122,22 @@ proc check_spares {level cells} {
   set centres {}
   dict for {cluster members} $clusters {
     set missing {}
-    dict for {kind master} $::spare_kinds {
+    set kinds $::spare_kinds
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 2]}]
+      set sy [expr {$sy + [lindex $member 3]}]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    foreach box $flopless {
+      lassign $box x0 y0 x1 y1
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        set kinds [dict remove $kinds sdff0 sdff1]
+      }
+    }
+    dict for {kind master} $kinds {
       set found [lsearch -inline -index 0 $members $kind]
       if {$found eq ""} {
         lappend missing $kind
@@ -129,17 +145,11 @@ proc check_spares {level cells} {
         problem "$level $cluster\_$kind is [lindex $found 1], not $master"
       }
     }
-    if {[llength $missing] > 0 || [llength $members] != [dict size $::spare_kinds]} {
+    if {[llength $missing] > 0 || [llength $members] != [dict size $kinds]} {
       problem "$level $cluster is not whole: [llength $members] cells, missing [join $missing {, }]"
       continue
     }
-    set sx 0.0
-    set sy 0.0
-    foreach member $members {
-      set sx [expr {$sx + [lindex $member 2]}]
-      set sy [expr {$sy + [lindex $member 3]}]
-    }
-    lappend centres [list $cluster [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    lappend centres [list $cluster $cx $cy]
   }
 
   # Farthest placed cell from its nearest whole cluster
@@ -235,6 +245,7 @@ if {[read_level $::env(TOP_DB)]} {
 
   # Find the partitions, west to east
   set partitions {}
+  set channels {}
   foreach inst [dict get $sorted blocks] {
     if {[[$inst getMaster] getName] eq "tce_part"} {
       lappend partitions [list [$inst getName] {*}[box_of $inst]]
@@ -259,6 +270,7 @@ if {[read_level $::env(TOP_DB)]} {
       set west [lindex $partitions [expr {$index - 1}]]
       set east [lindex $partitions $index]
       set channel [list [lindex $west 3] $row_y0 [lindex $east 1] $row_y1]
+      lappend channels $channel
       add_row tce_top "channel $index" $channel [cell_area_in $placed $channel]
       dict set widths "channel $index" [expr {[lindex $east 1] - [lindex $west 3]}]
     }
@@ -297,7 +309,7 @@ if {[read_level $::env(TOP_DB)]} {
     }
   }
   set cells [dict get $sorted cells]
-  check_spares tce_top $cells
+  check_spares tce_top $cells $channels
   dict set top_figures cells [llength $cells]
   dict set top_figures slvt [slvt_count $cells]
   dict set top_figures partitions [llength $partitions]

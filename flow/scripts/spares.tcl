@@ -21,7 +21,10 @@
 # - tce_top: 2 rows by 9 columns in the north band, clear of the two lowest
 #   rows that hold the partitions' clamps; 6 in the south strip, in the strip's
 #   fence with the clamps and port buffers; 3 in each channel between
-#   partitions, at a quarter, a half and three quarters of its height.
+#   partitions, at a quarter, a half and three quarters of its height. The
+#   channel clusters hold no flops: a clocked flop there takes a clock leaf
+#   buffer into the middle of a channel, far from the VDD bumps, and one
+#   such buffer dropped VDD by 2.3%.
 # Each cluster is laid out row by row around its site, west to east, and the
 # detailed placement of the next stage legalizes it with the rest. Names are
 # spare_cNN_KIND (cluster NN, numbered in site order), its tie nets
@@ -80,7 +83,7 @@ foreach inst [$block getInsts] {
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
 # Sites of the clusters, in um, with the group that a cluster joins ("" for
-# none)
+# none) and whether it holds flops
 set sites {}
 if {$level eq "tce_part"} {
   set mid [expr {($core_x0 + $core_x1) / 2}]
@@ -105,7 +108,7 @@ if {$level eq "tce_part"} {
   for {set row 0} {$row < 5} {incr row} {
     set y [expr {$core_y0 + ($row + 0.5) * ($core_y1 - $core_y0) / 5}]
     for {set column 0} {$column < 2} {incr column} {
-      lappend sites [list [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / 2}] $y ""]
+      lappend sites [list [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / 2}] $y "" 1]
     }
   }
   foreach stack [list $west $east] {
@@ -114,7 +117,7 @@ if {$level eq "tce_part"} {
     foreach box [concat $stack [list [list [lindex $stack 0 0] $core_y1 [lindex $stack 0 2] $core_y1]]] {
       if {[lindex $box 1] - $bottom > 10.0} {
         lappend sites [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] \
-          [expr {($bottom + [lindex $box 1]) / 2}] ""]
+          [expr {($bottom + [lindex $box 1]) / 2}] "" 1]
       }
       set bottom [lindex $box 3]
     }
@@ -137,7 +140,7 @@ if {$level eq "tce_part"} {
   foreach fraction {0.25 0.75} {
     set y [expr {$band_y0 + $fraction * ($core_y1 - $band_y0)}]
     for {set column 0} {$column < 9} {incr column} {
-      lappend sites [list [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 9}] $y ""]
+      lappend sites [list [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 9}] $y "" 1]
     }
   }
   # South strip, in the fence of the clamps
@@ -147,13 +150,13 @@ if {$level eq "tce_part"} {
   }
   set y [expr {($core_y0 + $row_y0) / 2}]
   for {set column 0} {$column < 6} {incr column} {
-    lappend sites [list [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 6}] $y strip_clamps]
+    lappend sites [list [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 6}] $y strip_clamps 1]
   }
   # Channels between the partitions
   for {set index 1} {$index < 4} {incr index} {
     set x [expr {([lindex $parts [expr {$index - 1}] 2] + [lindex $parts $index 0]) / 2}]
     foreach fraction {0.25 0.5 0.75} {
-      lappend sites [list $x [expr {$row_y0 + $fraction * ($row_y1 - $row_y0)}] ""]
+      lappend sites [list $x [expr {$row_y0 + $fraction * ($row_y1 - $row_y0)}] "" 0]
     }
   }
 }
@@ -214,13 +217,16 @@ proc lay_out {insts x y} {
 set counts {}
 set number 0
 foreach site $sites {
-  lassign $site x y group_name
+  lassign $site x y group_name flops
   set prefix [format spare_c%02d $number]
   set clock [[$block findBTerm core_clk] getNet]
   set lo [odb::dbNet_create $block ${prefix}_lo]
   set hi [odb::dbNet_create $block ${prefix}_hi]
   set insts {}
   foreach {kind master_name tie} [concat [list tielo $tie_lo - tiehi $tie_hi -] $mix] {
+    if {!$flops && [string match sdff* $kind]} {
+      continue
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$kind]
     lappend insts $inst
     dict incr counts $master_name
