@@ -618,8 +618,8 @@ spare cannot later be swapped to LVT without changing the base layers, so a
 patch on a path with little slack must be placed with that in mind.
 
 The partition holds 12 clusters (180 cells, 1.5% of its placed cells) and the
-top 33 (477 cells, 1.6%). Each partition instance carries its own 12, so the
-die holds 1,197 spares, 144 of them flops. Flops are over a third of the
+top 33 (465 cells, 1.6%). Each partition instance carries its own 12, so the
+die holds 1,185 spares, 132 of them flops. Flops are over a third of the
 design's cells, but a fix mostly changes the logic in front of registers, so a
 cluster holds two flops to ten gates. A register wider than a few bits needs
 the flops of several clusters, and its fix is better made as a change of the
@@ -631,15 +631,19 @@ base layers. The sites follow the floorplan:
 - in the top's band, two rows of nine, clear of the two lowest rows that hold
   the partitions' clamps;
 - in the south strip, six clusters inside the strip's fence, beside the
-  isolation clamps and port buffers;
+  isolation clamps and port buffers, with the gates of the mix and no flop;
 - in each channel between partitions, three clusters at a quarter, a half and
   three quarters of its height, with the gates of the mix and no flop.
 
-A clocked flop in a channel takes a clock leaf buffer into the middle of the
-channel, where VDD comes only along the channel's rails from the band and the
-strip. In the first build of release 1.4 one such buffer dropped VDD by 2.29%,
-against the limit of 1.6% (sign-off of that build), so the channels hold no
-spare flops.
+The strip and the channels hold no spare flops. A clocked flop in a channel
+takes a clock leaf buffer into the middle of the channel, where VDD comes only
+along the channel's rails from the band and the strip, and flops in the strip
+pull a branch of the tree down a channel. In the first build of release 1.4,
+with flops in both, a leaf buffer in the middle of channel 1 dropped VDD by
+2.29%, and in the second, with flops in the strip alone, a branch buffer there
+dropped it by 1.70%, against the limit of 1.6% (sign-off of those builds).
+The design has no register in the strip and two in the channels (release
+1.3), so the tree reaches there for hardly any of its own sinks.
 
 The pitch keeps every placed cell within about 25 um of the centre of a whole
 cluster. A patch net of 25 um on M2 to M4 adds about 5 fF, which costs 32 to 34

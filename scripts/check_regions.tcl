@@ -92,7 +92,8 @@ set spare_reach {}
 
 # Count a level's spare cells by kind, check that each cluster is whole and
 # unchanged, and find the placed cell farthest from a whole cluster. A
-# cluster in one of the boxes given holds no flops.
+# cluster in one of the boxes given (the top's channels and strip) holds no
+# flops.
 proc check_spares {level cells {flopless {}}} {
   set clusters {}
   set by_master {}
@@ -281,6 +282,7 @@ if {[read_level $::env(TOP_DB)]} {
     }
     set strip [list $core_x0 $core_y0 $core_x1 $row_y0]
     add_row tce_top "south strip" $strip [cell_area_in $placed $strip]
+    lappend channels $strip
 
     # Count the top's cells over the partitions, and show each partition's own
     # utilization there

@@ -22,9 +22,9 @@
 #   rows that hold the partitions' clamps; 6 in the south strip, in the strip's
 #   fence with the clamps and port buffers; 3 in each channel between
 #   partitions, at a quarter, a half and three quarters of its height. The
-#   channel clusters hold no flops: a clocked flop there takes a clock leaf
-#   buffer into the middle of a channel, far from the VDD bumps, and one
-#   such buffer dropped VDD by 2.3%.
+#   strip's and the channels' clusters hold no flops: a clocked flop there
+#   pulls the clock tree down a channel, far from the VDD bumps, and such a
+#   buffer dropped VDD by 1.7 to 2.3%.
 # Each cluster is laid out row by row around its site, west to east, and the
 # detailed placement of the next stage legalizes it with the rest. Names are
 # spare_cNN_KIND (cluster NN, numbered in site order), its tie nets
@@ -150,7 +150,7 @@ if {$level eq "tce_part"} {
   }
   set y [expr {($core_y0 + $row_y0) / 2}]
   for {set column 0} {$column < 6} {incr column} {
-    lappend sites [list [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 6}] $y strip_clamps 1]
+    lappend sites [list [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 6}] $y strip_clamps 0]
   }
   # Channels between the partitions
   for {set index 1} {$index < 4} {incr index} {
