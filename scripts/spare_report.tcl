@@ -11,7 +11,7 @@ proc collect {level file supply_map} {
   }
   read_db $file
   set block [ord::get_db_block]
-  set dbu [double [$block getDbUnitsPerMicron]]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set found 0
   foreach inst [$block getInsts] {
     if {![string match spare_c* [$inst getName]]} {
