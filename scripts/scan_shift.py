@@ -17,7 +17,15 @@ PASS_THROUGH = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^INV\w*_ASAP7")
 GATE = re.compile(r"^(AND|OR)2\w*_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7")
+SPARE_FLOP = re.compile(r"^spare_c\d+_sdff\d+$")
 
+
+
+# A spare flop is unused while its data, scan-in and scan-enable pins sit on
+# its cluster's tie net
+def spare_tied(name, pins):
+    tie = name.rsplit("_", 1)[0] + "_lo"
+    return all(str(pins.get(pin, "")).strip("\\ ") == tie for pin in ("D", "SI", "SE"))
 
 def say(message):
     print(f"scan_shift: {message}", flush=True)
@@ -272,11 +280,15 @@ def main():
                 + (f", {problem}" if problem else ""))
             block_chains[bit] = (length, parity, end)
     chains = trace_chains(top, everything, block_chains)
-    flops = sum(1 for cell, _ in top.instances.values() if SCAN_FLOP.match(cell))
+    # Spare flops stay off the chains (plan, Spare cells) while their inputs
+    # are all tied; one that an ECO uses counts as a design flop
+    spares = sum(1 for name, (cell, pins) in top.instances.items()
+                 if SCAN_FLOP.match(cell) and SPARE_FLOP.match(name) and spare_tied(name, pins))
+    flops = sum(1 for cell, _ in top.instances.values() if SCAN_FLOP.match(cell)) - spares
     on_chains = sum(chain[3] for chain in chains.values())
     for bit, (length, parity, _, own, problem) in chains.items():
         say(f"netlist chain {bit}: {length} flops, parity {parity}" + (f", {problem}" if problem else ""))
-    say(f"netlist: {on_chains} of {flops} scan flops of {top.name} on a chain")
+    say(f"netlist: {on_chains} of {flops} scan flops of {top.name} on a chain, and {spares} unused spare flops off them")
     failed = []
     if on_chains != flops:
         failed.append(f"{flops - on_chains} scan flops off every chain")
