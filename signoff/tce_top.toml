@@ -125,8 +125,8 @@ sources.VSS = [
 ]
 
 # Peak power of one partition, from the partition's own power analysis on
-# the same window (the layout of run part-route-14, power_mw 54.009)
-macro_mw.tce_part = 54.009
+# the same window (the layout of run part-route-15, power_mw 53.967)
+macro_mw.tce_part = 53.967
 
 # Peak power on the workload run's full-rate window, from the L2 request of
 # the first sector of tile 3 to that of tile 21, over which the bench
