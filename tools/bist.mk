@@ -13,7 +13,8 @@ GL_BIST_WALL_SECONDS ?= 1800
 GL_BIST_FAULTS ?= $(shell seq 0 23)
 GL_BIST_MODELS := rtl/models/fakeregfile_fault_pkg.sv \
   $(filter-out rtl/models/fakeregfile_fault_pkg.sv,$(sort $(wildcard rtl/models/*.sv)))
-GL_BIST_BENCH := tb/tce_gl_bist_tb.sv $(wildcard tb/tce_gl_bist_*.svh)
+GL_BIST_TB_DIR ?= tb
+GL_BIST_BENCH = $(GL_BIST_TB_DIR)/tce_gl_bist_tb.sv
 GL_BIST_CLOCKS := $(shell python3 -c 'import json; c = {k["port"]: k["period_ns"] for k in json.load(open("design.json"))["clocks"]}; print("+core_ns=%s +hclk_ns=%s" % (c["core_clk"], c["hclk"]))')
 GL_BIST_SIM = poppy sim --top tce_gl_bist_tb --timescale-override 1ns/1ps -nospecify --threads $(GL_BIST_THREADS) \
   --build-threads $(GL_BIST_THREADS) --seed $(GL_BIST_SEED) -I$(GL_BIST_DIR) -f $(GL_BIST_DIR)/files.f \
@@ -113,7 +114,7 @@ $(GL_BIST_DIR)/tce_gl_bist_paths.svh: $(GL_BIST_DIR)/part.v $(GL_BIST_DIR)/top.v
 $(GL_BIST_DIR)/files.f: $(GL_BIST_DIR)/cells.v $(GL_BIST_MODELS) $(GL_BIST_DIR)/part.v $(GL_BIST_DIR)/top.v \
                         $(GL_BIST_DIR)/tce_gl_bist_paths.svh $(GL_BIST_BENCH)
 	printf '%s\n' $(GL_BIST_DIR)/cells.v $(GL_BIST_MODELS) $(GL_BIST_DIR)/part.v $(GL_BIST_DIR)/top.v \
-	  tb/tce_gl_bist_tb.sv > $@
+	  $(GL_BIST_TB_DIR)/tce_gl_bist_tb.sv > $@
 
 # Run cases in turn, each passing only on exit 0 with GL BIST PASS as its last
 # line, and fail at the end if any case failed

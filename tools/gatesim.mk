@@ -17,7 +17,8 @@ GATESIM_CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
 GATESIM_CELLS = $(foreach group,$(GATESIM_CELL_GROUPS),$(wildcard $(GATESIM_CELL_DIR)/asap7sc7p5t_$(group)_RVT_*.v))
 GATESIM_FAULT_PKG := rtl/models/fakeregfile_fault_pkg.sv
 GATESIM_MODELS := $(filter-out $(GATESIM_FAULT_PKG),$(sort $(wildcard rtl/models/*.sv)))
-GATESIM_BENCH := $(GATESIM_FAULT_PKG) tb/tce_tb_pkg.sv
+GATESIM_TB_DIR ?= tb
+GATESIM_BENCH = $(GATESIM_FAULT_PKG) $(GATESIM_TB_DIR)/tce_tb_pkg.sv
 
 .PHONY: gl-reset-part gl-reset-top gl-power gl-power-bad-clamp
 
@@ -197,18 +198,18 @@ endef
 
 # Start the partition from X with idle inputs, and check its control outputs after rst_n
 gl-reset-part: $(GATESIM_DIR)/netlist/tce_part.v $(GATESIM_DIR)/cells_other_vt.v
-	$(call gatesim_run,reset-part,--top tce_gl_reset_tb +define+TCE_GL_PART $(GATESIM_BENCH) tb/tce_gl_reset_tb.sv \
+	$(call gatesim_run,reset-part,--top tce_gl_reset_tb +define+TCE_GL_PART $(GATESIM_BENCH) $(GATESIM_TB_DIR)/tce_gl_reset_tb.sv \
 	  $(GATESIM_CELLS) $(GATESIM_DIR)/cells_other_vt.v $(GATESIM_MODELS) $< $(GATESIM_RESET_ARGS))
 
 # Start the whole engine from X with idle inputs, and check its control outputs after each reset
 gl-reset-top: $(GATESIM_DIR)/netlist/tce_top.v $(GATESIM_DIR)/netlist/tce_part.v $(GATESIM_DIR)/cells_other_vt.v
-	$(call gatesim_run,reset-top,--top tce_gl_reset_tb $(GATESIM_BENCH) tb/tce_gl_reset_tb.sv \
+	$(call gatesim_run,reset-top,--top tce_gl_reset_tb $(GATESIM_BENCH) $(GATESIM_TB_DIR)/tce_gl_reset_tb.sv \
 	  $(GATESIM_CELLS) $(GATESIM_DIR)/cells_other_vt.v $(GATESIM_MODELS) $(GATESIM_DIR)/netlist/tce_part.v $< \
 	  $(GATESIM_RESET_ARGS))
 
 # Power the partitions off and on under traffic, with their outputs and state unknown while off
-gatesim_power = $(call gatesim_run,$(1),--top tce_gl_power_tb -Itb -I$(GATESIM_DIR)/$(1) $(GATESIM_BENCH) tb/tce_tb.sv \
-  tb/tce_gl_power_tb.sv $(GATESIM_CELLS) $(GATESIM_DIR)/cells_other_vt.v $(GATESIM_MODELS) \
+gatesim_power = $(call gatesim_run,$(1),--top tce_gl_power_tb -I$(GATESIM_TB_DIR) -I$(GATESIM_DIR)/$(1) $(GATESIM_BENCH) $(GATESIM_TB_DIR)/tce_tb.sv \
+  $(GATESIM_TB_DIR)/tce_gl_power_tb.sv $(GATESIM_CELLS) $(GATESIM_DIR)/cells_other_vt.v $(GATESIM_MODELS) \
   $(GATESIM_DIR)/netlist/tce_part.v $(2) +test=power +period_ns=0.909 +seed=$(GATESIM_SEED) \
   +power_offs=$(GATESIM_POWER_OFFS))
 
