@@ -20,6 +20,41 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
+# The top that is signed off and handed over. TOP_CONFIG=tce_top_eco takes
+# the base layout with the functional ECO on its spare cells
+# (tools/top_eco.mk), checked with the testbench that the ECO's patch gives.
+TOP_CONFIG ?= tce_top
+ifeq ($(TOP_CONFIG),tce_top_eco)
+TOP_RESULTS = $(BUILD)/tce_top/results/asap7/tce_top/eco
+TOP_DEF := $(BUILD)/tce_top/eco/final.def
+TOP_GDS := $(BUILD)/tce_top/eco/final.gds
+TOP_TB := $(BUILD)/eco/tree/tb
+else
+TOP_RESULTS = $(BUILD)/tce_top/results/asap7/tce_top/base
+TOP_DEF := $(BUILD)/tce_top/final.def
+TOP_GDS := $(BUILD)/tce_top/final.gds
+TOP_TB := tb
+endif
+TOP_RUN := $(BUILD)/signoff/$(TOP_CONFIG)-full
+ISOLATION_NETLIST ?= $(TOP_RESULTS)/6_final.v
+GL_BIST_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+GL_BIST_TB_DIR ?= $(TOP_TB)
+GATESIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+GATESIM_TB_DIR ?= $(TOP_TB)
+HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_DEF ?= $(TOP_DEF)
+HANDOFF_TOP_GDS ?= $(TOP_GDS)
+HANDOFF_TOP_RUN ?= $(TOP_RUN)
+REPORT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+REPORT_TOP_SPEF_DIR ?= $(TOP_RUN)/parasitics
+REPORT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+REPORT_SIGNOFF ?= $(TOP_RUN)/report.json
+SCAN_TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
+FLAT_IR_TOP_DEF ?= $(TOP_DEF)
+FLAT_IR_TOP_POWER ?= $(TOP_RUN)/power/instances.tsv
+FLAT_IR_TOP_REPORT ?= $(TOP_RUN)/report.json
+FLAT_IR_TOP_TOML ?= signoff/$(TOP_CONFIG).toml
+
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard scripts/*.mk))
 -include model/model.mk
@@ -32,8 +67,20 @@ place-top: $(BUILD)/tce_top/3_3_place_gp.def $(BUILD)/tce_top/placed_timing.rpt
 # Route the partition, stream it and write its views from the routed database
 route-part: $(BUILD)/tce_part/final.def $(BUILD)/tce_part/final.gds $(PART_ROUTED_VIEWS)
 
-# Route and stream the top on the routed partition's views
-route-top: $(BUILD)/tce_top/final.def $(BUILD)/tce_top/final.gds
+# Route and stream the top on the routed partition's views, and with
+# TOP_CONFIG=tce_top_eco make the functional ECO on its spare cells
+route-top: $(BUILD)/tce_top/final.def $(BUILD)/tce_top/final.gds $(TOP_DEF) $(TOP_GDS)
+
+# The patched testbench comes with the ECO's copy of the sources
+ifeq ($(TOP_CONFIG),tce_top_eco)
+$(TOP_TB)/%: $(FUNC_DIR)/design.json ;
+gl-bist gl-power gl-reset-top gl-reset-part: $(FUNC_DIR)/design.json
+endif
+
+# Write the ECO's sign-off configuration from the top's and the ECO's part
+.PHONY: eco-config
+eco-config:
+	python3 scripts/eco_config.py --base signoff/tce_top.toml --eco eco/signoff.toml --out signoff/tce_top_eco.toml
 
 # Check the placed levels against the floorplan and scan targets
 check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -57,7 +104,7 @@ doc/images/tce_part_routed.png: $(BUILD)/tce_part/final.def scripts/draw_layout.
 	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
 
 # Draw the routed top
-doc/images/tce_top_routed.png: $(BUILD)/tce_top/final.def scripts/draw_layout.tcl
+doc/images/tce_top_routed.png: $(TOP_DEF) scripts/draw_layout.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=tce_top BUILD_DIR=$(BUILD) \
 	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
@@ -72,7 +119,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 signoff_only = signoff run signoff/$(1).toml --only $(2) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)-$(3)
 
-.PHONY: ci ci-model ci-bench ci-early
+.PHONY: ci ci-model ci-bench ci-eco ci-early
 
 # Check the reference model against its cases
 ci-model:
@@ -88,8 +135,13 @@ ci-early: place-part $(PART_VIEWS)
 	signoff run signoff/tce_part.toml --early $(BUILD)/tce_part/3_3_place_gp.def --out $(SIGNOFF_OUT)/tce_part-early
 	signoff run signoff/tce_top.toml --early $(BUILD)/tce_top/synth.v --out $(SIGNOFF_OUT)/tce_top-early
 
+# Check the ECO's configuration, and its testbench on the patched RTL
+ci-eco: $(FUNC_DIR)/design.json
+	python3 scripts/eco_config.py --base signoff/tce_top.toml --eco eco/signoff.toml --out signoff/tce_top_eco.toml --check
+	$(call signoff_only,tce_top_eco,lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants,bench)
+
 # Everything that a landing must pass
-ci: ci-model ci-bench ci-flow eqcheck-part ci-early
+ci: ci-model ci-bench ci-eco ci-flow eqcheck-part ci-early
 
 # Write the bump sources of the top's IR analysis from its power grid
 bumps: $(BUILD)/tce_top/2_4_floorplan_pdn.def
@@ -98,7 +150,6 @@ bumps: $(BUILD)/tce_top/2_4_floorplan_pdn.def
 # Check the clamps of the final top netlist against the power intent. Add
 # --allow-buffers to ISOLATION_FLAGS to accept buffers ahead of a clamp.
 .PHONY: check-isolation
-ISOLATION_NETLIST ?= $(BUILD)/tce_top/results/asap7/tce_top/base/6_final.v
 ISOLATION_UPF ?= constraints/tce_top.upf
 ISOLATION_LEFS ?= $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(BUILD)/tce_part/routed/tce_part.lef
@@ -118,7 +169,9 @@ signoff: route-part route-top
 	$(MAKE) --no-print-directory scan-part || status=1; \
 	python3 scripts/bump_sources.py --outline $(BUILD)/flow/outline.tcl --def $(BUILD)/tce_top/2_4_floorplan_pdn.def \
 	  --toml signoff/tce_top.toml --check || status=1; \
-	signoff run signoff/tce_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tce_top-full || status=1; \
+	python3 scripts/eco_config.py --base signoff/tce_top.toml --eco eco/signoff.toml --out signoff/tce_top_eco.toml \
+	  --check || status=1; \
+	signoff run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(TOP_RUN) || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory check-isolation || status=1; \

@@ -36,7 +36,7 @@ power-idle:
 	python3 scripts/power_config.py --toml signoff/tce_part.toml --out $(POWER_DIR)/tce_part_idle.toml \
 	  --run "$(POWER_IDLE_RUN)" --from-ns $(POWER_IDLE_FROM_NS) --to-ns $(POWER_IDLE_TO_NS)
 	signoff run $(POWER_DIR)/tce_part_idle.toml --only power -j $(SIGNOFF_CORES) --out $(POWER_DIR)/tce_part-idle
-	python3 scripts/power_config.py --toml signoff/tce_top.toml --out $(POWER_DIR)/tce_top_idle.toml \
+	python3 scripts/power_config.py --toml signoff/$(TOP_CONFIG).toml --out $(POWER_DIR)/tce_top_idle.toml \
 	  --run "$(POWER_IDLE_RUN)" --from-ns $(POWER_IDLE_FROM_NS) --to-ns $(POWER_IDLE_TO_NS) \
 	  --part-report $(POWER_DIR)/tce_part-idle/report.json
 	signoff run $(POWER_DIR)/tce_top_idle.toml --only power -j $(SIGNOFF_CORES) --out $(POWER_DIR)/tce_top-idle
