@@ -105,4 +105,13 @@ top-gate-6                    tce_top    6_1 eco      +26.0   0.0       +10.1   
 top-gate-7                    tce_top    6_1 eco      +27.7   0.0       +10.1   not read  0         not read        Release 1.3
 part-route-14                 tce_part   sign-off     +19.1   0.0       +9.1    0         0, 0      3,600 (60%)     Release 1.3
 top-route-12                  tce_top    sign-off     +30.8   0.0       +9.8    155       0, 0      4,519 (90%)     Release 1.3
+part-spare-1                  tce_part   6_1 eco      +17.6   0.0       +10.4   not read  0         not read        Release 1.4
+top-spare-1                   tce_top    6_1 eco      +33.9   0.0       +10.4   not read  0         not read        Release 1.4
+top-spare-2                   tce_top    sign-off ir  not     not       not     not read  not       not read        Release 1.4
+top-spare-3                   tce_top    sign-off ir  not     not       not     not read  not       not read        Release 1.4
+part-route-15                 tce_part   sign-off     +20.4   0.0       +10.2   0         0, 0      3,632 (60%)     Release 1.4
+top-route-13                  tce_top    sign-off     +21.1   0.0       +9.6    136       0, 0      4,528           Release 1.4
+top-eco-2                     tce_top    sign-off     -238.3  not read  +9.7    not read  not run   4,439           Release 1.5
+top-eco-3                     tce_top    sign-off     -312.0  not read  +9.6    not read  not run   not read        Release 1.5
+top-eco-4                     tce_top    sign-off     -244.8  not read  +9.6    not read  not run   not read        Release 1.5
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
