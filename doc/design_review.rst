@@ -244,28 +244,28 @@ SC, since the second review's rows are S1 to S6.
 ====  ========  ==============================================================  ==============================================================  ================================
 id    severity  failing case                                                    fix                                                             covered by
 ====  ========  ==============================================================  ==============================================================  ================================
-SC1   major     Each cluster holds one flop in 14 cells (7%), where flops are   Each cluster now holds two SDFHx1, so a partition has 24 spare  partition and top ``regions``
-                39% of the partition's cells (3,423 of 8,673) and 35% of the    flops and the top 66 (plan, Spare cells). Four were not taken:  figures of the release run
-                top's. A partition has 12 spare flops in all. A fix that adds   a fix mostly changes the logic in front of registers, and a
-                a byte-wide register in the middle of a partition takes 8 of    register wider than a few bits is better made in the base
-                them, from three grid rows and both stack gaps up to about 35   layers, as the plan now says.
-                um away, and leaves 4 for every later fix. At the top, one
-                more bit in the committed count of each of the 16 barriers
+SC1   major     Each cluster holds one flop in 14 cells (7%), where flops are   Each band and partition cluster now holds two SDFHx1, so a      check-regions on part-route-15
+                39% of the partition's cells (3,423 of 8,673) and 35% of the    partition has 24 spare flops and the top 36; the strip's and    and top-route-13: 24 and 36
+                top's. A partition has 12 spare flops in all. A fix that adds   channels' clusters hold none, since clocking them broke the     spare flops
+                a byte-wide register in the middle of a partition takes 8 of    VDD drop limit (plan, Spare cells). Four were not taken: a fix
+                them, from three grid rows and both stack gaps up to about 35   mostly changes the logic in front of registers, and a register
+                um away, and leaves 4 for every later fix. At the top, one      wider than a few bits is better made in the base layers, as
+                more bit in the committed count of each of the 16 barriers      the plan now says.
                 needs 16 of the band's 18 flops.
-SC2   major     A used flop takes its clock from the nearest leaf net, gated    Taken. The spare stage connects every spare flop's clock to     ``clocks`` and ``slack`` of both
-                or not. In a partition about 2,446 of the 3,423 flops (64 side  ``core_clk`` before the tree is built, so each is a sink of     levels, flat clock report
-                entries of 24 and the 910 of the four pipeline banks) are       the ungated tree, balanced with the rest, and an ECO moves no
-                behind clock gates, so the nearest leaf is most often gated. A  clock pin. An ``hclk`` fix moves a spare flop's clock pin to
-                sticky error bit added in ``tce_stage`` and hung on a side      the ``hclk`` tree, as the plan says.
+SC2   major     A used flop takes its clock from the nearest leaf net, gated    Taken. The spare stage connects every spare flop's clock to     clocks and slack of both levels
+                or not. In a partition about 2,446 of the 3,423 flops (64 side  ``core_clk`` before the tree is built, so each is a sink of     and the flat clock report (top-
+                entries of 24 and the 910 of the four pipeline banks) are       the ungated tree, balanced with the rest, and an ECO moves no   route-13)
+                behind clock gates, so the nearest leaf is most often gated. A  clock pin. An hclk fix moves a spare flop's clock pin to the
+                sticky error bit added in ``tce_stage`` and hung on a side      ``hclk`` tree, as the plan says.
                 entry's leaf is clocked only when that entry is written, and
                 never sees its reset, since the side entries' gates are not
                 held open in reset. Its stub of up to 25 um and its pin put
                 about 5.5 fF on a net sized without them, about one ICGx8DC
                 clock pin (5.94 fF at TT), the load that took a leaf's edge to
                 62.46 ps at TT in part-route-13.
-SC3   major     The top's 33 spare flops are always-on flops with their clock   Taken, as in SC2: each spare flop loads its tied 0 at the       ``make gl-power`` on the release
-                tied low. In the kit's model of SDFHx1 (a UDP without an        first edge. The power simulation's list of always-on flops      layouts
-                initial value) a flop that never sees a rising clock edge       also had to learn that a flop with an open output lists no
+SC3   major     The top's 33 spare flops are always-on flops with their clock   Taken, as in SC2: each spare flop loads its tied 0 at the       make gl-power on the release
+                tied low. In the kit's model of SDFHx1 (a UDP without an        first edge. The power simulation's list of always-on flops      layouts, which also loses the
+                initial value) a flop that never sees a rising clock edge       also had to learn that a flop with an open output lists no      partitions' tie cells with VDDX
                 stays unknown, so the four-state simulation of the final        output pin.
                 netlist through power-off and power-on shows 33 unknown
                 always-on flops from start to end, which the requirements'
@@ -296,9 +296,9 @@ SC6   minor     A used flop becomes the last flop of the chain nearest to it,   
                 synchronizer from two spares ends a chain on the
                 synchronizer's first stage if that flop is the one stitched
                 last.
-SC7   minor     The region check measures distance to a whole cluster, but the  Taken in part. The plan says that the distance is a figure of   open for the check
-                plan does not say what a used spare counts as. After an ECO     the base layout, that an ECO lists the spares that it used and
-                uses a cell of a strip cluster, the strip cells beside it are   detaches only the pins that it uses. The check does not yet
+SC7   minor     The region check measures distance to a whole cluster, but the  Taken in part. The plan says that the distance is a figure of   open for the check; release
+                plan does not say what a used spare counts as. After an ECO     the base layout, that an ECO lists the spares that it used and  1.5's trials list their spares
+                uses a cell of a strip cluster, the strip cells beside it are   detaches only the pins that it uses. The check does not yet     (runs/release_1_5.rst)
                 about 39 um (six clusters along 232 um) from the next whole     measure distance kind by kind to unused spares.
                 cluster, and the channels' clusters stand at least 28 um above
                 the strip, so the ECO fails the 25 um limit that it keeps. If

@@ -13,8 +13,8 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
-figures of release 1.3, whose release run laid out the partition as
-part-route-14 and the top as top-route-12. Both levels are signed off, also
+figures of release 1.4, whose release run laid out the partition as
+part-route-15 and the top as top-route-13. Both levels are signed off, also
 under the release bars, and every project check of ``make signoff`` passes.
 
 Pins and edges
@@ -28,7 +28,7 @@ a strip 3.24 um tall below the partitions holds the shared-memory clamps and
 port buffers (the plan, Floorplan). The band and the strip hold all of the
 top's logic, and there is no column beside partition 0. These are the figures
 of the release outline, with the band at 52% starting utilization, as laid
-out in top-route-12. Each 3.024 um channel holds a row piece with a tap at
+out in top-route-13. Each 3.024 um channel holds a row piece with a tap at
 each end at every height and a few buffers on the top's VDD.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
@@ -73,8 +73,8 @@ maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
 every port register's clock within 45.45 ps of that mean in ``func`` and
-``vddx_off``, and the farthest (``u_rob.capture_error``) is 12.7 ps late at SS
-in top-route-12.
+``vddx_off``, and the farthest (``u_bar.bar_id[2]``) is 13.8 ps late at SS in
+top-route-13.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -99,9 +99,9 @@ it on its own time. Inside the block every path between ``hclk`` and
 groups are declared.
 
 Against these budgets, the flat timing of both final netlists (``make
-flat-timing`` on top-route-12 and part-route-14) leaves +23.5 ps of setup on
-the paths from the inputs and +63.8 ps on those to the outputs at SS in
-``func``. Hold on the same paths is +9.9 ps and +25.1 ps at FF.
+flat-timing`` on top-route-13 and part-route-15) leaves +10.9 ps of setup on
+the paths from the inputs and +55.2 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +9.8 ps and +23.3 ps at FF.
 
 Supplies and bumps
 ------------------
@@ -154,10 +154,10 @@ draws:
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 54.01 mW        partition sign-off, part-route-14
-one partition idle, on VDDX                    12.34 mW        ``make power-idle``, part-route-14
-whole engine at peak, at TT                    229.7 mW        top sign-off, top-route-12
-whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-12
+one partition at peak, on VDDX                 53.97 mW        partition sign-off, part-route-15
+one partition idle, on VDDX                    12.42 mW        ``make power-idle``, part-route-15
+whole engine at peak, at TT                    229.1 mW        top sign-off, top-route-13
+whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-13
 =============================================  ==============  =====================================
 
 Each register file's read and write clocks stop in every cycle in which its
@@ -173,11 +173,11 @@ drops at peak power in the release run are:
 
 =======  =================================  ==================  ======================================
 rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
-         (part-route-14)                    (top-route-12)      (top-route-12)
+         (part-route-15)                    (top-route-13)      (top-route-13)
 =======  =================================  ==================  ======================================
-VDD      none                               1.38%               1.38% (1.72% at 1.25 x peak)
-VDDX     0.40% (on the partition's VDD)     1.53%               1.93% (2.42% at 1.25 x peak)
-VSS      0.64%                              1.52%               2.32% (2.90% at 1.25 x peak)
+VDD      none                               1.32%               1.32% (1.65% at 1.25 x peak)
+VDDX     0.41% (on the partition's VDD)     1.53%               1.96% (2.45% at 1.25 x peak)
+VSS      0.65%                              1.51%               2.31% (2.89% at 1.25 x peak)
 limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
 =======  =================================  ==================  ======================================
 
@@ -207,7 +207,7 @@ early and late.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` in the release run (top-route-12 and part-route-14). The skew is
+clock-report`` in the release run (top-route-13 and part-route-15). The skew is
 the spread over the top's and the partitions' registers together. The slew is
 the worst at a register's clock pin, and then at any load of a clock net, the
 register file gates' clock pins included.
@@ -216,21 +216,21 @@ register file gates' clock pins included.
 clock         corner  top registers   partition           skew    clock slew,
                                       registers                   registers, loads
 ============  ======  ==============  ==================  ======  ==================
-``core_clk``  SS      377 ps          380 ps              34 ps   47 ps, 58 ps
-``core_clk``  TT      266 ps          269 ps              28 ps   33 ps, 45 ps
-``core_clk``  FF      203 ps          206 ps              26 ps   28 ps, 42 ps
-``hclk``      SS      77 ps           none                1 ps    19 ps, 21 ps
-``hclk``      TT      55 ps           none                1 ps    14 ps, 15 ps
-``hclk``      FF      42 ps           none                1 ps    11 ps, 12 ps
+``core_clk``  SS      358 ps          367 ps              58 ps   46 ps, 68 ps
+``core_clk``  TT      247 ps          257 ps              42 ps   33 ps, 50 ps
+``core_clk``  FF      185 ps          196 ps              39 ps   28 ps, 46 ps
+``hclk``      SS      76 ps           none                1 ps    20 ps, 21 ps
+``hclk``      TT      54 ps           none                1 ps    14 ps, 14 ps
+``hclk``      FF      41 ps           none                1 ps    12 ps, 12 ps
 ============  ======  ==============  ==================  ======  ==================
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
 mean arrival at the top's registers. The ECO stage of the top delays the
 partitions' clock pins by buffer stages, so that the partitions' registers are
-clocked within about 20 ps of the top's. In top-route-12 it put one stage at
-each partition's clock pin, and the partitions' mean lies 3 to 4 ps after the
-top's over the three corners. The clock slew is held to 60 ps at TT only, and
+clocked within about 20 ps of the top's. In top-route-13 it put one stage at
+each partition's clock pin, and the partitions' mean lies 10 to 11 ps after
+the top's over the three corners. The clock slew is held to 60 ps at TT only, and
 is met there at every load. The buffers that drive the register file gates'
 nets have the strongest clock buffer's size, since release 1.3's first layout
 read 62.46 ps at one gate's clock pin. The top's tree
@@ -398,7 +398,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-12 and part-route-14 in the release run. Each top
+the layouts of top-route-13 and part-route-15 in the release run. Each top
 chain runs up and down 2 um stripes of its column of the die, so its order
 follows the layout.
 
@@ -455,6 +455,7 @@ SDC                                   yes                      yes              
                                                                                         level
 UPF (``constraints/tce_top.upf``)     yes                      none                     none
 static IR-drop map                    VDD, VDDX and VSS        VDD and VSS              one map a rail
+spare cell report                     ``reports/spares.tsv``   in the same file         none
 ====================================  =======================  =======================  ==================
 
 The folder also holds a manifest that lists every file with its checksum.
@@ -463,8 +464,19 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.3's release run (top-route-12 and
-part-route-14), which the README names in its Status.
+The views come from the layouts of release 1.4's release run (top-route-13 and
+part-route-15), which the README names in its Status.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for a fix in metal alone
+(plan, Spare cells). The spare report lists each by level, instance, cell,
+place, orientation and supply: 180 in each partition, on VDDX at the die, and
+465 at the top, on VDD. Their inputs are tied and their outputs open, and the
+spare flops are clocked by ``core_clk`` and stay off the scan chains. A
+partition's rows stand for each of its four instances. A net from VDDX may
+enter an always-on spare only through a clamp.
 
 Open items
 ----------
@@ -483,14 +495,14 @@ file                       line   change that no test catches
 ``rtl/top/tce_trk.sv``     38     the reset term of a tracker entry's clock enable held at 0
 =========================  =====  ==========================================================
 
-The first is the partition's (part-route-14) and the second the top's
-(top-route-12). The slacks of both levels in the release run are in the README
+The first is the partition's (part-route-15) and the second the top's
+(top-route-13). The slacks of both levels in the release run are in the README
 (Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
 - DRC runs on a sample of the die's windows (72 of 360 at the top in
-  top-route-12, 36 of 72 in part-route-14).
+  top-route-13, 36 of 72 in part-route-15).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.

@@ -538,7 +538,7 @@ At the top the partitions are hardened blocks whose timing views hold no power,
 so the top's analysis would put almost no current on VDDX. Each partition's peak
 power, measured by the partition's power analysis on the same window, is
 therefore entered as the partition's draw in the top's power settings
-(54.009 mW, the layout of run part-route-14), and the top's VDDX current must equal the four
+(53.967 mW, the layout of run part-route-15), and the top's VDDX current must equal the four
 partitions' sum. For idle power the partition's idle figure is entered instead.
 
 Over the partitions the top's M8 carries VDDX and VSS alone, and dense M7
@@ -568,7 +568,8 @@ on VSS. Release 1.3 gives VDD a third strap between pads, taken from VDDX, and
 gives every M5 to M8 stack four rows of cuts. With the gated partitions the
 windowed drop then read VDD 1.38%, VDDX 1.54% and VSS 1.52% (run top-grid-12),
 against 1.86%, 1.52% and 1.61% on release 1.2's grid (run top-gate-1), and
-1.38%, 1.53% and 1.52% in release 1.3's release run (top-route-12).
+1.38%, 1.53% and 1.52% in release 1.3's release run (top-route-12), and 1.32%,
+1.53% and 1.51% in release 1.4's, with the spares (top-route-13).
 
 Test
 ----
@@ -618,7 +619,7 @@ spare cannot later be swapped to LVT without changing the base layers, so a
 patch on a path with little slack must be placed with that in mind.
 
 The partition holds 12 clusters (180 cells, 1.5% of its placed cells) and the
-top 33 (465 cells, 1.6%). Each partition instance carries its own 12, so the
+top 33 (465 cells, 1.5%). Each partition instance carries its own 12, so the
 die holds 1,185 spares, 132 of them flops. Flops are over a third of the
 design's cells, but a fix mostly changes the logic in front of registers, so a
 cluster holds two flops to ten gates. A register wider than a few bits needs
@@ -693,6 +694,36 @@ lays each cluster out row by row around its site, and detailed placement then
 legalizes it with the rest of the cells, within the rows, taps and halos of the
 floorplan. The strip's clusters join the strip's fence. The stage reads only the
 floorplan's macros and partitions, so it is the same at every run.
+
+Functional ECO
+--------------
+
+A change of function after tape-out is made in metal alone, on the spare cells
+of the released layout. The frozen RTL and scripts stay as they are, so that
+``make route-top`` rebuilds the base layout, and the change is a patch in
+``eco/`` that make applies to a copy of the sources (``build/eco/tree``),
+together with its test and interface text. The ECO has its own sign-off
+configuration, ``signoff/tce_top_eco.toml``, written by
+``scripts/eco_config.py`` from the top's and from ``eco/signoff.toml``. It
+holds the same limits, names the copy's design description and the
+synthesized new RTL as ``files.synth``, plants the old logic as a
+``[[fault]]`` and keeps a ``[frozen]`` table against the base layout.
+
+The patch is found, not written by hand. ``make eco-func`` synthesizes the
+patched RTL as the base was synthesized, and ``scripts/eco_patch.py`` then
+compares every register's data input, every output and every block input of
+the base's final netlist with the new netlist, by simulation on random values
+and then by proof with a SAT solver, with the registers as free inputs. For each
+point that differs it rewires one pin of a base cell near the point, or a group
+of pins that one net feeds, to a net of the new netlist, taking the choice that
+needs the fewest new cells and after which every point that the pin reaches
+equals the new netlist. The new cells are built back to nets that the base
+already has, each proved equal. Synthesis maps that patch onto the spare kinds,
+within the timing budgets that the base's timing gives its ports, and the
+script places each cell on the nearest free spare of its kind and proves the
+patched netlist equal to the new one at every point. ``eco_spares.tcl`` then
+rewires the spares on the routed base, routes only the changed nets and fails
+if a cell was added, removed, moved or resized.
 
 RTL freeze
 ----------
