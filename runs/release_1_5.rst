@@ -86,6 +86,9 @@ top-eco-3  as top-eco-2, mapping within the port     32          -312 ps       a
            budgets                                                             the head of the chain
 top-eco-4  as top-eco-3, and groups of pins that     31          -245 ps       as top-eco-3
            one net feeds
+top-eco-5  as top-eco-4, each point rewired in turn  not placed  not laid out  ready_q still rebuilt at its
+           on the base as rewired so far                                       D pin, 6 of 24 cells
+           (--sequential)
 =========  ========================================  ==========  ============  ============================
 
 In every trial the same 15 points changed: the new register ``held_q``,
@@ -104,6 +107,13 @@ RTL passed, as did structure and placement. Setup at SS missed
 on ``u_req.ready_q``, whose next state is ``desc_ready``, by 238 ps in top-eco-2
 and 245 ps in top-eco-4 (3 of 13,032 endpoints), and every other endpoint met.
 Hold at FF met by 9.6 ps.
+
+Top-eco-5 tried the first half of the fix below. With ``--sequential`` a
+rewire may leave later changed points wrong, and each is then rewired on the
+base as rewired so far. The search first rewired the B pins of the base's
+AO32 that forms the old busy term (``_24448_``), with 2 new cells, as hoped,
+but after the later rewires ``ready_q`` still needed its own rebuilt next
+state of 6 cells, so the patch was not laid out.
 
 The miss comes from where the patch joins the base. In the base the new
 ``desc_ready`` logic differs from the old only in the busy term, but that term

@@ -239,6 +239,23 @@ class Netlist:
         self.order = self.sort()
         self.value = self.evaluate({})
         self.literals = {}
+        self.literals_kept = {}
+
+    # Recompute drivers, loads, order, values and literals after an edit
+    def rebuild(self):
+        kept = {net: value for net, value in self.value.items() if net.startswith("eco:")}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (cell, pins) in self.insts.items():
+            info = self.library[cell]
+            for pin, net in pins.items():
+                if info["pins"].get(pin, ("input",))[0] == "output":
+                    self.driver[self.net(net)] = (name, pin)
+                else:
+                    self.loads[self.net(net)].append((name, pin))
+        self.order = self.sort()
+        self.value = self.evaluate(kept)
+        self.literals = dict(self.literals_kept)
 
     def net(self, name):
         for _ in range(100):
@@ -627,6 +644,10 @@ def find(args):
         sources = list(new.cone(new_points[point], args.depth))
         sources += [net for net, (kind, what) in plan.items() if kind == "cell" and net not in sources]
         best = None
+        # With --sequential, changed points still to come may stay wrong
+        # after this rewire, and are rewired in their turn on the base as
+        # rewired so far
+        later = set(remaining[1:])
         for target in targets:
             if target[0] == "point":
                 nets, order, reached = set(), [], {point}
@@ -642,7 +663,7 @@ def find(args):
                 else:
                     trial = trial_values(target[1], target[2], value, order)
                     if any(trial.get(base_points[p], base.value.get(base_points[p])) != new_value(new_points[p])
-                           for p in reached if p in new_points):
+                           for p in reached if p in new_points and not (args.sequential and p in later)):
                         continue
                 trial_plan = dict(plan)
                 if not build(n, barred | nets, trial_plan):
@@ -657,7 +678,8 @@ def find(args):
                 else:
                     memo = {}
                     proven = all(prover.equal(trial_literal(base_points[p], target[1], target[2], lit, nets, memo),
-                                              new_lit(new_points[p])) for p in reached if p in new_points)
+                                              new_lit(new_points[p])) for p in reached
+                                 if p in new_points and not (args.sequential and p in later))
                 if proven:
                     best = (rank, target, n, trial_plan, nets, reached)
         if best is None:
@@ -668,7 +690,34 @@ def find(args):
         rewired.append((target, n))
         where = f"{target[1]} pins {','.join(target[2])}" if target[0] == "pin" else f"{point[1]} pin {point[2]}"
         progress(f"rewire {where} to new net {n}: {rank[0]} new cells, {len(reached)} points")
-        remaining = [p for p in remaining if p not in reached]
+        if args.sequential:
+            # Make the rewire in the base, through a net that stands for n
+            stand_in = f"eco:{new.net(n)}"
+            base.literals_kept[stand_in] = new_lit(n)
+            base.value[stand_in] = new_value(n)
+            if target[0] == "pin":
+                cell, pins = base.insts[target[1]]
+                pins = dict(pins)
+                for pin in target[2]:
+                    pins[pin] = stand_in
+                base.insts[target[1]] = (cell, pins)
+            else:
+                cell, pins = base.insts[point[1]]
+                pins = dict(pins)
+                pins[point[2]] = stand_in
+                base.insts[point[1]] = (cell, pins)
+            base.rebuild()
+            downstream_cache.clear()
+            base_points = base.points()
+            points_by_net.clear()
+            for some_point, net in base_points.items():
+                points_by_net[net].append(some_point)
+            fixed = {p for p in remaining if p == point or (p in new_points and p in base_points and
+                     base.value.get(base_points[p]) == new_value(new_points[p]) and
+                     prover.equal(base_lit(base_points[p]), new_lit(new_points[p])))}
+            remaining = [p for p in remaining if p not in fixed]
+        else:
+            remaining = [p for p in remaining if p not in reached]
 
     cells = sorted({name for kind, name in plan.values() if kind == "cell"})
     progress(f"patch: {len(cells)} cells of the new netlist, {len(rewired)} pins rewired")
@@ -960,6 +1009,7 @@ def main():
     finder.add_argument("--patch-json", required=True)
     finder.add_argument("--patch-ports", required=True)
     finder.add_argument("--seed", type=int, default=1)
+    finder.add_argument("--sequential", action="store_true", help="rewire changed points in turn on the rewired base")
     placer = commands.add_parser("place")
     placer.add_argument("--base", required=True)
     placer.add_argument("--new", required=True)
