@@ -243,7 +243,6 @@ class Netlist:
 
     # Recompute drivers, loads, order, values and literals after an edit
     def rebuild(self):
-        kept = {net: value for net, value in self.value.items() if net.startswith("eco:")}
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (cell, pins) in self.insts.items():
@@ -253,6 +252,8 @@ class Netlist:
                     self.driver[self.net(net)] = (name, pin)
                 else:
                     self.loads[self.net(net)].append((name, pin))
+        # Stand-in nets of no driver keep their values
+        kept = {net: value for net, value in self.value.items() if net.startswith("eco:") and net not in self.driver}
         self.order = self.sort()
         self.value = self.evaluate(kept)
         self.literals = dict(self.literals_kept)
@@ -458,6 +459,121 @@ def setup(args):
     return library, constants, values
 
 
+# Rewires given in a file, made in the base before the search. Each line is
+#   let NAME = register INSTANCE   the inverted output of a new register
+#   let NAME = EXPRESSION          new logic
+#   rewire INSTANCE PIN[,PIN] = EXPRESSION
+# where an expression is in Liberty's syntax (! * + ^ and parentheses) over
+# base nets and names given before. The logic is made as cells of its own in
+# the base, so that the search that follows sees it, and the changed points
+# are then found again by value and by proof.
+def given_rewires(path, base, new, library, prover, values, new_registers, changed, rewired, plan, barred_nets):
+    names = {}
+    edited = set()
+    count = 0
+
+    def add_logic(name, expression, line_number):
+        nonlocal count
+        tree = tree_of(expression)
+        leaves = {}
+
+        def walk(node):
+            if node[0] == "var":
+                leaves[node[1]] = names.get(node[1], node[1])
+            elif node[0] in ("not", "and", "or", "xor"):
+                for child in node[1:]:
+                    walk(child)
+
+        walk(tree)
+        for leaf, source in leaves.items():
+            if leaf not in names and base.net(source) not in base.driver and base.ports.get(base.net(source)) != "input":
+                fail(f"{path}:{line_number}: {leaf} is no driven net of the base and no name given before")
+        if tree[0] == "var":
+            return names.get(tree[1], base.net(tree[1]))
+        net = f"eco:{name}"
+        cell = f"eco:{name}"
+        library[cell] = {"pins": {**{leaf: ("input", None) for leaf in leaves}, "Y": ("output", expression)},
+                         "kind": "comb"}
+        base.insts[cell] = (cell, {**{leaf: base.net(source) if not source.startswith("eco:") else source
+                                      for leaf, source in leaves.items()}, "Y": net})
+        plan[net] = ("given", (tree, {leaf: (source if source.startswith("eco:") else base.net(source))
+                                      for leaf, source in leaves.items()}))
+        count += 1
+        return net
+
+    for line_number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        match = re.fullmatch(r"let\s+(\w+)\s*=\s*register\s+(\S+)", line)
+        if match:
+            name, register = match.groups()
+            if register not in new_registers:
+                fail(f"{path}:{line_number}: {register} is not a new register")
+            # The base takes the new register as a cell of its own, so that
+            # its output is the same source as in the new netlist
+            cell, pins = new.insts[register]
+            base.insts[register] = (cell, {"CLK": "eco:clock", "D": f"eco:{name}:D", "QN": f"eco:{name}"})
+            plan[f"eco:{name}"] = ("given input", new.net(pins["QN"]))
+            names[name] = f"eco:{name}"
+            continue
+        match = re.fullmatch(r"let\s+(\w+)\s*=\s*(.+)", line)
+        if match:
+            name, expression = match.groups()
+            if name in names:
+                fail(f"{path}:{line_number}: {name} is given twice")
+            names[name] = add_logic(name, expression, line_number)
+            continue
+        match = re.fullmatch(r"rewire\s+(\S+)\s+([\w,]+)\s*=\s*(.+)", line)
+        if not match:
+            fail(f"{path}:{line_number}: cannot read '{line}'")
+        instance, pins, expression = match.groups()
+        if instance not in base.insts:
+            fail(f"{path}:{line_number}: no cell {instance} in the base")
+        cell, connections = base.insts[instance]
+        connections = dict(connections)
+        source = add_logic(f"r{line_number}", expression, line_number)
+        for pin in pins.split(","):
+            if library[cell]["pins"].get(pin, ("",))[0] != "input":
+                fail(f"{path}:{line_number}: {cell} has no input {pin}")
+            connections[pin] = source
+        base.insts[instance] = (cell, connections)
+        edited.add(instance)
+        rewired.append((("pin", instance, tuple(pins.split(","))), source if source.startswith("eco:") else ("base", source)))
+        progress(f"given rewire {instance} pins {pins} to {expression}")
+    base.rebuild()
+
+    # Points that the rewires reach, and every changed point, found again
+    new_points = new.points()
+    base_points = base.points()
+    reached = set(changed)
+    points_by_net = defaultdict(list)
+    for point, net in base_points.items():
+        points_by_net[net].append(point)
+    for instance in edited:
+        for pin, net, function in base.outputs_of(instance):
+            reached |= base.fanout(net, points_by_net)[1]
+    remaining = []
+    for point in sorted(reached, key=lambda p: (p[1] not in new_registers, p)):
+        if point[0] == "register" and point[1] in new_registers:
+            remaining.append(point)
+            continue
+        if point not in new_points:
+            continue
+        base_net, new_net = base_points[point], new_points[point]
+        if base.value.get(base_net) != new.value.get(new_net, values(new.source_key(new_net))) or \
+                not prover.equal(base.literal(base_net, prover), new.literal(new_net, prover)):
+            remaining.append(point)
+    progress(f"{len(rewired)} given rewires, {count} nets of given logic, {len(remaining)} points still to change")
+    # Nets after a given rewire are no source for the search, so that no loop forms
+    for instance in edited:
+        for pin, net, function in base.outputs_of(instance):
+            barred_nets.update(base.fanout(net, {})[0])
+    for point in remaining:
+        progress(f"  still to change {point[0]} {point[1]} {point[2]}")
+    return remaining
+
+
 # Find the nets to replace, and the logic of the new netlist that replaces them
 def find(args):
     library, constants, values = setup(args)
@@ -505,20 +621,24 @@ def find(args):
         points_by_net[net].append(point)
 
     # Base nets by value, as places to take a signal from
-    by_value = defaultdict(list)
-    for net, value in base.value.items():
-        driver = base.driver.get(net)
-        if driver:
-            name = driver[0]
-            if name.startswith(args.spare_prefix) or base.insts[name][0].startswith(("TIE", "ICG")):
+    def nets_by_value():
+        found = defaultdict(list)
+        for net, value in base.value.items():
+            if net.startswith("eco:"):
                 continue
-            if base.kind(name) == "latch":
+            driver = base.driver.get(net)
+            if driver:
+                name = driver[0]
+                if name.startswith(args.spare_prefix) or base.insts[name][0].startswith(("TIE", "ICG", "eco:")):
+                    continue
+                if base.kind(name) == "latch":
+                    continue
+            elif not (base.ports.get(net) == "input" and net not in constants):
                 continue
-        elif not (base.ports.get(net) == "input" and net not in constants):
-            continue
-        by_value[value].append(net)
-    for key in by_value:
-        by_value[key].sort()
+            found[value].append(net)
+        for key in found:
+            found[key].sort()
+        return found
 
     # The logic of a new net: a base net that equals it, a constant, or the
     # cell of the new netlist that drives it, built in turn. Nets in the
@@ -621,6 +741,14 @@ def find(args):
     plan = {}
     barred = set()
     remaining = sorted(changed, key=lambda p: (p[1] not in new_registers, p))
+    if args.rewires:
+        remaining = given_rewires(args.rewires, base, new, library, prover, values, new_registers, changed,
+                                  rewired, plan, barred)
+        base_points = base.points()
+        points_by_net.clear()
+        for some_point, net in base_points.items():
+            points_by_net[net].append(some_point)
+    by_value = nets_by_value()
     while remaining:
         point = remaining[0]
         if point[0] == "register" and point[1] in new_registers:
@@ -730,6 +858,12 @@ def find(args):
 
     def wire(net):
         kind, what = plan[new.net(net)]
+        if kind == "given":
+            if net not in names:
+                names[net] = f"n{len(names)}"
+            return names[net]
+        if kind == "given input":
+            return wire(what)
         if kind == "const":
             return "1'b1" if what else "1'b0"
         if kind == "base":
@@ -757,6 +891,19 @@ def find(args):
         for pin, net, function in new.outputs_of(name):
             if new.net(net) in plan and plan[new.net(net)][0] == "cell":
                 lines.append(f"  assign {wire(net)} = {verilog_of(tree_of(function), pin_names)};")
+    # The given rewires' own logic, over base nets, new registers and each other
+    for net, (kind, what) in sorted(plan.items()):
+        if kind == "given":
+            tree, leaves = what
+            leaf_names = {}
+            for leaf, source in leaves.items():
+                if source.startswith("eco:"):
+                    leaf_names[leaf] = wire(source)
+                else:
+                    if source not in inputs:
+                        inputs[source] = f"in{len(inputs)}"
+                    leaf_names[leaf] = inputs[source]
+            lines.append(f"  assign {wire(net)} = {verilog_of(tree, leaf_names)};")
     outputs = {}
     # One output for each new net, with every pin that it drives
     by_source = {}
@@ -765,7 +912,13 @@ def find(args):
             kind, pins = "pin", [(target[1], pin) for pin in target[2]]
         else:
             kind, pins = target[1][0], [(target[1][1], target[1][2] or target[1][1])]
-        source = wire(n)
+        if isinstance(n, tuple):
+            # A given rewire straight to a base net
+            if n[1] not in inputs:
+                inputs[n[1]] = f"in{len(inputs)}"
+            source = inputs[n[1]]
+        else:
+            source = wire(n)
         if source not in by_source:
             by_source[source] = f"out{len(by_source)}"
             outputs[by_source[source]] = ([], source)
@@ -1010,6 +1163,7 @@ def main():
     finder.add_argument("--patch-ports", required=True)
     finder.add_argument("--seed", type=int, default=1)
     finder.add_argument("--sequential", action="store_true", help="rewire changed points in turn on the rewired base")
+    finder.add_argument("--rewires", help="rewires to make in the base before the search")
     placer = commands.add_parser("place")
     placer.add_argument("--base", required=True)
     placer.add_argument("--new", required=True)
