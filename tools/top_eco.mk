@@ -3,6 +3,8 @@
 
 FUNC_DIR := $(BUILD)/eco
 FUNC_PATCH := eco/held_start.patch
+# Rewires of the base made before the patch search, with their reasons
+FUNC_REWIRES := eco/held_start.rewire
 FUNC_TREE := $(FUNC_DIR)/tree
 FUNC_VENV := $(FUNC_DIR)/venv
 FUNC_PYTHON := $(FUNC_VENV)/bin/python
@@ -71,10 +73,10 @@ $(FUNC_DIR)/tce_top/synth.v: $(FUNC_DIR)/design.json tools/synth.tcl $(TOP_SDC)
 
 # The base pins to rewire and the new logic that drives them
 $(FUNC_DIR)/patch.v $(FUNC_DIR)/patch.json $(FUNC_DIR)/patch_ports.tcl &: $(FUNC_DIR)/tce_top/synth.v \
-    $(FUNC_BASE)/6_final.odb scripts/eco_patch.py $(FUNC_PYTHON) $(PART_ROUTED_DIR)/tce_part_typical.lib
+    $(FUNC_BASE)/6_final.odb scripts/eco_patch.py $(FUNC_REWIRES) $(FUNC_PYTHON) $(PART_ROUTED_DIR)/tce_part_typical.lib
 	@rm -f $(FUNC_DIR)/patch.json
 	$(FUNC_PYTHON) scripts/eco_patch.py find --base $(FUNC_BASE)/6_final.v --new $(FUNC_DIR)/tce_top/synth.v \
-	  --liberty $(FUNC_LIBERTY) --constant $(FUNC_CONSTANTS) --patch-v $(FUNC_DIR)/patch.v \
+	  --liberty $(FUNC_LIBERTY) --constant $(FUNC_CONSTANTS) --rewires $(FUNC_REWIRES) --patch-v $(FUNC_DIR)/patch.v \
 	  --patch-json $(FUNC_DIR)/patch.json --patch-ports $(FUNC_DIR)/patch_ports.tcl 2>&1 | tee $(FUNC_DIR)/find.log
 	@test -s $(FUNC_DIR)/patch.json
 
