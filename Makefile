@@ -29,6 +29,9 @@ TOP_RESULTS = $(BUILD)/tce_top/results/asap7/tce_top/eco
 TOP_DEF := $(BUILD)/tce_top/eco/final.def
 TOP_GDS := $(BUILD)/tce_top/eco/final.gds
 TOP_TB := $(BUILD)/eco/tree/tb
+# The ECO's held-start flop stays off the scan chains, listed as unscanned
+# (plan, Functional ECO)
+SCAN_TOP_UNSCANNED := 1
 else
 TOP_RESULTS = $(BUILD)/tce_top/results/asap7/tce_top/base
 TOP_DEF := $(BUILD)/tce_top/final.def

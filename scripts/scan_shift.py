@@ -27,6 +27,13 @@ def spare_tied(name, pins):
     tie = name.rsplit("_", 1)[0] + "_lo"
     return all(str(pins.get(pin, "")).strip("\\ ") == tie for pin in ("D", "SI", "SE"))
 
+# A spare flop whose scan-in and scan-enable pins still sit on its cluster's
+# tie net
+def spare_scan_tied(name, pins):
+    tie = name.rsplit("_", 1)[0] + "_lo"
+    return all(str(pins.get(pin, "")).strip("\\ ") == tie for pin in ("SI", "SE"))
+
+
 def say(message):
     print(f"scan_shift: {message}", flush=True)
 
@@ -226,6 +233,8 @@ def main():
     parser.add_argument("--block", help="final netlist of the partition, for the top")
     parser.add_argument("--work", required=True, help="folder of the run")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unscanned", type=int, default=0,
+                        help="spare flops that an ECO uses and that are listed as unscanned")
     parser.add_argument("--margin", type=int, default=64, help="cycles beyond the longest chain")
     parser.add_argument("--period", type=float, default=10.0, help="shift period in ns")
     parser.add_argument("--simulator", required=True, help="simulator command, given -f FILE")
@@ -284,7 +293,13 @@ def main():
     # are all tied; one that an ECO uses counts as a design flop
     spares = sum(1 for name, (cell, pins) in top.instances.items()
                  if SCAN_FLOP.match(cell) and SPARE_FLOP.match(name) and spare_tied(name, pins))
-    flops = sum(1 for cell, _ in top.instances.values() if SCAN_FLOP.match(cell)) - spares
+    # A spare flop that an ECO took for its data but left with its scan-in and
+    # scan-enable on the tie net is unscanned; the caller gives how many are
+    # listed as such
+    unscanned = sorted(name for name, (cell, pins) in top.instances.items()
+                       if SCAN_FLOP.match(cell) and SPARE_FLOP.match(name) and not spare_tied(name, pins)
+                       and spare_scan_tied(name, pins))
+    flops = sum(1 for cell, _ in top.instances.values() if SCAN_FLOP.match(cell)) - spares - len(unscanned)
     on_chains = sum(chain[3] for chain in chains.values())
     for bit, (length, parity, _, own, problem) in chains.items():
         say(f"netlist chain {bit}: {length} flops, parity {parity}" + (f", {problem}" if problem else ""))
@@ -292,6 +307,10 @@ def main():
     failed = []
     if on_chains != flops:
         failed.append(f"{flops - on_chains} scan flops off every chain")
+    say(f"netlist: {len(unscanned)} spare flops used by an ECO and off the chains"
+        + (f" ({', '.join(unscanned)})" if unscanned else "") + f", {args.unscanned} listed as unscanned")
+    if len(unscanned) != args.unscanned:
+        failed.append(f"{len(unscanned)} unscanned ECO flops where {args.unscanned} are listed")
 
     # Find the sequencer's and synchronizer's flops at the top
     def find_flop(pattern):
