@@ -7,6 +7,8 @@ SCAN_SIM ?= poppy sim --top scan_tb --timescale 1ns/1ps -nospecify --threads $(S
 SCAN_PART_NETLIST ?= $(call results,tce_part)/6_final.v
 SCAN_TOP_FINAL ?= $(call results,tce_top)/6_final.v
 SCAN_TOP_DEF ?= $(BUILD)/tce_top/3_3_place_gp.def
+# Spare flops that an ECO uses and that are listed as unscanned at the top
+SCAN_TOP_UNSCANNED ?= 0
 
 .PHONY: scan-part scan-top
 
@@ -34,4 +36,4 @@ scan-top:
 	    || { tail -20 $(SCAN_DIR)/tce_top/netlist.log; exit 1; }; \
 	fi
 	python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/tce_top/netlist.v --block $(SCAN_DIR)/tce_top/block.v \
-	  --work $(SCAN_DIR)/tce_top --seed $(SCAN_SEED) --simulator "$(SCAN_SIM)"
+	  --work $(SCAN_DIR)/tce_top --seed $(SCAN_SEED) --unscanned $(SCAN_TOP_UNSCANNED) --simulator "$(SCAN_SIM)"
