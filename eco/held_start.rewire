@@ -16,18 +16,18 @@
 let held_n = register u_regs.held_q$_SDFF_PP0_
 
 # Power state ON, from the state register's outputs
-let power_on = _07569_ * net2882 * net2883
+let power_on = _07569_ * net2883 * net2884
 
 # A start write in ON with no test running (the start gate _17101_ without
 # its engine-idle input), a start (written or held), and a held start that
 # the idle engine now takes
 let write = _07572_ * _07298_ * _07571_
 let start = write + !held_n * power_on
-let held_run = net4620 * !held_n * power_on
+let held_run = net7055 * !held_n * power_on
 
 # The test runs next (busy_q) also for a held start taken: the busy-next
 # inverter's output _14974_ with held_run
-rewire _24560_ B = !(_14974_ * !held_run)
+rewire _24560_ A = !(_14974_ * !held_run)
 
 # The walk (walk_enable) closes also for a held start taken: held_run joins
 # the walk gate _24452_ at its reset and power-state input, off the late
@@ -39,10 +39,10 @@ rewire _24452_ B = _07623_ * !held_run
 rewire _24745_ C = _15087_ * !start
 
 # The start pulse to the partitions: a start with the engine idle
-rewire _24748_ B = net4620 * start
+rewire _24748_ B = net7055 * start
 
 # Done and fail bits clear at a start that is accepted, taken or held
-let clear_n = !(net4952 + write * held_n)
+let clear_n = !(net10741 + write * held_n)
 rewire _17103_ B = clear_n
 rewire _17106_ B = clear_n
 rewire _17109_ B = clear_n
@@ -51,4 +51,4 @@ rewire _24561_ C1 = clear_n
 
 # The seen bits clear at a start taken: the clear gate _17102_ (reset or the
 # start gate) that they keep takes held_run with the reset
-rewire _17102_ A = net4952 + held_run
+rewire _17102_ A = net10741 + held_run
