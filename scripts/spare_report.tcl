@@ -30,9 +30,26 @@ proc collect {level file supply_map} {
     if {[dict exists $supply_map $supply]} {
       set supply [dict get $supply_map $supply]
     }
+    # Free while every data input sits on the cluster's tie nets; used once
+    # an ECO has moved one (a flop's clock pin is on the clock from the start)
+    regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster
+    set use tie
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] in [list ${cluster}_lo ${cluster}_hi]} {
+        if {$use eq "tie"} {
+          set use free
+        }
+      } else {
+        set use used
+      }
+    }
     lassign [$inst getLocation] x y
     lappend ::rows [list $level [$inst getName] [[$inst getMaster] getName] \
-      [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / $dbu}]] [$inst getOrient] $supply]
+      [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / $dbu}]] [$inst getOrient] $supply $use]
     incr found
   }
   if {$found == 0} {
@@ -48,9 +65,10 @@ collect tce_part $::env(PART_DB) {VDD VDDX}
 collect tce_top $::env(TOP_DB) {}
 
 set out [open $out_file w]
-puts $out [join {level instance cell x_um y_um orient supply} "\t"]
+puts $out [join {level instance cell x_um y_um orient supply use} "\t"]
 foreach row $rows {
   puts $out [join $row "\t"]
 }
 close $out
-puts "spare_report: [llength $rows] rows in $out_file"
+set used [llength [lsearch -all -index 7 $rows used]]
+puts "spare_report: [llength $rows] rows in $out_file, $used used by an ECO"
