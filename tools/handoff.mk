@@ -229,7 +229,8 @@ $(foreach file,$(HANDOFF_FLAT_IR_IMAGES) $(HANDOFF_FLAT_IR_VALUES), \
   $(eval $(call handoff_copy,ir/flat/$(file),$(HANDOFF_FLAT_IR_DIR)/$(file),$(HANDOFF_WORK)/flat_ir.hash)) \
   $(eval $(call handoff_entry,ir/flat/$(file),tce_top,$(HANDOFF_FLAT_IR_DIR)/$(file),-,-)))
 
-# Spare cells of both levels: instance, cell, place, orientation and supply.
+# Spare cells of both levels: instance, cell, place, orientation, supply, and
+# use (tie cell, free, or used by an ECO).
 # The partition's rows stand for each of its four instances in the die.
 $(HANDOFF_DIR)/reports/spares.tsv: $(HANDOFF_WORK)/tce_top.hash $(HANDOFF_WORK)/tce_part.hash scripts/spare_report.tcl
 	@test -x "$(LAYPNR)" || { echo "handoff: FAIL: laypnr not found"; exit 1; }

@@ -140,3 +140,13 @@ $(BUILD)/tce_top/eco/final.gds: $(FUNC_RESULTS)/6_final.gds
 	cp $< $@
 
 eco-func: $(BUILD)/tce_top/eco/final.def $(BUILD)/tce_top/eco/final.gds
+
+# The masks that the ECO changed: each drawn layer whose shapes differ
+# between the base's GDS and the ECO's, from the Python that has klayout
+FUNC_MASKS := $(FUNC_DIR)/masks.tsv
+$(FUNC_MASKS): $(BUILD)/tce_top/final.gds $(BUILD)/tce_top/eco/final.gds scripts/eco_masks.py
+	$(or $(PYTHON_EXE),python3) scripts/eco_masks.py --base $(BUILD)/tce_top/final.gds --eco $(BUILD)/tce_top/eco/final.gds \
+	  --layers $(ASAP7_DIR)/KLayout/asap7.lyp --out $@
+
+.PHONY: eco-masks
+eco-masks: $(FUNC_MASKS)
