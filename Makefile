@@ -112,6 +112,12 @@ doc/images/tce_top_routed.png: $(TOP_DEF) scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=tce_top BUILD_DIR=$(BUILD) \
 	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
 
+# Draw the part of the top that the functional ECO changed
+doc/images/tce_top_eco.png: $(BUILD)/tce_top/eco/final.def $(FUNC_DIR)/spares_used.tsv scripts/draw_eco.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< SPARES_USED=$(FUNC_DIR)/spares_used.tsv IMAGE_FILE=$@ BUILD_DIR=$(BUILD) \
+	  openroad -no_init -no_splash -exit scripts/draw_eco.tcl
+
 # Synthesize both levels and place the partition, with its checks
 ci-flow: synth-part synth-top place-part $(BUILD)/tce_part/flow_checks.ok
 	$(call check_floorplan,tce_part)
