@@ -709,21 +709,47 @@ holds the same limits, names the copy's design description and the
 synthesized new RTL as ``files.synth``, plants the old logic as a
 ``[[fault]]`` and keeps a ``[frozen]`` table against the base layout.
 
-The patch is found, not written by hand. ``make eco-func`` synthesizes the
+The patch is found by search where the search meets timing, and given by hand
+where it does not, and the whole is proved. ``make eco-func`` synthesizes the
 patched RTL as the base was synthesized, and ``scripts/eco_patch.py`` then
 compares every register's data input, every output and every block input of
 the base's final netlist with the new netlist, by simulation on random values
-and then by proof with a SAT solver, with the registers as free inputs. For each
-point that differs it rewires one pin of a base cell near the point, or a group
-of pins that one net feeds, to a net of the new netlist, taking the choice that
-needs the fewest new cells and after which every point that the pin reaches
-equals the new netlist. The new cells are built back to nets that the base
-already has, each proved equal. Synthesis maps that patch onto the spare kinds,
-within the timing budgets that the base's timing gives its ports, and the
-script places each cell on the nearest free spare of its kind and proves the
-patched netlist equal to the new one at every point. ``eco_spares.tcl`` then
-rewires the spares on the routed base, routes only the changed nets and fails
-if a cell was added, removed, moved or resized.
+and then by proof with a SAT solver, with the registers as free inputs. The
+rewires in ``eco/held_start.rewire`` are made first, each a pin of a base cell
+moved to a small function of base nets and the new register. The script then
+finds the points that still differ, and for each it rewires one pin of a base
+cell near the point, or a group of pins that one net feeds, to a net of the new
+netlist, taking the choice that needs the fewest new cells and after which
+every point that the pin reaches equals the new netlist. The new cells are
+built back to nets that the base already has, each proved equal. Synthesis
+maps that patch onto the spare kinds, within the timing budgets that the
+base's timing gives its ports, and the script places each cell on the nearest
+free spare of its kind and proves the patched netlist equal to the new one at
+every point. ``eco_spares.tcl`` then rewires the spares on the routed base,
+routes only the changed nets and fails if a cell was added, removed, moved or
+resized.
+
+The rewires are given because the search alone missed setup. It takes its
+logic from the new netlist's own nets, and for ``desc_ready`` it rebuilt the
+whole busy term behind the engine-idle and decode signals on six x1 spares,
+which missed setup at SS by 238 to 312 ps (runs, Release 1.5). The given
+rewires keep every late signal on the base's own gates: the old start term (a
+start write with the engine idle) stays in the base's busy-next gate, which
+still feeds ``busy_q``, the walk and ``desc_ready`` as before, and the held
+start joins each changed register's cone at a gate near its end, by one or two
+spares, at an input whose signal arrives early. ``desc_ready``'s gate takes
+``!start`` at its decode input, ``busy_q`` and the walk take the held start
+that the idle engine now takes, and the done, fail and seen bits take their
+new clear terms at their existing clear gates. The search then finds the rest:
+the new register's next state and ``BIST.busy``'s read bit.
+
+The new flop (``held_q``) is listed as unscanned, not stitched into a chain.
+A stitch by metal is possible (a spare flop's scan pins sit on its tie net),
+but it changes a chain's length and puts a new hop of unknown hold margin in
+shift mode, and this release does not try it. The cost is one flop of 6,082
+at the top with no scan access. ``make scan-top`` counts spare flops that an
+ECO has taken with their scan pins still tied apart, and passes only with the
+listed number (1 with ``TOP_CONFIG=tce_top_eco``, 0 for the base).
 
 RTL freeze
 ----------
