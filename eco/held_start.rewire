@@ -41,8 +41,9 @@ rewire _24745_ C = _15087_ * !start
 # The start pulse to the partitions: a start with the engine idle
 rewire _24748_ B = net7055 * start
 
-# Done and fail bits clear at a start that is accepted, taken or held
-let clear_n = !(net10741 + write * held_n)
+# Done and fail bits clear at a start that is accepted, taken or held: a
+# start with no start held (start * held_n equals write * held_n)
+let clear_n = !(net10741 + start * held_n)
 rewire _17103_ B = clear_n
 rewire _17106_ B = clear_n
 rewire _17109_ B = clear_n
@@ -52,3 +53,10 @@ rewire _24561_ C1 = clear_n
 # The seen bits clear at a start taken: the clear gate _17102_ (reset or the
 # start gate) that they keep takes held_run with the reset
 rewire _17102_ A = net10741 + held_run
+
+# The new register holds a start while the engine is busy: a start, not in
+# reset, with the engine not idle. Given here rather than found, so that the
+# start write is taken once, by the start term, and not again by the search's
+# copy of the new netlist's logic (three spare inputs on the start write's x1
+# inverter broke the slew limit at SS in the first record run).
+rewire u_regs.held_q$_SDFF_PP0_ D = !net10741 * !net7055 * start

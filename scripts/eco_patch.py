@@ -467,7 +467,8 @@ def setup(args):
 # base nets and names given before. The logic is made as cells of its own in
 # the base, so that the search that follows sees it, and the changed points
 # are then found again by value and by proof.
-def given_rewires(path, base, new, library, prover, values, new_registers, changed, rewired, plan, barred_nets):
+def given_rewires(path, base, new, library, prover, values, new_registers, changed, rewired, plan, barred_nets,
+                  given_data):
     names = {}
     edited = set()
     count = 0
@@ -538,8 +539,15 @@ def given_rewires(path, base, new, library, prover, values, new_registers, chang
                 fail(f"{path}:{line_number}: {cell} has no input {pin}")
             connections[pin] = source
         base.insts[instance] = (cell, connections)
-        edited.add(instance)
-        rewired.append((("pin", instance, tuple(pins.split(","))), source if source.startswith("eco:") else ("base", source)))
+        if instance in new_registers:
+            # The data input of a new register, given instead of the new
+            # netlist's own logic, and proved equal to it below
+            if pins != "D":
+                fail(f"{path}:{line_number}: only the data input of a new register can be given")
+            given_data[instance] = source
+        else:
+            edited.add(instance)
+            rewired.append((("pin", instance, tuple(pins.split(","))), source if source.startswith("eco:") else ("base", source)))
         progress(f"given rewire {instance} pins {pins} to {expression}")
     base.rebuild()
 
@@ -556,6 +564,11 @@ def given_rewires(path, base, new, library, prover, values, new_registers, chang
     remaining = []
     for point in sorted(reached, key=lambda p: (p[1] not in new_registers, p)):
         if point[0] == "register" and point[1] in new_registers:
+            if point[1] in given_data:
+                base_net, new_net = base_points[point], new_points[point]
+                if not prover.equal(base.literal(base_net, prover), new.literal(new_net, prover)):
+                    fail(f"the given data input of {point[1]} differs from the new netlist's")
+                progress(f"given data input of {point[1]} proved equal to the new netlist's")
             remaining.append(point)
             continue
         if point not in new_points:
@@ -741,9 +754,10 @@ def find(args):
     plan = {}
     barred = set()
     remaining = sorted(changed, key=lambda p: (p[1] not in new_registers, p))
+    given_data = {}
     if args.rewires:
         remaining = given_rewires(args.rewires, base, new, library, prover, values, new_registers, changed,
-                                  rewired, plan, barred)
+                                  rewired, plan, barred, given_data)
         base_points = base.points()
         points_by_net.clear()
         for some_point, net in base_points.items():
@@ -752,6 +766,10 @@ def find(args):
     while remaining:
         point = remaining[0]
         if point[0] == "register" and point[1] in new_registers:
+            if point[1] in given_data:
+                plan[new.net(new.insts[point[1]][1]["QN"])] = ("cell", point[1])
+                remaining.pop(0)
+                continue
             if not build(new.net(new.insts[point[1]][1]["QN"]), barred, plan):
                 fail(f"no logic found for the new register {point[1]}")
             remaining.pop(0)
@@ -884,7 +902,17 @@ def find(args):
             qn = wire(pins["QN"])
             states.append(f"{qn}_state")
             lines.append(f"  // {name}")
-            lines.append(f"  always_ff @(posedge clk) {qn}_state <= {wire(pins['D'])};")
+            if name in given_data:
+                source = given_data[name]
+                if not source.startswith("eco:"):
+                    if source not in inputs:
+                        inputs[source] = f"in{len(inputs)}"
+                    data = inputs[source]
+                else:
+                    data = wire(source)
+            else:
+                data = wire(pins["D"])
+            lines.append(f"  always_ff @(posedge clk) {qn}_state <= {data};")
             lines.append(f"  assign {qn} = ~{qn}_state;")
             continue
         pin_names = {pin: wire(net) for pin, net in new.inputs_of(name)}
