@@ -30,3 +30,19 @@ tce_top,setup_slack_ns,0.021106
 tce_top,synth_cells,17293
 tce_top,timed_endpoints,43094
 tce_top,wire_length_um,209958
+tce_top_eco,bench_cycles,3557
+tce_top_eco,bench_read_bytes_per_kcycle,64000
+tce_top_eco,bench_return_to_write_cycles,11
+tce_top_eco,cell_area_um2,4528.45
+tce_top_eco,core_area_um2,33011.5
+tce_top_eco,die_area_um2,33760.7
+tce_top_eco,excepted_endpoints,538
+tce_top_eco,exceptions,15
+tce_top_eco,hold_slack_ns,0.009555
+tce_top_eco,max_delays_ns,0.909
+tce_top_eco,period_ns,0.909
+tce_top_eco,power_mw,229.061
+tce_top_eco,setup_slack_ns,0.019155
+tce_top_eco,synth_cells,17724
+tce_top_eco,timed_endpoints,43097
+tce_top_eco,wire_length_um,210597
