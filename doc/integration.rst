@@ -14,7 +14,10 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
 figures of release 1.4, whose release run laid out the partition as
-part-route-15 and the top as top-route-13. Both levels are signed off, also
+part-route-15 and the top as top-route-13, and where release 1.5 changed one,
+its figure from release 1.5's run (part-route-16, the same layout as
+part-route-15, and top-eco-15, release 1.4's top with a functional ECO in
+metal; see Release 1.5). Both levels of both releases are signed off, also
 under the release bars, and every project check of ``make signoff`` passes.
 
 Pins and edges
@@ -464,19 +467,45 @@ Check the files against it after you copy them.
 The timing of every path through a register file rests on the kit's typical
 model alone, derated by 10% early and late, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.4's release run (top-route-13 and
-part-route-15), which the README names in its Status.
+The views come from the layouts of release 1.5's run (top-eco-15 and
+part-route-16), which the README names in its Status; ``make handoff`` without
+``TOP_CONFIG=tce_top_eco`` writes release 1.4's.
 
 Spare cells
 -----------
 
 Both levels carry spare cells in their base layers for a fix in metal alone
 (plan, Spare cells). The spare report lists each by level, instance, cell,
-place, orientation and supply: 180 in each partition, on VDDX at the die, and
+place, orientation, supply and use (tie cell, free, or used by an ECO; 20
+used at the top in release 1.5): 180 in each partition, on VDDX at the die, and
 465 at the top, on VDD. Their inputs are tied and their outputs open, and the
 spare flops are clocked by ``core_clk`` and stay off the scan chains. A
 partition's rows stand for each of its four instances. A net from VDDX may
 enter an always-on spare only through a clamp.
+
+Release 1.5
+-----------
+
+Release 1.5 holds a memory test start written while the engine is busy,
+where release 1.4 dropped it: ``BIST.busy`` reads 1 and ``desc_ready`` falls
+at the write, the accepted descriptors finish, and the test starts at the
+first idle cycle in power state ON; a power-off request drops the held start
+with ``BIST.done`` left 0. The exact cycles are in the interface document's
+Registers and Memory test sections as ``eco/held_start.patch`` gives them (the
+copy in ``build/eco/tree/doc/interface.rst``); ``doc/interface.rst`` in the
+checkout still describes release 1.4. No port, pin, clock or supply changes.
+
+The change is a metal ECO on release 1.4's top: M2 to M7 and V1 to V6
+changed, every other layer and the partition's views and layout as in release
+1.4 (its GDS stream differs only in date stamps). It takes 20 of the top's
+465 spares, all in five clusters of the north band over the register block,
+and the spare report marks them ``used``. One of them is a flop, which holds
+the start and is not on a scan chain; the 32 chains keep release 1.4's lengths
+and parities (``make scan-top`` on both netlists). Against release 1.4 the top's setup at SS fell from +21.1 to
++19.2 ps (the same path from ``l2_ret_tag[2]``), shift mode's from +294.9 to
++219.8 ps, hold is +9.6 ps as before, and the drops, the clock tree and the
+port timing are unchanged; peak power is 229.061 mW (229.058). The views in
+the hand-off of release 1.5 come from part-route-16 and top-eco-15.
 
 Open items
 ----------

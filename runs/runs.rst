@@ -7,7 +7,9 @@ ideal clocks and placement parasitics unless the stage says otherwise. Overflow
 and DRC count are given once global and detailed routing have run. From the
 clock tree on, clocks are propagated. A global-route row is timed on the global
 routes, and a sign-off row gives the sign-off command's figures on the extracted
-layout, with the router's own marker count after the sign-off count.
+layout, with the router's own marker count after the sign-off count. An ``eco
+sta`` row times the functional ECO's layout at SS with the flow's own
+extraction, over the changed registers (WNS) and the whole top (TNS).
 
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
 run                           level      stage        WNS     TNS       hold    overflow  DRC       area (um2)      record
@@ -114,4 +116,12 @@ top-route-13                  tce_top    sign-off     +21.1   0.0       +9.6    
 top-eco-2                     tce_top    sign-off     -238.3  not read  +9.7    not read  not run   4,439           Release 1.5
 top-eco-3                     tce_top    sign-off     -312.0  not read  +9.6    not read  not run   not read        Release 1.5
 top-eco-4                     tce_top    sign-off     -244.8  not read  +9.6    not read  not run   not read        Release 1.5
+top-eco-9                     tce_top    eco sta      -88.6   -137.2    not     not read  not run   not read        Release 1.5
+top-eco-10                    tce_top    eco sta      -17.4   -49.9     not     not read  not run   not read        Release 1.5
+top-eco-11                    tce_top    eco sta      -125.9  -598.8    not     not read  not run   not read        Release 1.5
+top-eco-12                    tce_top    sign-off     +22.4   0.0       +9.6    not read  not run   not read        Release 1.5
+top-eco-13                    tce_top    sign-off     +19.6   0.0       +9.6    not read  not run   not read        Release 1.5
+top-eco-14                    tce_top    eco sta      -28.2   -172.7    not     not read  not run   not read        Release 1.5
+part-route-16                 tce_part   sign-off     +20.4   0.0       +10.2   0         0, 0      3,632 (60%)     Release 1.5
+top-eco-15                    tce_top    sign-off     +19.2   0.0       +9.6    136       0, 0      4,528           Release 1.5
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
