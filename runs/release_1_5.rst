@@ -5,9 +5,10 @@ Release 1.5 makes one change of function at the top in metal alone, on release
 1.4's layout: a memory test started while the engine is busy is held, not
 dropped. The ECO takes 20 of the top's spare cells, adds, removes, moves and
 resizes no cell, and leaves the partition, M1, M8, M9 and every layer below
-M1 as in release 1.4. In a clean clone at 33d9ff1 ``make signoff
-SIGNOFF_ARGS=--record TOP_CONFIG=tce_top_eco`` gave SIGNOFF PASS on both levels
-with every project check passing (The run).
+M1 as in release 1.4. It is signed off: in a clean clone at 33d9ff1 ``make
+signoff SIGNOFF_ARGS=--record TOP_CONFIG=tce_top_eco`` gave SIGNOFF PASS on
+both levels with every project check passing, and so did ``signoff run
+--release`` on both levels at 964f7bc, with the pending list empty (The run).
 
 The change
 ----------
@@ -188,7 +189,9 @@ and 141 BGNSTR records; ``scripts/eco_masks.py`` on the two streams finds no
 layer that differs). The ECO on that base is top-eco-15.
 
 - ``tce_part`` SIGNOFF PASS (part-route-16): 27 checks pass; lock, frozen,
-  antenna, rebuilt, levels, faults and record have nothing to judge.
+  antenna, rebuilt, levels, faults and record have nothing to judge (the lock
+  because the clean clone had no lock beside it, and the record because the
+  run wrote it; the release run compared both).
 - ``tce_top_eco`` SIGNOFF PASS (top-eco-15): 30 checks pass, the frozen
   check (9 of 9 items) and the fault of release 1.4's start logic among them;
   lock, antenna, rebuilt and record have nothing to judge.
@@ -199,9 +202,14 @@ layer that differs). The ECO on that base is top-eco-15.
   bench in every case with the held start (the test read ``BIST`` done after
   about 1,303 core clock cycles), the power-off simulation (2,630 cycles) and
   both reset checks.
-- The release run (``signoff run --release`` on both levels at 964f7bc on
-  the same build, from a checkout beside the lock) was running when this
-  record was written.
+- Under the release bars (``signoff run --release`` at 964f7bc on the same
+  build, with the lock and the record compared): ``tce_part`` SIGNOFF PASS
+  with 29 checks passed (lock 2 of 2, record 17 of 17), and ``tce_top_eco``
+  SIGNOFF PASS with 32 (lock 1 of 1, record 18 of 18, frozen 9 of 9, faults 1
+  of 1). The pending list is empty. Excerpts: ``runs/top_eco_signoff.txt``
+  and ``runs/part_sixteenth_route_signoff.txt``. ``make handoff TOP_CONFIG=tce_top_eco`` on
+  the release runs wrote the 43 hand-off files of release 1.5 and their
+  manifest from 964f7bc, with the spare report marking the 20 used spares.
 
 The first record run, in a clean clone at 865f11c with top-eco-13, passed the
 partition and failed the top's electrical check on the slew at SS (6 pins of
