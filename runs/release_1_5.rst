@@ -387,3 +387,8 @@ What is open
   stays open.
 - The held-start interface text is part of ``eco/held_start.patch``; the
   checkout's ``doc/interface.rst`` describes release 1.4.
+- A clean rebuild streams the partition's GDS anew, so its bytes differ from
+  release 1.4's in the stream's date stamps alone (the BGNLIB and 141 BGNSTR
+  records). The ECO does not touch it, and its views and DEF are
+  byte-identical, but a byte compare of the GDS against release 1.4's hand-off
+  fails on those dates.
