@@ -707,7 +707,12 @@ configuration, ``signoff/tce_top_eco.toml``, written by
 ``scripts/eco_config.py`` from the top's and from ``eco/signoff.toml``. It
 holds the same limits, names the copy's design description and the
 synthesized new RTL as ``files.synth``, plants the old logic as a
-``[[fault]]`` and keeps a ``[frozen]`` table against the base layout.
+``[[fault]]`` and keeps a ``[frozen]`` table against the base layout: the
+ports, pins, pin order, outline, base layers and clock tree, and the wires
+and vias of V7, M8, V8 and M9, which the ECO leaves alone. The ECO routes on
+M2 to M7. Its M1 shapes stay as in the base (``make eco-masks``), but each of
+its new V1 vias puts an M1 enclosure on a cell pin, which the frozen check
+counts as a change of M1, so M1 is not in that list.
 
 The patch is found by search where the search meets timing, and given by hand
 where it does not, and the whole is proved. ``make eco-func`` synthesizes the
