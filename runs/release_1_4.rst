@@ -87,6 +87,14 @@ with the pending list empty. ``make handoff`` there wrote 43 files, the spare
 report among them, and their manifest from c2fc783, with a clean tree. The
 commit is tagged ``v1.4``.
 
+The machine that ran these was later replaced. On the new one a clean clone
+at 6696a9c, whose flow builds release 1.4's base unchanged, ran ``make
+signoff`` whole: ``tce_part`` SIGNOFF PASS with 29 checks passed (lock 2 of
+2, record 17 of 17) and ``tce_top`` SIGNOFF PASS with 30 (lock 2 of 2, record
+18 of 18), every project check passing, with the slacks, drops, power and
+global-route overflow above (runs part-route-17 and top-route-14;
+``runs/release_1_5.rst``, Repeat on a replaced machine).
+
 Before and after
 ----------------
 

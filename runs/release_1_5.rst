@@ -9,6 +9,9 @@ M1 as in release 1.4. It is signed off: in a clean clone at 33d9ff1 ``make
 signoff SIGNOFF_ARGS=--record TOP_CONFIG=tce_top_eco`` gave SIGNOFF PASS on
 both levels with every project check passing, and so did ``signoff run
 --release`` on both levels at 964f7bc, with the pending list empty (The run).
+On a replaced machine a clean clone built and signed off both releases
+again, with the same figures: release 1.5 passed under the release bars at
+0b87d1c, whose frozen check also holds V7 (Repeat on a replaced machine).
 
 The change
 ----------
@@ -206,14 +209,67 @@ layer that differs). The ECO on that base is top-eco-15.
   build, with the lock and the record compared): ``tce_part`` SIGNOFF PASS
   with 29 checks passed (lock 2 of 2, record 17 of 17), and ``tce_top_eco``
   SIGNOFF PASS with 32 (lock 1 of 1, record 18 of 18, frozen 9 of 9, faults 1
-  of 1). The pending list is empty. Excerpts: ``runs/top_eco_signoff.txt``
-  and ``runs/part_sixteenth_route_signoff.txt``. ``make handoff TOP_CONFIG=tce_top_eco`` on
+  of 1). The pending list is empty. Excerpt of the partition's:
+  ``runs/part_sixteenth_route_signoff.txt``; the top's excerpt is now that of
+  the repeat below. ``make handoff TOP_CONFIG=tce_top_eco`` on
   the release runs wrote the 43 hand-off files of release 1.5 and their
   manifest from 964f7bc, with the spare report marking the 20 used spares.
 
 The first record run, in a clean clone at 865f11c with top-eco-13, passed the
 partition and failed the top's electrical check on the slew at SS (6 pins of
 one net over 320 ps, worst 351 ps), and was stopped. Top-eco-15 is its fix.
+
+Repeat on a replaced machine
+----------------------------
+
+The machine that ran the record and release runs above was replaced, and its
+build folders with it. On the new machine a clean clone at 6696a9c, in a
+folder beside the lock, built both levels from the committed sources and ran
+both releases again, eight sign-off cores each:
+
+- ``make signoff`` (release 1.4's top) in 32 minutes: ``tce_part`` SIGNOFF
+  PASS with 29 checks passed (run part-route-17, lock 2 of 2, record 17 of
+  17), ``tce_top`` SIGNOFF PASS with 30 (run top-route-14, lock 2 of 2,
+  record 18 of 18), and every project check passed. Each figure of both
+  levels in ``runs/signoff.csv`` equals this run's to the digits recorded,
+  but for the top's power, where the file holds the release 1.4 record run's
+  229.226 mW (with each partition at 54.009 mW) and this run read 229.058 mW,
+  release 1.4's release run's figure. Slacks, drops, the global route's 136
+  tracks over capacity and the flat timing (setup +10.86 ps at SS, shift
+  +286.83 ps, hold +9.55 ps at FF) are those of part-route-15 and
+  top-route-13.
+- At f28a6e5, ``make signoff TOP_CONFIG=tce_top_eco SIGNOFF_ARGS=--release``
+  made the ECO on that base (run top-eco-16) and ran both levels under the
+  release bars with every project check. ``tce_part`` gave SIGNOFF PASS with
+  29 checks passed (lock 2 of 2, record 17 of 17). ``tce_top_eco`` gave
+  SIGNOFF FAIL on the frozen check alone. Commit f28a6e5 had added M1 and V7
+  to the frozen layers, since ``make eco-masks`` finds neither changed, and
+  the check counted 50 changes on M1, each the M1 enclosure of a new V1 via
+  on a cell pin (the first on net ``_06007_`` at 25.515, 122.967 um). The
+  merged M1 shapes stay as in the base, but the check counts the via. Commit
+  0b87d1c keeps V7 and takes M1 out of the list, with that reason in the
+  configuration and the plan (Functional ECO).
+- ``signoff run signoff/tce_top_eco.toml --release`` on the same build at
+  0b87d1c: ``tce_top_eco`` SIGNOFF PASS with 32 checks passed (lock 1 of 1,
+  record 18 of 18, frozen 10 of 10, faults 1 of 1). The pending list is
+  empty. Excerpts: ``runs/top_eco_signoff.txt`` and
+  ``runs/part_seventeenth_route_signoff.txt``.
+- The project checks of the ``make signoff`` run at f28a6e5 all passed:
+  ``make scan-part`` (6 chains), ``make scan-top`` (32 chains, the held-start
+  flop unscanned), flat timing (setup +10.86 ps at SS in func and vddx_off,
+  +219.73 ps in shift, hold +9.55 ps at FF), the flat clock report, the region
+  check, the isolation check (1,584 clamps), the flat drop (1.323%, 1.957%
+  and 2.314% at peak, 1.654%, 2.446% and 2.893% at 1.25 times peak), the
+  gate-level BIST bench in every case, the power-off simulation (2,630
+  cycles) and both reset checks.
+
+Top-eco-16 repeats top-eco-15: setup +19.2 ps at SS, hold +9.6 ps at FF,
+shift +219.8 ps, 20 spares, 54 nets rerouted, no cell added, removed, resized
+or moved, 229.061 mW at peak, drops of 1.32%, 1.53% and 1.51%, and ``make
+eco-masks`` finds the same twelve layers changed (M2 to M7, V1 to V6).
+``make handoff TOP_CONFIG=tce_top_eco`` at 0b87d1c, on this release run,
+wrote the 43 hand-off files and their manifest from a clean tree, with the
+sign-off runs' verdicts PASS and the spare report marking the 20 used spares.
 
 Masks, spares and nets
 ----------------------
@@ -254,7 +310,8 @@ all gates and flops   20            214 of 234        66 of 66           99 of 9
 
 The sign-off's frozen check counts 54 nets rerouted and 0 cells added,
 removed, resized or moved, with ports, pins, pin order, outline, base layers
-and the clock tree unchanged and M8, M9 and V8 unchanged. The clock tree is
+and the clock tree unchanged and M8, M9 and V8 unchanged (and V7 too in the
+repeat, top-eco-16, whose list holds it). The clock tree is
 kept with no exception: the spare flop that the ECO takes was a sink of
 ``core_clk`` from the start (plan, Spare cells), so no clock pin moved. The ECO's own
 session routed 69 nets again (the patch's nets and the nets whose pins moved,

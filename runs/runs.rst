@@ -124,4 +124,7 @@ top-eco-13                    tce_top    sign-off     +19.6   0.0       +9.6    
 top-eco-14                    tce_top    eco sta      -28.2   -172.7    not     not read  not run   not read        Release 1.5
 part-route-16                 tce_part   sign-off     +20.4   0.0       +10.2   0         0, 0      3,632 (60%)     Release 1.5
 top-eco-15                    tce_top    sign-off     +19.2   0.0       +9.6    136       0, 0      4,528           Release 1.5
+top-route-14                  tce_top    sign-off     +21.1   0.0       +9.6    136       0, 0      4,528           Release 1.4
+part-route-17                 tce_part   sign-off     +20.4   0.0       +10.2   0         0, 0      3,632 (60%)     Release 1.5
+top-eco-16                    tce_top    sign-off     +19.2   0.0       +9.6    136       0, 0      4,528           Release 1.5
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
