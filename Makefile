@@ -20,24 +20,12 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-# The top that is signed off and handed over. TOP_CONFIG=tce_top_eco takes
-# the base layout with the functional ECO on its spare cells
-# (tools/top_eco.mk), checked with the testbench that the ECO's patch gives.
-TOP_CONFIG ?= tce_top
-ifeq ($(TOP_CONFIG),tce_top_eco)
-TOP_RESULTS = $(BUILD)/tce_top/results/asap7/tce_top/eco
-TOP_DEF := $(BUILD)/tce_top/eco/final.def
-TOP_GDS := $(BUILD)/tce_top/eco/final.gds
-TOP_TB := $(BUILD)/eco/tree/tb
-# The ECO's held-start flop stays off the scan chains, listed as unscanned
-# (plan, Functional ECO)
-SCAN_TOP_UNSCANNED := 1
-else
+# The top that is signed off and handed over
+TOP_CONFIG := tce_top
 TOP_RESULTS = $(BUILD)/tce_top/results/asap7/tce_top/base
 TOP_DEF := $(BUILD)/tce_top/final.def
 TOP_GDS := $(BUILD)/tce_top/final.gds
 TOP_TB := tb
-endif
 TOP_RUN := $(BUILD)/signoff/$(TOP_CONFIG)-full
 ISOLATION_NETLIST ?= $(TOP_RESULTS)/6_final.v
 GL_BIST_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -58,7 +46,9 @@ FLAT_IR_TOP_POWER ?= $(TOP_RUN)/power/instances.tsv
 FLAT_IR_TOP_REPORT ?= $(TOP_RUN)/report.json
 FLAT_IR_TOP_TOML ?= signoff/$(TOP_CONFIG).toml
 
-include $(sort $(wildcard tools/*.mk))
+# Release 1.5's functional ECO (tools/top_eco.mk) runs at its own release
+# commit alone, since its patch is now part of the sources.
+include $(sort $(filter-out tools/top_eco.mk,$(wildcard tools/*.mk)))
 include $(sort $(wildcard scripts/*.mk))
 -include model/model.mk
 
@@ -70,20 +60,8 @@ place-top: $(BUILD)/tce_top/3_3_place_gp.def $(BUILD)/tce_top/placed_timing.rpt
 # Route the partition, stream it and write its views from the routed database
 route-part: $(BUILD)/tce_part/final.def $(BUILD)/tce_part/final.gds $(PART_ROUTED_VIEWS)
 
-# Route and stream the top on the routed partition's views, and with
-# TOP_CONFIG=tce_top_eco make the functional ECO on its spare cells
-route-top: $(BUILD)/tce_top/final.def $(BUILD)/tce_top/final.gds $(TOP_DEF) $(TOP_GDS)
-
-# The patched testbench comes with the ECO's copy of the sources
-ifeq ($(TOP_CONFIG),tce_top_eco)
-$(TOP_TB)/%: $(FUNC_DIR)/design.json ;
-gl-bist gl-power gl-reset-top gl-reset-part: $(FUNC_DIR)/design.json
-endif
-
-# Write the ECO's sign-off configuration from the top's and the ECO's part
-.PHONY: eco-config
-eco-config:
-	python3 scripts/eco_config.py --base signoff/tce_top.toml --eco eco/signoff.toml --out signoff/tce_top_eco.toml
+# Route and stream the top on the routed partition's views
+route-top: $(BUILD)/tce_top/final.def $(BUILD)/tce_top/final.gds
 
 # Check the placed levels against the floorplan and scan targets
 check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -112,12 +90,6 @@ doc/images/tce_top_routed.png: $(TOP_DEF) scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEVEL=tce_top BUILD_DIR=$(BUILD) \
 	  openroad -no_init -no_splash -exit scripts/draw_layout.tcl
 
-# Draw the part of the top that the functional ECO changed
-doc/images/tce_top_eco.png: $(BUILD)/tce_top/eco/final.def $(FUNC_DIR)/spares_used.tsv scripts/draw_eco.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< SPARES_USED=$(FUNC_DIR)/spares_used.tsv IMAGE_FILE=$@ BUILD_DIR=$(BUILD) \
-	  openroad -no_init -no_splash -exit scripts/draw_eco.tcl
-
 # Synthesize both levels and place the partition, with its checks
 ci-flow: synth-part synth-top place-part $(BUILD)/tce_part/flow_checks.ok
 	$(call check_floorplan,tce_part)
@@ -128,7 +100,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 signoff_only = signoff run signoff/$(1).toml --only $(2) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)-$(3)
 
-.PHONY: ci ci-model ci-bench ci-eco ci-early
+.PHONY: ci ci-model ci-bench ci-early
 
 # Check the reference model against its cases
 ci-model:
@@ -144,13 +116,8 @@ ci-early: place-part $(PART_VIEWS)
 	signoff run signoff/tce_part.toml --early $(BUILD)/tce_part/3_3_place_gp.def --out $(SIGNOFF_OUT)/tce_part-early
 	signoff run signoff/tce_top.toml --early $(BUILD)/tce_top/synth.v --out $(SIGNOFF_OUT)/tce_top-early
 
-# Check the ECO's configuration, and its testbench on the patched RTL
-ci-eco: $(FUNC_DIR)/design.json
-	python3 scripts/eco_config.py --base signoff/tce_top.toml --eco eco/signoff.toml --out signoff/tce_top_eco.toml --check
-	$(call signoff_only,tce_top_eco,lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants,bench)
-
 # Everything that a landing must pass
-ci: ci-model ci-bench ci-eco ci-flow eqcheck-part ci-early
+ci: ci-model ci-bench ci-flow eqcheck-part ci-early
 
 # Write the bump sources of the top's IR analysis from its power grid
 bumps: $(BUILD)/tce_top/2_4_floorplan_pdn.def
@@ -178,8 +145,6 @@ signoff: route-part route-top
 	$(MAKE) --no-print-directory scan-part || status=1; \
 	python3 scripts/bump_sources.py --outline $(BUILD)/flow/outline.tcl --def $(BUILD)/tce_top/2_4_floorplan_pdn.def \
 	  --toml signoff/tce_top.toml --check || status=1; \
-	python3 scripts/eco_config.py --base signoff/tce_top.toml --eco eco/signoff.toml --out signoff/tce_top_eco.toml \
-	  --check || status=1; \
 	signoff run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(TOP_RUN) || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \

@@ -59,7 +59,8 @@
       "+test=registers",
       "+test=power",
       "+test=resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=bist"
     ]
   },
   "spec": "doc/interface.rst",

@@ -370,11 +370,25 @@ codes are 0 ``OFF_WAIT``, 1 ``OFF``, 2 ``UP_WAIT``, 3 ``UP_RESET``, 4 ``ON``,
 5 ``DRAIN``, 6 ``DOWN_WAIT``, 7 ``LOST``.
 
 A write of 1 to an ``ERROR`` bit in the same cycle in which the hardware sets it
-leaves the bit set. ``BIST.done`` and the fail bits clear when a new BIST starts.
-A BIST start is taken only in power state ``ON`` with the engine idle, and
-``desc_ready`` stays low while BIST is busy. A start at another time is ignored.
-A descriptor transferred at the edge that registers a start is accepted, and
-none of its L2 requests is offered until the test has ended.
+leaves the bit set.
+
+A write of 1 to ``BIST.start`` in power state ``ON``, while no test runs and no
+start is held, is a start. With the engine idle (``STATUS.idle``) the test is
+started at the edge that registers the write. With the engine busy the start
+is held, so that you can write it without first stopping the descriptor
+source. Either way ``BIST.busy`` is set, ``desc_ready`` falls, and
+``BIST.done`` and the fail bits are cleared at that edge. A descriptor
+transferred at the same edge is accepted. A held start keeps ``BIST.busy`` at
+1 and ``desc_ready`` low, the descriptors already accepted finish, and the test
+is started at the edge that ends the first cycle in which the engine is idle
+with the power state ``ON``. ``BIST.busy`` then stays 1 until the test ends, as for a start taken
+at once. If the power state leaves ``ON`` while a start is held, for example
+after a power-off request, the start is dropped at the edge that ends the
+first cycle in another power state:
+``BIST.busy`` falls, ``BIST.done`` stays 0, and no test runs. A write of 1 to
+``BIST.start`` in any other power state, while a test runs or while a start is
+held, is ignored. No L2 request of a descriptor accepted at or after the edge
+at which the test is started is offered until the test has ended.
 
 AHB-Lite port
 ~~~~~~~~~~~~~
@@ -615,7 +629,11 @@ total                                               1,282
 ``BIST.busy`` is set and ``desc_ready`` falls at the edge that takes the start,
 the start reaches the partitions one cycle later, and the test ends when the
 last partition's ``bist_done`` rises, so with the engine idle ``desc_ready``
-stays low for exactly 1,284 cycles.
+stays low for exactly 1,284 cycles. A held start is taken at the edge that
+ends the first cycle in which the engine is idle, and ``desc_ready``, low since
+the edge that held the start, rises 1,284 cycles after the edge that takes it.
+``bist_start`` is sent once for each test that is started, and never for a
+held start that is dropped.
 
 In mode 1 a metadata sector that returned an L2 error is not loaded into the
 metadata buffer, so the value sectors that it covers use the previous indices.

@@ -32,6 +32,7 @@ module tce_regs #(
 
   // Memory test, results clamped
   output logic        bist_start,
+  output logic        bist_run_next,
   output logic        bist_busy_next,
   input  logic [3:0]  bist_done,
   input  logic [3:0]  bist_fail
@@ -70,7 +71,12 @@ module tce_regs #(
   logic [3:0][7:0] sector_count;
   logic [2:0]      sector_full;
 
+  logic        power_on;
+  logic        start_write;
+  logic        accept;
   logic        start_taken;
+  logic        held_next;
+  logic        held_q;
   logic        busy_q;
   logic        done_q;
   logic [3:0]  fail_q;
@@ -116,7 +122,7 @@ module tce_regs #(
       STATUS_INDEX:  read_data = {16'd0, tags_in_use, 4'd0, idle, power_state};
       ERROR_INDEX:   read_data = {29'd0, error_bits};
       L2ERR_INDEX:   read_data = {16'd0, l2_error_high, l2_error_low};
-      BIST_INDEX:    read_data = {24'd0, fail_q | {4{clamp}}, 1'b0, done_q, busy_q, 1'b0};
+      BIST_INDEX:    read_data = {24'd0, fail_q | {4{clamp}}, 1'b0, done_q, busy_q || held_q, 1'b0};
       ARMED_INDEX:   read_data = {16'd0, armed};
       SECTORS_INDEX: read_data = sector_count;
       default:       read_data = 32'd0;
@@ -220,18 +226,26 @@ module tce_regs #(
   // Each partition's done is taken on its rising edge, so a level still high
   // from the last test is not counted. Clamping the partitions ends a test,
   // and their fail bits then read 1.
-  assign start_taken = write_bist && req_wdata[0] && (power_state == POWER_ON) &&
-                       idle && !busy_q;
+  // A start written while the engine is busy is held until the first idle
+  // cycle in ON, and dropped if the power state leaves ON first. The walk
+  // stays open while a start is held, so that the accepted descriptors drain.
+  assign power_on    = (power_state == POWER_ON);
+  assign start_write = write_bist && req_wdata[0];
+  assign accept      = start_write && power_on && !busy_q && !held_q;
+  assign start_taken = power_on && idle && (accept || held_q);
+  assign held_next   = power_on && !idle && (accept || held_q);
   assign done_rise   = bist_done & ~done_prev;
   assign seen_d      = seen_q | (busy_q ? done_rise : 4'd0);
   assign finish      = busy_q && ((&seen_d) || clamp);
 
-  assign bist_busy_next = start_taken || (busy_q && !finish);
+  assign bist_run_next  = start_taken || (busy_q && !finish);
+  assign bist_busy_next = bist_run_next || held_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_prev <= 4'd0;
       start_q   <= 1'b0;
+      held_q    <= 1'b0;
       busy_q    <= 1'b0;
       done_q    <= 1'b0;
       fail_q    <= 4'd0;
@@ -239,17 +253,21 @@ module tce_regs #(
     end else begin
       done_prev <= bist_done;
       start_q   <= start_taken;
-      busy_q    <= bist_busy_next;
-      if (start_taken) begin
+      held_q    <= held_next;
+      busy_q    <= bist_run_next;
+      if (accept) begin
         done_q <= 1'b0;
         fail_q <= 4'd0;
-        seen_q <= 4'd0;
       end else if (busy_q) begin
         fail_q <= fail_q | (bist_fail & done_rise & ~seen_q);
-        seen_q <= seen_d;
         if (finish) begin
           done_q <= 1'b1;
         end
+      end
+      if (start_taken) begin
+        seen_q <= 4'd0;
+      end else if (busy_q) begin
+        seen_q <= seen_d;
       end
     end
   end

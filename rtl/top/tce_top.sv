@@ -165,6 +165,7 @@ module tce_top #(
   logic                      vddx_on;
   logic                      vddx_on_next;
   logic                      bist_start;
+  logic                      bist_run_next;
   logic                      bist_busy_next;
   logic                      clamp;
   logic                      clamp_n;
@@ -241,7 +242,7 @@ module tce_top #(
 
   // Gate descriptors and the walk by power state and memory test
   assign desc_open   = power_on_next && vddx_on_next && !bist_busy_next;
-  assign walk_open   = power_run_next && !bist_busy_next;
+  assign walk_open   = power_run_next && !bist_run_next;
 
   // Request unit
   tce_req #(
@@ -396,6 +397,7 @@ module tce_top #(
     .vddx_on        (vddx_on),
     .vddx_on_next   (vddx_on_next),
     .bist_start     (bist_start),
+    .bist_run_next  (bist_run_next),
     .bist_busy_next (bist_busy_next),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail)
