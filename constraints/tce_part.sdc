@@ -52,9 +52,14 @@ set_load 4 [all_outputs]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The register files have a typical view only, so their delays and checks are derated by 10%.
-set_timing_derate -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
-set_timing_derate -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+# The register files have a typical view only, so their delays are derated by 10%
+# and their setup and hold checks are made 10% longer. The timer takes a hold check's
+# factor from -early, so that factor is 1.10 too.
+set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $register_files
+set_timing_derate -late -cell_delay 1.10 $register_files
+set_timing_derate -early -cell_check 1.10 $register_files
+set_timing_derate -late -cell_check 1.10 $register_files
 
 # Partition budgets
 # Each budget is the top's share of a cycle, estimated at SS from a 65 ps clock to

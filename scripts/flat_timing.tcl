@@ -13,7 +13,7 @@ puts $report "Top SPEF         $top_spef"
 puts $report "Partition SPEF   $part_spef, read once for each instance"
 puts $report "Constraints      $sdc_file, SIGNOFF_MODE=$mode"
 puts $report "Libraries        [llength $standard_libs] standard-cell at $corner, macros [join $macro_names {, }] (typical)"
-puts $report "Derates          5% early and late on cells and wires, 10% on the macros' cells"
+puts $report "Derates          5% early and late on cells and wires, 10% on the macros' delays and checks"
 puts $report ""
 
 proc ps {seconds} {

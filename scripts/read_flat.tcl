@@ -162,11 +162,14 @@ if {[llength $warnings] > 0} {
 set_propagated_clock [all_clocks]
 
 # Derate cells and wires by 5%, and the macros, which have a typical view
-# alone, by 10%
+# alone, by 10%. Their setup and hold checks grow by 10%, and the timer takes
+# a hold check's factor from -early.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+set_timing_derate -early -cell_check 1.10 $macro_cells
+set_timing_derate -late -cell_check 1.10 $macro_cells
 
 # Read the parasitics again, since a load set by the constraints is timed
 # wrongly until they are
