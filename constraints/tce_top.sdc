@@ -107,6 +107,9 @@ set_output_delay {*}$core_outside -max 450 [get_ports pass_out_*]
 # AHB-Lite
 set_input_delay {*}$hclk_outside -min 0 [get_ports -filter "direction == input" ahb_*]
 set_input_delay {*}$hclk_outside -max 820 [get_ports -filter "direction == input" ahb_*]
+# AHB-Lite releases hresetn synchronously to hclk, and the slave takes it as is.
+set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -max 820 [get_ports hresetn]
 set_output_delay {*}$hclk_outside -min 0 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$hclk_outside -max 820 [get_ports -filter "direction == output" ahb_*]
 
@@ -144,11 +147,11 @@ set_max_delay 909 -ignore_clock_latency -to [get_ports pwr_vddx_en]
 set_false_path -hold -to [get_ports pwr_vddx_en]
 
 # Resets
-# core_rst_n and hresetn are asynchronous, and each enters a synchronizer in both
-# clocks. Bound each wire to its first stages by one core_clk period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-# Cut hold on the asynchronous resets, which have no clock to hold against.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# core_rst_n is asynchronous and enters a synchronizer in both clocks. Bound the
+# wire to its first stages by one core_clk period.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# Cut hold on the asynchronous reset, which has no clock to hold against.
+set_false_path -hold -from [get_ports core_rst_n]
 
 # Register handshake between hclk and core_clk
 # The request and acknowledge toggles cross through synchronizers while the address,

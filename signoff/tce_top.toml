@@ -6,6 +6,23 @@ synth = "build/tce_top/synth.v"
 def = "build/tce_top/final.def"
 gds = "build/tce_top/final.gds"
 
+# Release 1.5's logic for each function that release 1.6 mends
+[[fault]]
+patch = "tests/faults/release_1_5_ahb_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_1_5_handshake_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_1_5_lost_skid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_1_5_clamped_fail.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tce_top.sdc"]
@@ -204,6 +221,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "hresetn"
+input_ns = [0.0, 0.82]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -242,8 +260,18 @@ reason = "the board's power-good acknowledge, two stages in core_clk in the sequ
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "hresetn"]
-reason = "each reset is synchronized in its own clock and again in the other clock for the register handshake"
+from = ["core_rst_n"]
+reason = "the core reset is synchronized in core_clk, and in hclk for the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_core_active.stage2*"]
+reason = "the hclk half's view of the core reset, brought back to core_clk so that the core half clears its acknowledge only once the hclk half has seen the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.active_q*"]
+reason = "the AHB-Lite slave's out-of-reset flag, two stages in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -263,7 +291,7 @@ reason = "held from the request toggle until the acknowledge returns, and read o
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q*"]
-reason = "held from the acknowledge toggle until the next request, and taken only when the synchronized acknowledge matches the request"
+reason = "held from the acknowledge toggle until the next request, cleared by no reset, and taken only when the synchronized acknowledge matches the request"
 
 # Scan
 [[inserted]]

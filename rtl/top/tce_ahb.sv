@@ -15,6 +15,7 @@ module tce_ahb (
   output logic        ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
+  output logic        active,
 
   // Register handshake, AHB-Lite half
   output logic        req_toggle,
@@ -42,6 +43,7 @@ module tce_ahb (
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
+  logic        active_q;
 
   // Synchronize the acknowledge toggle
   tce_sync u_sync_ack (
@@ -54,33 +56,58 @@ module tce_ahb (
   // Take an address phase
   assign start = ahb_hsel && ahb_transfer && ahb_hready && hreadyout_q;
 
+  // Mark the slave out of reset
+  // rst_n is hresetn itself, which AHB-Lite releases synchronously to hclk, so
+  // an address phase is taken at the first edge at which it is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= 1'b1;
+    end
+  end
+
+  assign active = active_q;
+
+  // Keep the request toggle and its data
+  // These registers cross to the core half, so no reset clears them while
+  // the core half may sample them. While the core side is in reset the
+  // toggle follows the acknowledge, so that no request is left open, and the
+  // core half clears the acknowledge only once this side has seen its reset.
+  always_ff @(posedge clk) begin
+    if (!core_active) begin
+      req_q <= ack_seen;
+    end else if (rst_n && state == DATA) begin
+      req_q <= !req_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == IDLE && start) begin
+      index_q <= ahb_index;
+      write_q <= ahb_hwrite;
+    end
+    if (rst_n && state == DATA && core_active) begin
+      wdata_q <= write_q ? ahb_hwdata : 3'd0;
+    end
+  end
+
   // Run the data phase
-  // The index, write flag and write data are held in their registers from the
-  // request toggle until the acknowledge comes back, while the core half
-  // samples them. While the core side is in reset every transfer ends with
-  // the two-cycle ERROR response and the request toggle is held at 0.
+  // While the core side is in reset every transfer ends with the two-cycle
+  // ERROR response.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
-      req_q       <= 1'b0;
-      index_q     <= 10'd0;
-      write_q     <= 1'b0;
-      wdata_q     <= 3'd0;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
       hrdata_q    <= 32'd0;
     end else begin
-      if (!core_active) begin
-        req_q <= 1'b0;
-      end
       case (state)
         IDLE: begin
           hreadyout_q <= !start;
           hresp_q     <= start && !core_active;
           if (start) begin
-            index_q <= ahb_index;
-            write_q <= ahb_hwrite;
-            state   <= core_active ? DATA : ERROR;
+            state <= core_active ? DATA : ERROR;
           end
         end
         DATA: begin
@@ -88,9 +115,7 @@ module tce_ahb (
             hresp_q <= 1'b1;
             state   <= ERROR;
           end else begin
-            wdata_q <= write_q ? ahb_hwdata : 3'd0;
-            req_q   <= !req_q;
-            state   <= WAIT;
+            state <= WAIT;
           end
         end
         WAIT: begin

@@ -6,6 +6,7 @@ module tce_regs #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ahb_active,
+  input  logic        ahb_core_active,
 
   // Register handshake, core half
   input  logic        req_toggle,
@@ -96,19 +97,23 @@ module tce_regs #(
   );
 
   // Answer a request in one cycle
-  // The acknowledge toggle is held at 0 while either side is in reset, as is
-  // the request toggle on the other side, so neither reset alone leaves a
-  // mismatch behind. The index, write flag and write data are held by the
-  // AHB-Lite half from the request toggle until this acknowledge returns.
-  assign request     = ahb_active && (req_seen != ack_q);
+  // The acknowledge toggle and the read data cross to the AHB-Lite half, so
+  // the core reset clears the toggle only once that half has seen the reset
+  // (ahb_core_active low) and never clears the data. While the AHB-Lite half
+  // is in reset the toggle follows its held request toggle, so that no
+  // request is left open. The index, write flag and write data are held by
+  // the AHB-Lite half from the request toggle until this acknowledge returns.
+  assign request     = rst_n && ahb_active && (req_seen != ack_q);
   assign write       = request && req_write;
   assign write_ctrl  = write && (req_index == CTRL_INDEX);
   assign write_error = write && (req_index == ERROR_INDEX);
   assign write_bist  = write && (req_index == BIST_INDEX);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !ahb_active) begin
+    if (!rst_n && !ahb_core_active) begin
       ack_q <= 1'b0;
+    end else if (!ahb_active) begin
+      ack_q <= req_seen;
     end else if (request) begin
       ack_q <= !ack_q;
     end
@@ -133,9 +138,7 @@ module tce_regs #(
   // The data stays in this register from the acknowledge toggle until the
   // next request, while the other side samples it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_q <= 32'd0;
-    end else if (request && !req_write) begin
+    if (request && !req_write) begin
       rdata_q <= read_data;
     end
   end
@@ -224,8 +227,8 @@ module tce_regs #(
 
   // Run the memory test
   // Each partition's done is taken on its rising edge, so a level still high
-  // from the last test is not counted. Clamping the partitions ends a test,
-  // and their fail bits then read 1.
+  // from the last test is not counted. Clamping the partitions ends a test
+  // and sets every fail bit, which then reads 1 until the next start.
   // A start written while the engine is busy is held until the first idle
   // cycle in ON, and dropped if the power state leaves ON first. The walk
   // stays open while a start is held, so that the accepted descriptors drain.
@@ -259,7 +262,11 @@ module tce_regs #(
         done_q <= 1'b0;
         fail_q <= 4'd0;
       end else if (busy_q) begin
-        fail_q <= fail_q | (bist_fail & done_rise & ~seen_q);
+        if (clamp) begin
+          fail_q <= 4'hF;
+        end else begin
+          fail_q <= fail_q | (bist_fail & done_rise & ~seen_q);
+        end
         if (finish) begin
           done_q <= 1'b1;
         end

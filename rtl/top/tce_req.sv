@@ -503,7 +503,9 @@ module tce_req #(
   // Offer the request, with a skid stage
   // The walk only looks at the registered skid state, and the skid data loads
   // with every new sector, so l2_req_ready reaches no more than the output
-  // stage and the skid valid. The outputs come straight from registers.
+  // stage and the skid valid. The outputs come straight from registers. A
+  // closed walk also keeps the skid's request off the port, so that LOST
+  // offers nothing new.
   assign out_load = !out_valid || l2_req_ready;
 
   always_ff @(posedge clk) begin
@@ -513,8 +515,8 @@ module tce_req #(
       out_tag    <= '0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
-      out_valid  <= skid_valid || emit;
-      skid_valid <= 1'b0;
+      out_valid  <= (skid_valid && walk_enable) || emit;
+      skid_valid <= skid_valid && !walk_enable;
       if (skid_valid) begin
         out_addr <= skid_addr;
         out_tag  <= skid_tag;

@@ -114,8 +114,9 @@ module tce_top #(
 
   // Resets
   logic                      core_rst_sync_n;
-  logic                      hclk_rst_sync_n;
   logic                      core_active;
+  logic                      ahb_core_active;
+  logic                      ahb_slave_active;
   logic                      ahb_active;
 
   // Request side
@@ -210,20 +211,15 @@ module tce_top #(
   logic [PART_TAG_WIDTH-1:0] part_rel_tag;
 
   // Synchronize the resets
-  // Each reset is synchronized in its own domain, and each is also brought
-  // into the other domain for the register handshake.
+  // core_rst_n is synchronized in core_clk, and into hclk for the register
+  // handshake, which also brings the hclk view back to core_clk. hresetn is
+  // released synchronously to hclk by AHB-Lite, so the slave takes it
+  // directly, and its state out of reset crosses to core_clk.
   tce_sync u_sync_core_rst (
     .clk   (core_clk),
     .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_rst_sync_n)
-  );
-
-  tce_sync u_sync_hclk_rst (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (hresetn),
-    .q     (hclk_rst_sync_n)
   );
 
   tce_sync u_sync_core_active (
@@ -233,10 +229,17 @@ module tce_top #(
     .q     (core_active)
   );
 
+  tce_sync u_sync_ahb_core_active (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_active),
+    .q     (ahb_core_active)
+  );
+
   tce_sync u_sync_ahb_active (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (hresetn),
+    .d     (ahb_slave_active),
     .q     (ahb_active)
   );
 
@@ -353,7 +356,7 @@ module tce_top #(
   // AHB-Lite slave
   tce_ahb u_ahb (
     .clk           (hclk),
-    .rst_n         (hclk_rst_sync_n),
+    .rst_n         (hresetn),
     .core_active   (core_active),
     .ahb_hsel      (ahb_hsel),
     .ahb_index     (ahb_haddr[11:2]),
@@ -364,6 +367,7 @@ module tce_top #(
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
+    .active        (ahb_slave_active),
     .req_toggle    (req_toggle),
     .req_index     (req_index),
     .req_write     (req_write),
@@ -376,31 +380,32 @@ module tce_top #(
   tce_regs #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_regs (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .ahb_active     (ahb_active),
-    .req_toggle     (req_toggle),
-    .req_index      (req_index),
-    .req_write      (req_write),
-    .req_wdata      (req_wdata),
-    .ack_toggle     (ack_toggle),
-    .ack_rdata      (ack_rdata),
-    .power_state    (power_state),
-    .idle           (engine_idle),
-    .tags_in_use    (8'(tags_in_use)),
-    .armed          (armed),
-    .lost           (lost),
-    .l2_error       (l2_error),
-    .stray          (stray),
-    .release_done   (rel_valid),
-    .clamp          (clamp),
-    .vddx_on        (vddx_on),
-    .vddx_on_next   (vddx_on_next),
-    .bist_start     (bist_start),
-    .bist_run_next  (bist_run_next),
-    .bist_busy_next (bist_busy_next),
-    .bist_done      (bist_done),
-    .bist_fail      (bist_fail)
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .ahb_active      (ahb_active),
+    .ahb_core_active (ahb_core_active),
+    .req_toggle      (req_toggle),
+    .req_index       (req_index),
+    .req_write       (req_write),
+    .req_wdata       (req_wdata),
+    .ack_toggle      (ack_toggle),
+    .ack_rdata       (ack_rdata),
+    .power_state     (power_state),
+    .idle            (engine_idle),
+    .tags_in_use     (8'(tags_in_use)),
+    .armed           (armed),
+    .lost            (lost),
+    .l2_error        (l2_error),
+    .stray           (stray),
+    .release_done    (rel_valid),
+    .clamp           (clamp),
+    .vddx_on         (vddx_on),
+    .vddx_on_next    (vddx_on_next),
+    .bist_start      (bist_start),
+    .bist_run_next   (bist_run_next),
+    .bist_busy_next  (bist_busy_next),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail)
   );
 
   // Power sequencer
