@@ -93,9 +93,11 @@ ports                                     clock       input (ps)          output
 ``scan_in``, ``scan_out`` 31              hclk        40% of the period   40% of the period
 ========================================  ==========  ==================  ==================
 
-``core_rst_n``, ``hresetn`` and ``pwr_vddx_good`` are asynchronous. Their
-wires from the port to the first synchronizer stage are bounded to 909 ps, and
-hold is not checked on them. The path from the sequencer's register to
+``core_rst_n`` and ``pwr_vddx_good`` are asynchronous. Their wires from the
+port to the first synchronizer stage are bounded to 909 ps, and hold is not
+checked on them. AHB-Lite releases ``hresetn`` synchronously to ``hclk``, so it
+has the AHB-Lite budget of 820 ps and drives the slave's registers without a
+synchronizer. The path from the sequencer's register to
 ``pwr_vddx_en`` is bounded to 909 ps in the same way, because the board samples
 it on its own time. Inside the block every path between ``hclk`` and
 ``core_clk`` is bounded by one ``core_clk`` period, with hold cut, and no clock
@@ -206,7 +208,8 @@ clock          port                    ``func``, ``vddx_off``   ``shift``    reg
 
 Setup uncertainty is 3% of each period (27.3 ps and 54.6 ps), 300 ps in
 ``shift``, and hold uncertainty is 8 ps. On-chip variation is derated by 5%
-early and late.
+early and late. ``hclk`` may have any phase and any frequency up to that of
+``core_clk``.
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
@@ -286,7 +289,11 @@ The acknowledge belongs to each engine, not to the rail. After
 512 ``core_clk`` cycles, whether or not the rail is switched off, because
 other engines may keep it on. After ``pwr_vddx_en`` rises, it raises
 ``pwr_vddx_good`` once VDDX is on and stable. VDDX must never be removed while
-any engine's ``pwr_vddx_good`` is high. A fall of ``pwr_vddx_good`` while
+any engine's ``pwr_vddx_good`` is high, and must stay on for at least five
+``core_clk`` cycles after the last of them falls, because the clamps close
+about three edges after the fall (two synchronizer stages and the clamp
+register), one more when the first stage resolves late, and the clamps then
+need their own delay. A fall of ``pwr_vddx_good`` while
 ``pwr_vddx_en`` is high is taken as a loss of the rail.
 
 Software powers the partitions down by writing 0 to ``CTRL.vddx_on`` (offset
@@ -295,9 +302,10 @@ Software powers the partitions down by writing 0 to ``CTRL.vddx_on`` (offset
 ====  =============  ============================================  ==========================================
 step  state          what happens                                  the state ends when
 ====  =============  ============================================  ==========================================
-1     ``ON``         normal operation, until software writes 0 to  the write is registered on the core side,
-                     ``CTRL.vddx_on``                              and descriptors are refused from the next
-                                                                   cycle
+1     ``ON``         normal operation, until software writes 0 to  one edge after the write is registered on
+                     ``CTRL.vddx_on``                              the core side, when ``CTRL.vddx_on`` reads
+                                                                   0; descriptors are refused from the cycle
+                                                                   after the registering edge
 2     ``DRAIN``      clamps open, the partitions finish the        the engine is drained (``STATUS.idle``)
                      accepted work
 3     ``DOWN_WAIT``  clamps and partition reset asserted and       the synchronized ``pwr_vddx_good`` is low,
@@ -328,15 +336,18 @@ step  state         what happens                                 the state ends 
 The sequencer resets to ``OFF_WAIT``, with the clamps and the partition reset
 asserted and ``pwr_vddx_en`` low, and waits there for the synchronized
 acknowledge to be low. ``CTRL.vddx_on`` resets to 1, so the engine then powers
-up without software. A write of 1 during power-off lets the power-off finish,
+up without software. The sequencer reads ``CTRL.vddx_on`` only in ``OFF`` and
+``ON``, so a 0 written during power-up counts only if it still stands when
+``ON`` is reached. A write of 1 during power-off lets the power-off finish,
 and the engine then powers up again. ``STATUS[2:0]`` (offset 0x008) reads the
 state as 0 ``OFF_WAIT``, 1 ``OFF``, 2 ``UP_WAIT``, 3 ``UP_RESET``, 4 ``ON``,
 5 ``DRAIN``, 6 ``DOWN_WAIT`` and 7 ``LOST``.
 
 If the synchronized acknowledge falls in ``UP_RESET``, ``ON`` or ``DRAIN``,
 the clamps and the partition reset are asserted in the next cycle,
-``pwr_vddx_en`` falls, ``ERROR.vddx_lost`` is set and the sequencer enters
-``LOST``. Sectors in flight are lost and their barriers do not complete. Only
+``pwr_vddx_en`` falls and the sequencer enters ``LOST``, and
+``ERROR.vddx_lost`` is set one cycle later. In ``LOST`` no new L2 request is
+offered. Sectors in flight are lost and their barriers do not complete. Only
 a core reset leaves ``LOST``.
 
 While VDDX is off the top keeps running on VDD. Every partition output is
@@ -357,18 +368,26 @@ partition reset, from the          16 ``core_clk`` cycles    the partition's pip
 sequencer
 =================================  ========================  ===============================================
 
-Both reset ports are asynchronous. Each is synchronized by two stages in its
-own clock, and again in the other clock for the register handshake, and takes
-effect at the third edge of its clock after it falls. The registers have
-synchronous resets, so both clocks must run while a reset is asserted.
+``core_rst_n`` is asynchronous. It is synchronized by two stages in
+``core_clk``, and again in ``hclk`` for the register handshake, and the reset
+takes effect at the third ``core_clk`` edge after it falls and ends at the
+third edge after it rises. AHB-Lite asserts ``hresetn`` at any time and
+releases it synchronously to ``hclk``, and the slave takes it without a
+synchronizer: its reset takes effect at the first ``hclk`` edge at which
+``hresetn`` is low, and the slave takes an address phase at the first edge at
+which ``hresetn`` is high. The registers have synchronous resets, so both
+clocks must run while a reset is asserted.
 
 A core reset alone resets the whole ``core_clk`` domain and power-cycles the
 partitions, since the sequencer's reset state lowers ``pwr_vddx_en``. Its
 minimum length lets the board's acknowledge fall before it ends. While it is
 asserted, ``desc_ready``, ``l2_req_valid`` and ``bar_valid`` are low, AHB-Lite
-transfers get the ERROR response, and returns from the L2 are dropped.
-``hresetn`` alone resets the AHB-Lite slave and its half of the handshake, and
-``ahb_hreadyout`` stays high during it. The passing bus has no reset and flows
+transfers get the ERROR response until the release has passed the ``hclk``
+synchronizer (two or three ``hclk`` edges after ``core_rst_n`` rises), and
+returns from the L2 are dropped. ``hresetn`` alone resets the AHB-Lite slave,
+and ``ahb_hreadyout`` stays high during it. Neither reset clears a register
+of the handshake that the other side may still read, so a transfer never ends
+OKAY without being performed. The passing bus has no reset and flows
 through every reset. In the first cycle after any reset ends, the ports behind
 it take transfers as in normal operation.
 
@@ -432,7 +451,9 @@ To run it:
 ``desc_ready`` stays low while the test runs. A descriptor taken at the edge
 that registers the start is accepted, and none of its L2 requests is offered
 until the test has ended. Clamping the partitions ends a test, and a clamped
-partition's fail bit reads 1. The registers take word accesses only, and each
+partition's fail bit reads 1. A test that the clamps end reads ``done`` 1 and
+every ``fail`` bit 1 until the next start, also after the partitions are
+powered again, so repeat such a test. The registers take word accesses only, and each
 access has wait states of about 3 ``hclk`` and 3 ``core_clk`` cycles, because
 it crosses to ``core_clk`` and back.
 
@@ -465,7 +486,8 @@ The folder also holds a manifest that lists every file with its checksum.
 Check the files against it after you copy them.
 
 The timing of every path through a register file rests on the kit's typical
-model alone, derated by 10% early and late, so those figures are estimates. The
+model alone, with its delays derated by 10% early and late and its setup and
+hold checks made 10% longer, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
 The views come from the layouts of release 1.5's run (top-eco-15 and
 part-route-16), which the README names in its Status; ``make handoff`` without

@@ -128,7 +128,8 @@ data (bits ``[128q+127:128q]``) goes to partition ``q``.
 A return whose tag is awaiting a return is always taken as that request's
 return, so the L2 must never answer a request twice. A return whose tag is not
 awaiting a return (never requested, already returned, or already released) is
-dropped. It writes nothing, and sets ``ERROR.stray``.
+dropped. It writes nothing, and sets ``ERROR.stray`` whatever ``l2_ret_error``
+holds, and it counts in neither ``L2ERR`` nor ``ERROR.l2``.
 
 Full rate
 ~~~~~~~~~
@@ -267,9 +268,11 @@ leading bytes. A bank is valid when any of its strobes is set.
 Return to write latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When a return is for the oldest outstanding tag, every partition has a credit and
-``smem_ready`` is high, its beats are on the shared-memory ports 11 cycles after
-the return is on the L2 return port. The specification's limit is 13.
+When a return is for the oldest tag not yet released, no earlier beat waits in
+the partitions, every partition has a credit and ``smem_ready`` is high from the
+return until its beats are written, its beats are on the shared-memory ports 11
+cycles after the return is on the L2 return port. The specification's limit is
+13.
 
 Barriers
 --------
@@ -334,9 +337,11 @@ port                   width  meaning
 ``pass_out_data``      256    the same, two ``core_clk`` cycles later
 =====================  =====  =============================================
 
-The bus has two register stages and no reset. It flows in every mode and through
-every reset of the engine, with VDDX on or off. Its outputs are unknown until two
-cycles of ``core_clk`` after its inputs are known.
+The bus has two register stages and no reset. It flows in the modes ``func``
+and ``vddx_off`` and through every reset of the engine, with VDDX on or off.
+Both stages are scan flops on the top's chains 24 to 30, so while ``scan_en`` is
+1 they shift with those chains and ``pass_out_data`` carries chain data. Its
+outputs are unknown until two cycles of ``core_clk`` after its inputs are known.
 
 Registers
 ---------
@@ -345,7 +350,7 @@ The registers are reached over a 32-bit AHB-Lite slave on ``hclk``. Only word
 accesses are defined (``ahb_hsize`` 2). A byte or halfword write writes the whole
 word with the bus data, and a read returns the whole word. Addresses are taken
 from ``ahb_haddr[11:0]``. Unused addresses read 0, ignore writes and answer
-OKAY.
+OKAY. Bits that the table does not list read 0 and ignore writes.
 
 ===========  ===========  ======  ============================================================
 offset       name         access  fields
@@ -363,10 +368,10 @@ offset       name         access  fields
 
 ``STATUS.idle`` is the drained condition of the power-off sequence.
 ``STATUS`` tags in use counts tags from their allocation until they can be
-offered again. While ``l2_req_ready`` is low the request unit allocates one more
-tag for the request that waits behind the one on the port, so with one request
-offered and none transferred the count is 2. Power state
-codes are 0 ``OFF_WAIT``, 1 ``OFF``, 2 ``UP_WAIT``, 3 ``UP_RESET``, 4 ``ON``,
+allocated again, one cycle before they can be offered. While ``l2_req_ready`` is
+low the request unit allocates one more tag for the request that waits behind
+the one on the port, so with a request on the port, one waiting behind it and
+none transferred the count is 2. Power state codes are 0 ``OFF_WAIT``, 1 ``OFF``, 2 ``UP_WAIT``, 3 ``UP_RESET``, 4 ``ON``,
 5 ``DRAIN``, 6 ``DOWN_WAIT``, 7 ``LOST``.
 
 A write of 1 to an ``ERROR`` bit in the same cycle in which the hardware sets it
@@ -411,6 +416,7 @@ port                 width  meaning
 ``ahb_hresp``        1      output; 1 ERROR, 0 OKAY
 ===================  =====  ==================================================
 
+``hclk`` may have any phase and any frequency up to that of ``core_clk``.
 Every register access crosses to ``core_clk`` by a handshake and back, so the
 data phase has wait states (about 3 ``hclk`` and 3 ``core_clk`` cycles). While
 the core side is in reset, every transfer gets the two-cycle ERROR response and
@@ -434,8 +440,11 @@ The board's side of the handshake is an acknowledge for each engine. After
 ``pwr_vddx_en`` falls, ``pwr_vddx_good`` falls within 512 ``core_clk`` cycles,
 whether or not the rail is actually switched off (other engines may keep it on).
 After ``pwr_vddx_en`` rises, ``pwr_vddx_good`` rises once VDDX is on and stable.
-The board never removes VDDX while ``pwr_vddx_good`` is high. A fall of
-``pwr_vddx_good`` while ``pwr_vddx_en`` is high is a loss of the rail.
+The board never removes VDDX while ``pwr_vddx_good`` is high, and keeps it on
+for at least five ``core_clk`` cycles after lowering it: two for the
+synchronizer, one for a first stage that resolves late, one for the clamp
+register and one for the clamps' delay. A fall of ``pwr_vddx_good`` while
+``pwr_vddx_en`` is high is a loss of the rail.
 
 =============  ============  =======  ========  ================================================
 state          clamps        reset    en        leaves when
@@ -451,7 +460,9 @@ state          clamps        reset    en        leaves when
 =============  ============  =======  ========  ================================================
 
 The sequencer resets to ``OFF_WAIT``. With ``CTRL.vddx_on`` at its reset value
-of 1 it then powers up without software. Power-on is taken only from ``OFF``. A
+of 1 it then powers up without software. Power-on is taken only from ``OFF``.
+The sequencer reads ``CTRL.vddx_on`` only in ``OFF`` and ``ON``, so a 0 written
+during power-up counts only if it still stands when ``ON`` is reached. A
 power-on request during power-off (``CTRL.vddx_on`` written back to 1) lets the
 power-off finish, and the engine then powers up again.
 
@@ -466,7 +477,8 @@ edge or earlier is accepted and drained.
 
 If synchronized ``pwr_vddx_good`` falls in ``UP_RESET``, ``ON`` or ``DRAIN``,
 the clamps and the partition reset are asserted in the next cycle, ``pwr_vddx_en``
-falls, ``ERROR.vddx_lost`` is set and the sequencer enters ``LOST``. There it
+falls and the sequencer enters ``LOST``, and ``ERROR.vddx_lost`` is set one
+cycle later. There it
 refuses descriptors and offers no new L2 request. A request already offered when
 the sequencer enters ``LOST`` stays offered until it is transferred, as the
 request port's rule requires. Sectors in flight are lost and
@@ -475,13 +487,19 @@ their barriers do not complete. Only a core reset leaves ``LOST``.
 While the clamps are asserted every partition output reads 0 at the top, except
 the partition's ``BIST`` fail bit, which reads 1. The shared-memory ports are
 idle, no commit or credit arrives, and a clamped partition reports a failed
-memory test.
+memory test. A test that the clamps end reads ``BIST.done`` 1 and every fail
+bit 1 until the next start, also once the partitions are powered again.
 
 Resets
 ------
 
-All registers have synchronous resets. Each reset input is synchronized in its
-own clock domain and takes effect at the third edge of that clock after it falls.
+All registers have synchronous resets. ``core_rst_n`` is synchronized in
+``core_clk``: it takes effect at the third ``core_clk`` edge after it falls, and
+the reset ends at the third edge after it rises. AHB-Lite releases ``hresetn``
+synchronously to ``hclk``, and the slave takes it without a synchronizer: the
+reset takes effect at the first ``hclk`` edge at which ``hresetn`` is low, and
+the slave takes an address phase at the first ``hclk`` edge at which
+``hresetn`` is high.
 
 ==============================  ===============================  ==================================
 reset                           minimum length                   covers
@@ -499,11 +517,13 @@ reset, so a core reset power-cycles the partitions, and ``pwr_vddx_good`` is
 current when the reset ends. Returns that arrive during the reset are dropped
 (the minimum length lets all of them arrive). While the core side is in reset,
 ``desc_ready`` and ``l2_req_valid`` are low, ``bar_valid`` is low, and AHB-Lite
-answers ERROR. The passing bus keeps flowing.
+answers ERROR until the release of ``core_rst_n`` has passed its ``hclk``
+synchronizer, two or three ``hclk`` edges after it rises. The passing bus keeps
+flowing.
 
-``hresetn`` alone resets the AHB-Lite slave and the ``hclk`` half of the register
-handshake. The core half sees the synchronized ``hresetn`` and drops its pending
-request. A register write whose request had reached the core side before the
+``hresetn`` alone resets the AHB-Lite slave. The core half of the register
+handshake learns of it through a synchronizer and drops a request that it has
+not taken. A register write whose request had reached the core side before the
 reset is performed, and one that had not is lost; the order is free. Core
 registers keep their values. During ``hresetn`` ``ahb_hreadyout`` is high and
 no transfer is taken.
@@ -635,7 +655,9 @@ the edge that held the start, rises 1,284 cycles after the edge that takes it.
 ``bist_start`` is sent once for each test that is started, and never for a
 held start that is dropped.
 
-In mode 1 a metadata sector that returned an L2 error is not loaded into the
-metadata buffer, so the value sectors that it covers use the previous indices.
+Only mode 1 metadata sectors are loaded into the metadata buffer, which keeps
+the loaded quarter's 128 bits, and each value sector reads them in its own
+format. In mode 1 a metadata sector that returned an L2 error is not loaded into
+the metadata buffer, so the value sectors that it covers use the previous indices.
 The partition reset clears the buffer, so until the first metadata sector is
 loaded after it every index is 0.

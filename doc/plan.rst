@@ -159,10 +159,34 @@ open while its domain is in reset, so that a synchronous reset reaches gated
 registers. The gated banks without a reset are the staging buffer's side
 entries, the four pipeline output banks of the partition and the register
 files (Clock gates). Their gates open only with the data that they hold, which
-is safe because each is read only after it has been written. ``core_rst_n``
-and ``hresetn`` are each synchronized in their own domain by two stages, and
-each is also synchronized into the other domain for the register handshake. The
+is safe because each is read only after it has been written. The
 partitions' reset comes from the power sequencer. The passing bus has no reset.
+
+``core_rst_n`` is synchronized by two stages in ``core_clk``, and by two in
+``hclk`` for the register handshake. AHB-Lite releases ``hresetn``
+synchronously to ``hclk``, so the slave takes it as an input timed like the
+other AHB-Lite inputs, with no synchronizer, and takes an address phase at the
+first edge at which it is high. The slave's out-of-reset flag crosses to
+``core_clk`` by two stages.
+
+The register handshake crosses a request toggle with the index, write flag
+and write data to ``core_clk``, and an acknowledge toggle with the read data
+back. Neither reset clears a register that crosses while the other side may
+still read it:
+
+- A core reset leaves the acknowledge toggle and the read data as they are.
+  The ``hclk`` half sees the reset through its synchronizer, answers ERROR and
+  sets its request toggle to the acknowledge that it sees. The core half
+  clears the acknowledge only once that view has come back through two more
+  stages, and the request toggle then follows it to 0.
+- ``hresetn`` leaves the request toggle and its data as they are. The core
+  half sees the slave's flag fall, takes no request from then on and sets its
+  acknowledge to the request toggle that it sees. With ``hclk`` no faster than
+  ``core_clk``, the flag's rise reaches the core half no later than the first
+  request toggle after the reset.
+
+So neither side ever sees a toggle change that stands for no transfer, and a
+transfer is never answered OKAY unless the core half has taken it.
 
 The minimum reset lengths and what a reset of each domain alone does are given
 in the interface document (Resets).
@@ -699,7 +723,12 @@ Functional ECO
 --------------
 
 A change of function after tape-out is made in metal alone, on the spare cells
-of the released layout. The frozen RTL and scripts stay as they are, so that
+of the released layout. Release 1.5 was made this way. Release 1.6 carries its
+change in the sources and lays the top out again, so the ECO's patch,
+configuration and scripts run at release 1.5's commit (0b87d1c, tag ``v1.5``)
+alone and are outside the build and CI. The method is kept below as it ran.
+
+The frozen RTL and scripts stay as they are, so that
 ``make route-top`` rebuilds the base layout, and the change is a patch in
 ``eco/`` that make applies to a copy of the sources (``build/eco/tree``),
 together with its test and interface text. The ECO has its own sign-off
@@ -748,13 +777,13 @@ that the idle engine now takes, and the done, fail and seen bits take their
 new clear terms at their existing clear gates. The search then finds the rest:
 the new register's next state and ``BIST.busy``'s read bit.
 
-The new flop (``held_q``) is listed as unscanned, not stitched into a chain.
+In release 1.5 the new flop (``held_q``) was listed as unscanned, not
+stitched into a chain; from release 1.6 it is an ordinary scan flop.
 A stitch by metal is possible (a spare flop's scan pins sit on its tie net),
 but it changes a chain's length and puts a new hop of unknown hold margin in
-shift mode, and this release does not try it. The cost is one flop of 6,082
-at the top with no scan access. ``make scan-top`` counts spare flops that an
-ECO has taken with their scan pins still tied apart, and passes only with the
-listed number (1 with ``TOP_CONFIG=tce_top_eco``, 0 for the base).
+shift mode, and that release did not try it. ``make scan-top`` counts spare
+flops that an ECO has taken with their scan pins still tied apart, and passes
+only with the listed number (0 from release 1.6, 1 in release 1.5's ECO).
 
 RTL freeze
 ----------
