@@ -33,7 +33,9 @@ R6    serious   With one ready per port, a stall of port 0 left it a sector     
                 belong to two barriers.
 R7    serious   Power-off ended with ``pwr_vddx_en`` low. A power-on 60         Power-off ends when the synchronized power good falls.          ``power``
                 cycles later saw a stale power good, released the clamps, and   Power-on is taken only from ``OFF``. Power good falling while
-                the rail then collapsed under live traffic.                     on clamps at once and flags an error.
+                the rail then collapsed under live traffic.                     on clamps at the third ``core_clk`` edge after the fall (the
+                                                                                fourth if the synchronizer's first stage resolves late) and
+                                                                                flags an error.
 R8    serious   Barrier 5 covered two descriptors with a gap. It completed      A barrier is armed by the descriptor marked last for it, and    ``barriers``
                 when the first tile committed, and again after the second.      completes when armed and committed equals expected.
 R9    serious   After power-on a register bank behind a closed clock gate,      Every register that drives a partition or top output has a      ``resets``, four-state
