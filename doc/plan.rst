@@ -172,18 +172,24 @@ first edge at which it is high. The slave's out-of-reset flag crosses to
 The register handshake crosses a request toggle with the index, write flag
 and write data to ``core_clk``, and an acknowledge toggle with the read data
 back. Neither reset clears a register that crosses while the other side may
-still read it:
+still read it. Each side's view of the other's reset is brought back through
+two more stages, and a side clears its crossing registers only while it is in
+reset and that echo shows that the other side has seen the reset:
 
-- A core reset leaves the acknowledge toggle and the read data as they are.
-  The ``hclk`` half sees the reset through its synchronizer, answers ERROR and
-  sets its request toggle to the acknowledge that it sees. The core half
-  clears the acknowledge only once that view has come back through two more
-  stages, and the request toggle then follows it to 0.
-- ``hresetn`` leaves the request toggle and its data as they are. The core
-  half sees the slave's flag fall, takes no request from then on and sets its
-  acknowledge to the request toggle that it sees. With ``hclk`` no faster than
+- A core reset first leaves the acknowledge toggle and the read data as they
+  are. The ``hclk`` half sees the reset through its synchronizer, answers
+  ERROR and sets its request toggle to the acknowledge that it sees. Once the
+  echo is low, the core half clears the acknowledge and the read data, and the
+  request toggle follows the acknowledge to 0.
+- ``hresetn`` first leaves the request toggle and its data as they are. The
+  core half sees the slave's flag fall, takes no request from then on and sets
+  its acknowledge to the request toggle that it sees. Once the echo is low, the
+  slave clears the toggle and its data. With ``hclk`` no faster than
   ``core_clk``, the flag's rise reaches the core half no later than the first
   request toggle after the reset.
+
+With both resets asserted from power-up every register of the handshake is
+cleared, so none is unknown after reset.
 
 So neither side ever sees a toggle change that stands for no transfer, and a
 transfer is never answered OKAY unless the core half has taken it.

@@ -275,6 +275,11 @@ reason = "the AHB-Lite slave's out-of-reset flag, two stages in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_sync_ahb_active.stage2*"]
+reason = "the core half's view of the slave's reset, brought back to hclk so that the slave clears its half of the handshake only once the core half has seen the reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb.req_q*"]
 reason = "request toggle of the register handshake, two stages in core_clk"
 
@@ -286,12 +291,12 @@ reason = "acknowledge toggle of the register handshake, two stages in hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.index_q*", "u_ahb.write_q*", "u_ahb.wdata_q*"]
-reason = "held from the request toggle until the acknowledge returns, and read only while the synchronized request differs from the acknowledge"
+reason = "held from the request toggle until the acknowledge returns, cleared by hresetn only once the core half has seen that reset, and read only while the synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q*"]
-reason = "held from the acknowledge toggle until the next request, cleared by no reset, and taken only when the synchronized acknowledge matches the request"
+reason = "held from the acknowledge toggle until the next request, cleared by the core reset only once the hclk half has seen that reset, and taken only when the synchronized acknowledge matches the request"
 
 # Scan
 [[inserted]]

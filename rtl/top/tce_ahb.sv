@@ -4,6 +4,7 @@ module tce_ahb (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_active,
+  input  logic        active_echo,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -44,6 +45,7 @@ module tce_ahb (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        active_q;
+  logic        clear;
 
   // Synchronize the acknowledge toggle
   tce_sync u_sync_ack (
@@ -70,12 +72,16 @@ module tce_ahb (
   assign active = active_q;
 
   // Keep the request toggle and its data
-  // These registers cross to the core half, so no reset clears them while
-  // the core half may sample them. While the core side is in reset the
-  // toggle follows the acknowledge, so that no request is left open, and the
-  // core half clears the acknowledge only once this side has seen its reset.
+  // These registers cross to the core half, so hresetn clears them only once
+  // the core half has seen the slave's reset (active_echo low) and no longer
+  // takes them. While the core side is in reset the toggle follows the
+  // acknowledge, so that no request is left open.
+  assign clear = !rst_n && !active_echo;
+
   always_ff @(posedge clk) begin
-    if (!core_active) begin
+    if (clear) begin
+      req_q <= 1'b0;
+    end else if (!core_active) begin
       req_q <= ack_seen;
     end else if (rst_n && state == DATA) begin
       req_q <= !req_q;
@@ -83,12 +89,18 @@ module tce_ahb (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && state == IDLE && start) begin
-      index_q <= ahb_index;
-      write_q <= ahb_hwrite;
-    end
-    if (rst_n && state == DATA && core_active) begin
-      wdata_q <= write_q ? ahb_hwdata : 3'd0;
+    if (clear) begin
+      index_q <= 10'd0;
+      write_q <= 1'b0;
+      wdata_q <= 3'd0;
+    end else begin
+      if (rst_n && state == IDLE && start) begin
+        index_q <= ahb_index;
+        write_q <= ahb_hwrite;
+      end
+      if (rst_n && state == DATA && core_active) begin
+        wdata_q <= write_q ? ahb_hwdata : 3'd0;
+      end
     end
   end
 

@@ -6,7 +6,7 @@ module tce_regs #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ahb_active,
-  input  logic        ahb_core_active,
+  input  logic        core_active_echo,
 
   // Register handshake, core half
   input  logic        req_toggle,
@@ -98,11 +98,11 @@ module tce_regs #(
 
   // Answer a request in one cycle
   // The acknowledge toggle and the read data cross to the AHB-Lite half, so
-  // the core reset clears the toggle only once that half has seen the reset
-  // (ahb_core_active low) and never clears the data. While the AHB-Lite half
-  // is in reset the toggle follows its held request toggle, so that no
-  // request is left open. The index, write flag and write data are held by
-  // the AHB-Lite half from the request toggle until this acknowledge returns.
+  // the core reset clears them only once that half has seen the reset
+  // (core_active_echo low) and no longer takes them. While the AHB-Lite half
+  // is in reset the toggle follows the request toggle, so that no request is
+  // left open. The index, write flag and write data are held by the AHB-Lite
+  // half from the request toggle until this acknowledge returns.
   assign request     = rst_n && ahb_active && (req_seen != ack_q);
   assign write       = request && req_write;
   assign write_ctrl  = write && (req_index == CTRL_INDEX);
@@ -110,7 +110,7 @@ module tce_regs #(
   assign write_bist  = write && (req_index == BIST_INDEX);
 
   always_ff @(posedge clk) begin
-    if (!rst_n && !ahb_core_active) begin
+    if (!rst_n && !core_active_echo) begin
       ack_q <= 1'b0;
     end else if (!ahb_active) begin
       ack_q <= req_seen;
@@ -138,7 +138,9 @@ module tce_regs #(
   // The data stays in this register from the acknowledge toggle until the
   // next request, while the other side samples it.
   always_ff @(posedge clk) begin
-    if (request && !req_write) begin
+    if (!rst_n && !core_active_echo) begin
+      rdata_q <= 32'd0;
+    end else if (request && !req_write) begin
       rdata_q <= read_data;
     end
   end

@@ -115,7 +115,8 @@ module tce_top #(
   // Resets
   logic                      core_rst_sync_n;
   logic                      core_active;
-  logic                      ahb_core_active;
+  logic                      core_active_echo;
+  logic                      ahb_active_echo;
   logic                      ahb_slave_active;
   logic                      ahb_active;
 
@@ -212,9 +213,11 @@ module tce_top #(
 
   // Synchronize the resets
   // core_rst_n is synchronized in core_clk, and into hclk for the register
-  // handshake, which also brings the hclk view back to core_clk. hresetn is
-  // released synchronously to hclk by AHB-Lite, so the slave takes it
-  // directly, and its state out of reset crosses to core_clk.
+  // handshake. hresetn is released synchronously to hclk by AHB-Lite, so the
+  // slave takes it directly, and its state out of reset crosses to core_clk.
+  // Each side's view of the other's reset is also brought back, so that a
+  // side clears its half of the handshake only once the other has seen the
+  // reset.
   tce_sync u_sync_core_rst (
     .clk   (core_clk),
     .rst_n (1'b1),
@@ -229,11 +232,11 @@ module tce_top #(
     .q     (core_active)
   );
 
-  tce_sync u_sync_ahb_core_active (
+  tce_sync u_sync_core_active_echo (
     .clk   (core_clk),
     .rst_n (1'b1),
     .d     (core_active),
-    .q     (ahb_core_active)
+    .q     (core_active_echo)
   );
 
   tce_sync u_sync_ahb_active (
@@ -241,6 +244,13 @@ module tce_top #(
     .rst_n (1'b1),
     .d     (ahb_slave_active),
     .q     (ahb_active)
+  );
+
+  tce_sync u_sync_ahb_active_echo (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (ahb_active),
+    .q     (ahb_active_echo)
   );
 
   // Gate descriptors and the walk by power state and memory test
@@ -358,6 +368,7 @@ module tce_top #(
     .clk           (hclk),
     .rst_n         (hresetn),
     .core_active   (core_active),
+    .active_echo   (ahb_active_echo),
     .ahb_hsel      (ahb_hsel),
     .ahb_index     (ahb_haddr[11:2]),
     .ahb_transfer  (ahb_htrans[1]),
@@ -380,32 +391,32 @@ module tce_top #(
   tce_regs #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_regs (
-    .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
-    .ahb_active      (ahb_active),
-    .ahb_core_active (ahb_core_active),
-    .req_toggle      (req_toggle),
-    .req_index       (req_index),
-    .req_write       (req_write),
-    .req_wdata       (req_wdata),
-    .ack_toggle      (ack_toggle),
-    .ack_rdata       (ack_rdata),
-    .power_state     (power_state),
-    .idle            (engine_idle),
-    .tags_in_use     (8'(tags_in_use)),
-    .armed           (armed),
-    .lost            (lost),
-    .l2_error        (l2_error),
-    .stray           (stray),
-    .release_done    (rel_valid),
-    .clamp           (clamp),
-    .vddx_on         (vddx_on),
-    .vddx_on_next    (vddx_on_next),
-    .bist_start      (bist_start),
-    .bist_run_next   (bist_run_next),
-    .bist_busy_next  (bist_busy_next),
-    .bist_done       (bist_done),
-    .bist_fail       (bist_fail)
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .ahb_active       (ahb_active),
+    .core_active_echo (core_active_echo),
+    .req_toggle       (req_toggle),
+    .req_index        (req_index),
+    .req_write        (req_write),
+    .req_wdata        (req_wdata),
+    .ack_toggle       (ack_toggle),
+    .ack_rdata        (ack_rdata),
+    .power_state      (power_state),
+    .idle             (engine_idle),
+    .tags_in_use      (8'(tags_in_use)),
+    .armed            (armed),
+    .lost             (lost),
+    .l2_error         (l2_error),
+    .stray            (stray),
+    .release_done     (rel_valid),
+    .clamp            (clamp),
+    .vddx_on          (vddx_on),
+    .vddx_on_next     (vddx_on_next),
+    .bist_start       (bist_start),
+    .bist_run_next    (bist_run_next),
+    .bist_busy_next   (bist_busy_next),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
   );
 
   // Power sequencer
