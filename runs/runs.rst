@@ -127,4 +127,7 @@ top-eco-15                    tce_top    sign-off     +19.2   0.0       +9.6    
 top-route-14                  tce_top    sign-off     +21.1   0.0       +9.6    136       0, 0      4,528           Release 1.4
 part-route-17                 tce_part   sign-off     +20.4   0.0       +10.2   0         0, 0      3,632 (60%)     Release 1.5
 top-eco-16                    tce_top    sign-off     +19.2   0.0       +9.6    136       0, 0      4,528           Release 1.5
+part-route-18                 tce_part   sign-off     +30.6   0.0       +9.7    0         0, 0      3,634 (60%)     Release 1.6
+top-route-15                  tce_top    sign-off     +30.2   0.0       +10.1   not read  0, 0      4,519           Release 1.6
+top-route-16                  tce_top    sign-off     +36.9   0.0       +10.5   240       0, 0      4,517           Release 1.6
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
