@@ -13,12 +13,9 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
-figures of release 1.4, whose release run laid out the partition as
-part-route-15 and the top as top-route-13, and where release 1.5 changed one,
-its figure from release 1.5's run (part-route-16, the same layout as
-part-route-15, and top-eco-15, release 1.4's top with a functional ECO in
-metal; see Release 1.5). Both levels of both releases are signed off, also
-under the release bars, and every project check of ``make signoff`` passes.
+figures of release 1.6, whose record run laid out the partition as
+part-route-18 and the top as top-route-16 (see Release 1.6). Both levels are
+signed off, and every project check of ``make signoff`` passes.
 
 Pins and edges
 --------------
@@ -31,7 +28,7 @@ a strip 3.24 um tall below the partitions holds the shared-memory clamps and
 port buffers (the plan, Floorplan). The band and the strip hold all of the
 top's logic, and there is no column beside partition 0. These are the figures
 of the release outline, with the band at 52% starting utilization, as laid
-out in top-route-13. Each 3.024 um channel holds a row piece with a tap at
+out in top-route-16. Each 3.024 um channel holds a row piece with a tap at
 each end at every height and a few buffers on the top's VDD.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
@@ -76,8 +73,8 @@ maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
 every port register's clock within 45.45 ps of that mean in ``func`` and
-``vddx_off``, and the farthest (``u_bar.bar_id[2]``) is 13.8 ps late at SS in
-top-route-13.
+``vddx_off``, and the farthest (``u_rob.capture_error``) is 9.4 ps late at SS
+in top-route-16.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -104,9 +101,9 @@ it on its own time. Inside the block every path between ``hclk`` and
 groups are declared.
 
 Against these budgets, the flat timing of both final netlists (``make
-flat-timing`` on top-route-13 and part-route-15) leaves +10.9 ps of setup on
-the paths from the inputs and +55.2 ps on those to the outputs at SS in
-``func``. Hold on the same paths is +9.8 ps and +23.3 ps at FF.
+flat-timing`` on top-route-16 and part-route-18) leaves +22.7 ps of setup on
+the paths from the inputs and +30.6 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +11.0 ps and +19.7 ps at FF.
 
 Supplies and bumps
 ------------------
@@ -159,10 +156,10 @@ draws:
 =============================================  ==============  =====================================
 draw                                           figure          source
 =============================================  ==============  =====================================
-one partition at peak, on VDDX                 53.97 mW        partition sign-off, part-route-15
-one partition idle, on VDDX                    12.42 mW        ``make power-idle``, part-route-15
-whole engine at peak, at TT                    229.1 mW        top sign-off, top-route-13
-whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-13
+one partition at peak, on VDDX                 54.16 mW        partition sign-off, part-route-18
+one partition idle, on VDDX                    12.44 mW        ``make power-idle``, part-route-18
+whole engine at peak, at TT                    229.1 mW        top sign-off, top-route-16
+whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-16
 =============================================  ==============  =====================================
 
 Each register file's read and write clocks stop in every cycle in which its
@@ -170,7 +167,7 @@ port is not enabled, so the engine draws about a quarter of its peak with no
 work. At peak every port is enabled in every cycle, and the gates save
 nothing there. The top's timing views of the partitions hold no power, so the
 top's analysis enters the partition's peak, measured on the same window, as
-its draw (54.01 mW). The specification allows a static drop of 3% at 1.25
+its draw (54.16 mW). The specification allows a static drop of 3% at 1.25
 times peak power, which is 2.4% at peak, divided into 1.6% at the top and 0.8%
 in a partition. Each level's sign-off measures its own drop, and ``make
 flat-ir`` solves the whole die flat, with every rail fed at its bumps. The
@@ -178,11 +175,11 @@ drops at peak power in the release run are:
 
 =======  =================================  ==================  ======================================
 rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
-         (part-route-15)                    (top-route-13)      (top-route-13)
+         (part-route-18)                    (top-route-16)      (top-route-16)
 =======  =================================  ==================  ======================================
-VDD      none                               1.32%               1.32% (1.65% at 1.25 x peak)
-VDDX     0.41% (on the partition's VDD)     1.53%               1.96% (2.45% at 1.25 x peak)
-VSS      0.65%                              1.51%               2.31% (2.89% at 1.25 x peak)
+VDD      none                               1.37%               1.37% (1.72% at 1.25 x peak)
+VDDX     0.64% (on the partition's VDD)     1.53%               1.93% (2.42% at 1.25 x peak)
+VSS      0.63%                              1.55%               2.33% (2.91% at 1.25 x peak)
 limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
 =======  =================================  ==================  ======================================
 
@@ -191,9 +188,9 @@ run. On the window its top read VDD 1.66% in the south strip, over the top's
 1.6%, while its flat drop held. Release 1.3's grid gives VDD a third M9 strap
 across the partitions and four cut rows in every M5 to M8 stack.
 
-In the flat run the worst points are the reorder-buffer read gate in the
-north-east corner of ``u_part3`` on VDDX and its south-east register file on
-VSS.
+In the flat run the worst points are a reorder-buffer read gate in the
+north-west corner of ``u_part0`` on VDDX and a staging register file in the
+south-east corner of ``u_part3`` on VSS.
 
 Clocks
 ------
@@ -213,7 +210,7 @@ early and late. ``hclk`` may have any phase and any frequency up to that of
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` in the release run (top-route-13 and part-route-15). The skew is
+clock-report`` in the record run (top-route-16 and part-route-18). The skew is
 the spread over the top's and the partitions' registers together. The slew is
 the worst at a register's clock pin, and then at any load of a clock net, the
 register file gates' clock pins included.
@@ -222,21 +219,20 @@ register file gates' clock pins included.
 clock         corner  top registers   partition           skew    clock slew,
                                       registers                   registers, loads
 ============  ======  ==============  ==================  ======  ==================
-``core_clk``  SS      358 ps          367 ps              58 ps   46 ps, 68 ps
-``core_clk``  TT      247 ps          257 ps              42 ps   33 ps, 50 ps
-``core_clk``  FF      185 ps          196 ps              39 ps   28 ps, 46 ps
-``hclk``      SS      76 ps           none                1 ps    20 ps, 21 ps
-``hclk``      TT      54 ps           none                1 ps    14 ps, 14 ps
-``hclk``      FF      41 ps           none                1 ps    12 ps, 12 ps
+``core_clk``  SS      353 ps          364 ps              39 ps   45 ps, 60 ps
+``core_clk``  TT      249 ps          260 ps              35 ps   33 ps, 47 ps
+``core_clk``  FF      191 ps          202 ps              35 ps   29 ps, 44 ps
+``hclk``      SS      78 ps           none                1 ps    20 ps, 20 ps
+``hclk``      TT      55 ps           none                1 ps    14 ps, 14 ps
+``hclk``      FF      42 ps           none                1 ps    12 ps, 12 ps
 ============  ======  ==============  ==================  ======  ==================
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
 mean arrival at the top's registers. The ECO stage of the top delays the
 partitions' clock pins by buffer stages, so that the partitions' registers are
-clocked within about 20 ps of the top's. In top-route-13 it put one stage at
-each partition's clock pin, and the partitions' mean lies 10 to 11 ps after
-the top's over the three corners. The clock slew is held to 60 ps at TT only, and
+clocked within about 20 ps of the top's. In top-route-16 the partitions' mean
+lies 11 to 12 ps after the top's over the three corners. The clock slew is held to 60 ps at TT only, and
 is met there at every load. The buffers that drive the register file gates'
 nets have the strongest clock buffer's size, since release 1.3's first layout
 read 62.46 ps at one gate's clock pin. The top's tree
@@ -401,8 +397,8 @@ The block has full scan, with 32 chains on ``scan_in[31:0]`` and
 chains       clock         registers                                   flops per chain
 ===========  ============  ==========================================  ===================
 0 to 23      ``core_clk``  partition p on chains 6p to 6p + 5          570 or 571
-24 to 30     ``core_clk``  the top                                     about 860
-31           ``hclk``      the top's AHB-Lite side                     57
+24 to 30     ``core_clk``  the top                                     861
+31           ``hclk``      the top's AHB-Lite side                     58
 ===========  ============  ==========================================  ===================
 
 The chains of a clock domain differ by at most one flop. Shift at 10 ns
@@ -420,7 +416,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-13 and part-route-15 in the release run. Each top
+the layouts of top-route-16 and part-route-18 in the record run. Each top
 chain runs up and down 2 um stripes of its column of the die, so its order
 follows the layout.
 
@@ -442,8 +438,9 @@ bits    field       meaning
 
 To run it:
 
-1. Check that ``STATUS[2:0]`` reads 4 (``ON``) and ``STATUS[3]`` (idle) reads 1.
-   A start at any other time is ignored.
+1. Check that ``STATUS[2:0]`` reads 4 (``ON``). A start in any other power
+   state is ignored, and one written while the engine is busy is held until
+   it is idle (interface, Registers).
 2. Write 1 to ``BIST[0]``.
 3. Read ``BIST`` until ``busy`` is 0 and ``done`` is 1.
 4. Read the four ``fail`` bits. A partition passed when its bit is 0.
@@ -489,45 +486,46 @@ The timing of every path through a register file rests on the kit's typical
 model alone, with its delays derated by 10% early and late and its setup and
 hold checks made 10% longer, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.5's run (top-eco-15 and
-part-route-16), which the README names in its Status; ``make handoff`` without
-``TOP_CONFIG=tce_top_eco`` writes release 1.4's.
+The views come from the layouts of release 1.6's record run (top-route-16
+and part-route-18), which the README names in its Status.
 
 Spare cells
 -----------
 
 Both levels carry spare cells in their base layers for a fix in metal alone
 (plan, Spare cells). The spare report lists each by level, instance, cell,
-place, orientation, supply and use (tie cell, free, or used by an ECO; 20
-used at the top in release 1.5): 180 in each partition, on VDDX at the die, and
+place, orientation, supply and use (tie cell, free, or used by an ECO; none
+is used in release 1.6): 180 in each partition, on VDDX at the die, and
 465 at the top, on VDD. Their inputs are tied and their outputs open, and the
 spare flops are clocked by ``core_clk`` and stay off the scan chains. A
 partition's rows stand for each of its four instances. A net from VDDX may
 enter an always-on spare only through a clamp.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 holds a memory test start written while the engine is busy,
-where release 1.4 dropped it: ``BIST.busy`` reads 1 and ``desc_ready`` falls
-at the write, the accepted descriptors finish, and the test starts at the
-first idle cycle in power state ON; a power-off request drops the held start
-with ``BIST.done`` left 0. The exact cycles are in the interface document's
-Registers and Memory test sections as ``eco/held_start.patch`` gives them (the
-copy in ``build/eco/tree/doc/interface.rst``); ``doc/interface.rst`` in the
-checkout still describes release 1.4. No port, pin, clock or supply changes.
+Release 1.6 changes no port, pin, clock, supply or register. It mends four
+faults of function that release 1.5 showed at its ports, and the notes above
+state the mended behaviour:
 
-The change is a metal ECO on release 1.4's top: M2 to M7 and V1 to V6
-changed, every other layer and the partition's views and layout as in release
-1.4 (its GDS stream differs only in date stamps). It takes 20 of the top's
-465 spares, all in five clusters of the north band over the register block,
-and the spare report marks them ``used``. One of them is a flop, which holds
-the start and is not on a scan chain; the 32 chains keep release 1.4's lengths
-and parities (``make scan-top`` on both netlists). Against release 1.4 the top's setup at SS fell from +21.1 to
-+19.2 ps (the same path from ``l2_ret_tag[2]``), shift mode's from +294.9 to
-+219.8 ps, hold is +9.6 ps as before, and the drops, the clock tree and the
-port timing are unchanged; peak power is 229.061 mW (229.058). The views in
-the hand-off of release 1.5 come from part-route-16 and top-eco-15.
+- The AHB-Lite slave takes ``hresetn`` without a synchronizer, so it takes an
+  address phase at the first ``hclk`` edge at which ``hresetn`` is high, and
+  ``hresetn`` is now timed as an AHB-Lite input (820 ps) rather than as an
+  asynchronous one. Release 1.5 answered transfers at the first two edges
+  OKAY without performing them.
+- No reset clears a register of the register handshake that the other side
+  may still read. Release 1.5 could end a read OKAY with data 0, or a write
+  OKAY unperformed, when a core reset fell while the answer crossed back.
+- In ``LOST`` the request waiting behind the one on the L2 port is no longer
+  offered.
+- The fail bits of a memory test that the clamps end read 1 until the next
+  start, also after power returns.
+
+The memory test start that release 1.5 held while the engine is busy is now
+part of the sources and the layout, and the register files' setup and hold
+checks are derated by 10% in the partition's timing views. Both levels are
+laid out again (the partition because its constraints changed), and every
+spare cell is free.
 
 Open items
 ----------
@@ -546,14 +544,14 @@ file                       line   change that no test catches
 ``rtl/top/tce_trk.sv``     38     the reset term of a tracker entry's clock enable held at 0
 =========================  =====  ==========================================================
 
-The first is the partition's (part-route-15) and the second the top's
-(top-route-13). The slacks of both levels in the release run are in the README
+The first is the partition's (part-route-18) and the second the top's
+(top-route-16). The slacks of both levels in the record run are in the README
 (Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
 - DRC runs on a sample of the die's windows (72 of 360 at the top in
-  top-route-13, 36 of 72 in part-route-15).
+  top-route-16, 36 of 72 in part-route-18).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.
