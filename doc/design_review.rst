@@ -308,3 +308,51 @@ SC7   minor     The region check measures distance to a whole cluster, but the  
                 useful cells are gone. Nor does the plan say how an ECO frees
                 a used spare's inputs from its dont-touch tie net.
 ====  ========  ==============================================================  ==============================================================  ================================
+
+Review of the register handshake of release 1.6
+-----------------------------------------------
+
+Release 1.6 changed the resets of the register handshake (plan, Clocks, resets
+and modes). The change was reviewed by reading the plan's section, the
+interface's AHB-Lite port and Resets and the RTL of both halves against the
+requirements, and by a random simulation of the two halves outside the
+repository: random path delays of 1 to 909 ps on every crossing wire, a first
+synchronizer stage that may take a change one edge late, an AHB-Lite master,
+and checks that every OKAY was performed once with the right data, that no
+access is phantom or repeated, and that every ERROR takes two cycles. It ran
+about 1,900 seeds of 20 resets each, over clock ratios of 1:1 to 1:4 and slow
+``hclk``. The rows below were found on the first two versions of the change
+(a1352d9 and 20cd6e1); the fixes and the runs that cover each row were added
+afterwards. On the fixed RTL the same simulation ran 150 random seeds, 60
+seeds of the HS1 case, 60 of the HS3 case and 3 of the HS2 case with the new
+minimum length, and none failed.
+
+====  ========  ==============================================================  ==============================================================  ================================
+id    severity  failing case                                                    fix                                                             covered by
+====  ========  ==============================================================  ==============================================================  ================================
+HS1   serious   ``hclk`` 930 ps, ``core_clk`` 910 ps. The slave's flag reaches  The slave sends a request only once the echo of its flag is     the review's simulation on the
+                its synchronizer after 905 ps, the first request toggle after   high, so the core half has seen it first, whatever the skew.    fixed RTL: 0 of 60 seeds fail
+                1 ps, both within the 909 ps bound. The flag's first stage      The first data phase after ``hresetn`` has a few wait states.   (4 of 60 of 20cd6e1 failed)
+                resolves late, so the core half sees the request while it
+                still takes the slave for reset and drops it, and the slave
+                answers OKAY unperformed.
+HS2   major     ``hclk`` at 5 MHz or slower. A core reset of 1,024 cycles ends  The core reset's minimum length is also 10 ``hclk`` cycles      the review's simulation at
+                before the handshake has cleared (about 7 ``hclk`` and 5        (interface, Resets).                                            ``hclk`` of 200 ns: no fault with
+                ``core_clk`` edges), so the core half repeats the last                                                                          core resets of 2,300 cycles, two
+                request twice: a write that no transfer asked for.                                                                              phantom accesses with 1,024
+HS3   major     ``hresetn`` falls again 2 to 5 edges after a release. The       The slave clears its crossing registers at its seventh edge in  the review's simulation on the
+                slave's clear read an echo still low from the last reset and    reset, counted, not by the echo.                                fixed RTL: gaps of 1 to 12 edges,
+                cleared its index and data while the core half was taking a                                                                     0 of 60 fail (gaps 2 to 5: 11 of
+                request, so the core half read ``ID`` for ``L2ERR`` and then                                                                    12 of 20cd6e1 failed)
+                made a phantom access.
+HS4   minor     ``hresetn`` falls within the setup window of a data phase's     ``hresetn`` reaches none of the enables of the crossing         reasoning only; no simulation
+                edge. The request toggle sees it high and the write data's      registers, so a request always leaves with its own data. A      models a metastable reset
+                enable sees it low, so the core half writes this transfer's     request sent at the reset's first edge is performed or
+                register with the last write's data.                            dropped whole, as the interface allows.
+HS5   minor     Four-state start with ``hresetn`` alone: the toggles stayed     Already fixed by the clear of 20cd6e1, kept in the counted      ``make gl-reset-top`` and
+                unknown and so did every request (a1352d9 only).                clear.                                                          ``make gl-power``
+====  ========  ==============================================================  ==============================================================  ================================
+
+No bench run covers HS1 or HS4, because both need wire delays or a metastable
+reset that the zero-delay simulation of the bench does not have. The review's
+simulation is not part of the repository.

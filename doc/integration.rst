@@ -357,8 +357,9 @@ Resets
 =================================  ========================  ===============================================
 reset                              minimum length            covers
 =================================  ========================  ===============================================
-``core_rst_n``, active low         1,024 ``core_clk``        the L2's longest round trip (512 cycles) and
-                                   cycles                    the board's acknowledge (512 cycles)
+``core_rst_n``, active low         1,024 ``core_clk``        the L2's longest round trip (512 cycles), the
+                                   cycles and 10 ``hclk``    board's acknowledge (512 cycles) and the
+                                   cycles                    register handshake
 ``hresetn``, active low            16 ``hclk`` cycles        the round trip of the register handshake
 partition reset, from the          16 ``core_clk`` cycles    the partition's pipeline
 sequencer
@@ -371,8 +372,10 @@ third edge after it rises. AHB-Lite asserts ``hresetn`` at any time and
 releases it synchronously to ``hclk``, and the slave takes it without a
 synchronizer: its reset takes effect at the first ``hclk`` edge at which
 ``hresetn`` is low, and the slave takes an address phase at the first edge at
-which ``hresetn`` is high. The registers have synchronous resets, so both
-clocks must run while a reset is asserted.
+which ``hresetn`` is high. Its data phase has wait states until the core side
+has seen the release. The registers have synchronous resets, so both clocks
+must run while a reset is asserted. With a slow ``hclk`` the core reset must
+last 10 ``hclk`` cycles, so that the handshake clears before it ends.
 
 A core reset alone resets the whole ``core_clk`` domain and power-cycles the
 partitions, since the sequencer's reset state lowers ``pwr_vddx_en``. Its

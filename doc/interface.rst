@@ -499,13 +499,19 @@ the reset ends at the third edge after it rises. AHB-Lite releases ``hresetn``
 synchronously to ``hclk``, and the slave takes it without a synchronizer: the
 reset takes effect at the first ``hclk`` edge at which ``hresetn`` is low, and
 the slave takes an address phase at the first ``hclk`` edge at which
-``hresetn`` is high.
+``hresetn`` is high. The slave sends a register request to the core side only
+once its own release has crossed to ``core_clk`` through two stages and that
+side's view has come back through two ``hclk`` stages, so a transfer taken at
+the first edge at which ``hresetn`` is high ends (``ahb_hreadyout`` high at an
+edge) at the seventh ``hclk`` edge after that edge at the earliest.
+``hresetn`` may fall at any time.
 
 ==============================  ===============================  ==================================
 reset                           minimum length                   covers
 ==============================  ===============================  ==================================
-``core_rst_n``                  1,024 ``core_clk`` cycles        the L2's longest round trip (512)
-                                                                 and the board's acknowledge (512)
+``core_rst_n``                  1,024 ``core_clk`` cycles and    the L2's longest round trip (512),
+                                10 ``hclk`` cycles               the board's acknowledge (512) and
+                                                                 the register handshake
 ``hresetn``                     16 ``hclk`` cycles               the register handshake round trip
 partition reset (sequencer)     16 ``core_clk`` cycles           the partition's pipeline
 ==============================  ===============================  ==================================
@@ -523,8 +529,8 @@ flowing.
 
 ``hresetn`` alone resets the AHB-Lite slave. The core half of the register
 handshake learns of it through a synchronizer and drops a request that it has
-not taken. A register write whose request had reached the core side before the
-reset is performed, and one that had not is lost; the order is free. Core
+not taken. A register write whose data phase ``hresetn`` cuts is either
+performed or lost; the order is free. Core
 registers keep their values. During ``hresetn`` ``ahb_hreadyout`` is high and
 no transfer is taken.
 

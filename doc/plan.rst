@@ -172,24 +172,35 @@ first edge at which it is high. The slave's out-of-reset flag crosses to
 The register handshake crosses a request toggle with the index, write flag
 and write data to ``core_clk``, and an acknowledge toggle with the read data
 back. Neither reset clears a register that crosses while the other side may
-still read it. Each side's view of the other's reset is brought back through
-two more stages, and a side clears its crossing registers only while it is in
-reset and that echo shows that the other side has seen the reset:
+still read it, and each side's view of the other's reset is brought back
+through two more stages:
 
 - A core reset first leaves the acknowledge toggle and the read data as they
   are. The ``hclk`` half sees the reset through its synchronizer, answers
   ERROR and sets its request toggle to the acknowledge that it sees. Once the
-  echo is low, the core half clears the acknowledge and the read data, and the
-  request toggle follows the acknowledge to 0.
+  echo of that view is low, the core half clears the acknowledge and the read
+  data, and the request toggle follows the acknowledge to 0. Clearing takes
+  about 7 ``hclk`` and 5 ``core_clk`` edges, so the core reset lasts at least
+  10 ``hclk`` cycles as well as 1,024 ``core_clk`` cycles.
 - ``hresetn`` first leaves the request toggle and its data as they are. The
   core half sees the slave's flag fall, takes no request from then on and sets
-  its acknowledge to the request toggle that it sees. Once the echo is low, the
-  slave clears the toggle and its data. With ``hclk`` no faster than
-  ``core_clk``, the flag's rise reaches the core half no later than the first
-  request toggle after the reset.
+  its acknowledge to the request toggle that it sees. The slave clears the
+  toggle and its data at its seventh edge in reset, by when the core half has
+  seen the flag fall even with the largest skew that the constraints allow
+  between the crossing wires. A counted age, not the echo, decides this,
+  because an echo can still be low from a reset that has just ended.
+- After ``hresetn`` the slave sends its first request only once the echo of
+  its flag is high, so the core half never meets a request before it knows
+  that the slave is out of reset, whatever the skew between the wires. The
+  first data phase after the release has a few wait states for it.
+- ``hresetn`` may fall at any time, so it reaches none of the enables of the
+  crossing registers. A request always leaves with the index and data of its
+  own edge, and a request sent at the edge at which the reset begins is
+  performed or dropped as a whole.
 
 With both resets asserted from power-up every register of the handshake is
-cleared, so none is unknown after reset.
+cleared, so none is unknown after reset. The argument holds for ``hclk`` no
+faster than ``core_clk``, which the interface requires.
 
 So neither side ever sees a toggle change that stands for no transfer, and a
 transfer is never answered OKAY unless the core half has taken it.

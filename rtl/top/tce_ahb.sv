@@ -45,7 +45,9 @@ module tce_ahb (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        active_q;
+  logic [5:0]  reset_age;
   logic        clear;
+  logic        send;
 
   // Synchronize the acknowledge toggle
   tce_sync u_sync_ack (
@@ -71,19 +73,33 @@ module tce_ahb (
 
   assign active = active_q;
 
+  // Count the edges of hresetn
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= 6'd0;
+    end else begin
+      reset_age <= {reset_age[4:0], 1'b1};
+    end
+  end
+
   // Keep the request toggle and its data
-  // These registers cross to the core half, so hresetn clears them only once
-  // the core half has seen the slave's reset (active_echo low) and no longer
-  // takes them. While the core side is in reset the toggle follows the
-  // acknowledge, so that no request is left open.
-  assign clear = !rst_n && !active_echo;
+  // These registers cross to the core half, so hresetn clears them only after
+  // six edges, by when the core half has seen the slave's flag fall and takes
+  // no request. While the core side is in reset the toggle follows the
+  // acknowledge, so that no request is left open. A request is sent only once
+  // the core half's view of the flag has come back high (active_echo), so that
+  // the core half never meets a request before it knows the slave is out of
+  // reset. hresetn may fall at any time, so it reaches none of these enables,
+  // and a request always leaves with the data of its own edge.
+  assign clear = !rst_n && reset_age[5];
+  assign send  = (state == DATA) && core_active && active_echo;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       req_q <= 1'b0;
     end else if (!core_active) begin
       req_q <= ack_seen;
-    end else if (rst_n && state == DATA) begin
+    end else if (send) begin
       req_q <= !req_q;
     end
   end
@@ -94,11 +110,11 @@ module tce_ahb (
       write_q <= 1'b0;
       wdata_q <= 3'd0;
     end else begin
-      if (rst_n && state == IDLE && start) begin
+      if (state == IDLE && start) begin
         index_q <= ahb_index;
         write_q <= ahb_hwrite;
       end
-      if (rst_n && state == DATA && core_active) begin
+      if (send) begin
         wdata_q <= write_q ? ahb_hwdata : 3'd0;
       end
     end
@@ -126,7 +142,7 @@ module tce_ahb (
           if (!core_active) begin
             hresp_q <= 1'b1;
             state   <= ERROR;
-          end else begin
+          end else if (active_echo) begin
             state <= WAIT;
           end
         end
