@@ -17,19 +17,19 @@ tce_part,wire_length_um,82147.1
 tce_top,bench_cycles,3557
 tce_top,bench_read_bytes_per_kcycle,64000
 tce_top,bench_return_to_write_cycles,11
-tce_top,cell_area_um2,4517.35
+tce_top,cell_area_um2,4487.71
 tce_top,core_area_um2,33011.5
 tce_top,die_area_um2,33760.7
 tce_top,excepted_endpoints,544
 tce_top,exceptions,15
-tce_top,hold_slack_ns,0.010545
+tce_top,hold_slack_ns,0.009798
 tce_top,max_delays_ns,0.909
 tce_top,period_ns,0.909
-tce_top,power_mw,229.051
-tce_top,setup_slack_ns,0.036891
-tce_top,synth_cells,17286
-tce_top,timed_endpoints,43118
-tce_top,wire_length_um,212792
+tce_top,power_mw,229.027
+tce_top,setup_slack_ns,0.018475
+tce_top,synth_cells,17160
+tce_top,timed_endpoints,43155
+tce_top,wire_length_um,208506
 tce_top_eco,bench_cycles,3557
 tce_top_eco,bench_read_bytes_per_kcycle,64000
 tce_top_eco,bench_return_to_write_cycles,11
