@@ -14,7 +14,7 @@ the slow corner (SS, 0.63 V, 100 C) and for ``hclk`` at 550 MHz.
 The ports, registers and their rules are specified in the Rubirizi-TCE
 interface document, and the structure in the plan. These notes give the
 figures of release 1.6, whose record run laid out the partition as
-part-route-18 and the top as top-route-16 (see Release 1.6). Both levels are
+part-route-18 and the top as top-route-17 (see Release 1.6). Both levels are
 signed off, and every project check of ``make signoff`` passes.
 
 Pins and edges
@@ -28,7 +28,7 @@ a strip 3.24 um tall below the partitions holds the shared-memory clamps and
 port buffers (the plan, Floorplan). The band and the strip hold all of the
 top's logic, and there is no column beside partition 0. These are the figures
 of the release outline, with the band at 52% starting utilization, as laid
-out in top-route-16. Each 3.024 um channel holds a row piece with a tap at
+out in top-route-17. Each 3.024 um channel holds a row piece with a tap at
 each end at every height and a few buffers on the top's VDD.
 The pin placement finds the partitions' pins by query and stands the return
 quarters and the shared-memory ports straight above and below them, so every
@@ -73,8 +73,8 @@ maximum input or output delay against the mean clock arrival at the top's
 registers. Minimum delays are 0. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as driving 4 fF. The sign-off holds
 every port register's clock within 45.45 ps of that mean in ``func`` and
-``vddx_off``, and the farthest (``u_rob.capture_error``) is 9.4 ps late at SS
-in top-route-16.
+``vddx_off``, and the farthest (a return data register of ``u_rob``) is 8.4
+ps late at SS in top-route-17.
 
 ========================================  ==========  ==================  ==================
 ports                                     clock       input (ps)          output (ps)
@@ -101,9 +101,9 @@ it on its own time. Inside the block every path between ``hclk`` and
 groups are declared.
 
 Against these budgets, the flat timing of both final netlists (``make
-flat-timing`` on top-route-16 and part-route-18) leaves +22.7 ps of setup on
-the paths from the inputs and +30.6 ps on those to the outputs at SS in
-``func``. Hold on the same paths is +11.0 ps and +19.7 ps at FF.
+flat-timing`` on top-route-17 and part-route-18) leaves +7.8 ps of setup on
+the paths from the inputs and +54.1 ps on those to the outputs at SS in
+``func``. Hold on the same paths is +10.1 ps and +20.3 ps at FF.
 
 Supplies and bumps
 ------------------
@@ -158,8 +158,8 @@ draw                                           figure          source
 =============================================  ==============  =====================================
 one partition at peak, on VDDX                 54.16 mW        partition sign-off, part-route-18
 one partition idle, on VDDX                    12.44 mW        ``make power-idle``, part-route-18
-whole engine at peak, at TT                    229.1 mW        top sign-off, top-route-16
-whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-16
+whole engine at peak, at TT                    229.0 mW        top sign-off, top-route-17
+whole engine idle, at TT                       56.7 mW         ``make power-idle``, top-route-17
 =============================================  ==============  =====================================
 
 Each register file's read and write clocks stop in every cycle in which its
@@ -175,11 +175,11 @@ drops at peak power in the release run are:
 
 =======  =================================  ==================  ======================================
 rail     partition, sign-off                top, sign-off       whole die, ``make flat-ir``
-         (part-route-18)                    (top-route-16)      (top-route-16)
+         (part-route-18)                    (top-route-17)      (top-route-17)
 =======  =================================  ==================  ======================================
-VDD      none                               1.37%               1.37% (1.72% at 1.25 x peak)
+VDD      none                               1.33%               1.33% (1.66% at 1.25 x peak)
 VDDX     0.64% (on the partition's VDD)     1.53%               1.93% (2.42% at 1.25 x peak)
-VSS      0.63%                              1.55%               2.33% (2.91% at 1.25 x peak)
+VSS      0.63%                              1.52%               2.33% (2.91% at 1.25 x peak)
 limit    0.8%                               1.6%                2.4% (3% at 1.25 x peak)
 =======  =================================  ==================  ======================================
 
@@ -210,7 +210,7 @@ early and late. ``hclk`` may have any phase and any frequency up to that of
 
 The latencies below are means over the registers from the clock port, measured
 flat on the final netlists with the sign-off's parasitics by ``make
-clock-report`` in the record run (top-route-16 and part-route-18). The skew is
+clock-report`` in the record run (top-route-17 and part-route-18). The skew is
 the spread over the top's and the partitions' registers together. The slew is
 the worst at a register's clock pin, and then at any load of a clock net, the
 register file gates' clock pins included.
@@ -219,20 +219,20 @@ register file gates' clock pins included.
 clock         corner  top registers   partition           skew    clock slew,
                                       registers                   registers, loads
 ============  ======  ==============  ==================  ======  ==================
-``core_clk``  SS      353 ps          364 ps              39 ps   45 ps, 60 ps
-``core_clk``  TT      249 ps          260 ps              35 ps   33 ps, 47 ps
-``core_clk``  FF      191 ps          202 ps              35 ps   29 ps, 44 ps
-``hclk``      SS      78 ps           none                1 ps    20 ps, 20 ps
-``hclk``      TT      55 ps           none                1 ps    14 ps, 14 ps
-``hclk``      FF      42 ps           none                1 ps    12 ps, 12 ps
+``core_clk``  SS      343 ps          349 ps              34 ps   44 ps, 72 ps
+``core_clk``  TT      238 ps          247 ps              34 ps   32 ps, 59 ps
+``core_clk``  FF      180 ps          190 ps              35 ps   29 ps, 54 ps
+``hclk``      SS      80 ps           none                1 ps    20 ps, 22 ps
+``hclk``      TT      57 ps           none                1 ps    15 ps, 15 ps
+``hclk``      FF      43 ps           none                1 ps    12 ps, 12 ps
 ============  ======  ==============  ==================  ======  ==================
 
 Take the top registers' figures as the block's insertion delay when you
 balance your tree to its clock ports, because the port budgets count from the
 mean arrival at the top's registers. The ECO stage of the top delays the
 partitions' clock pins by buffer stages, so that the partitions' registers are
-clocked within about 20 ps of the top's. In top-route-16 the partitions' mean
-lies 11 to 12 ps after the top's over the three corners. The clock slew is held to 60 ps at TT only, and
+clocked within about 20 ps of the top's. In top-route-17 the partitions' mean
+lies 6 to 10 ps after the top's over the three corners. The clock slew is held to 60 ps at TT only, and
 is met there at every load. The buffers that drive the register file gates'
 nets have the strongest clock buffer's size, since release 1.3's first layout
 read 62.46 ps at one gate's clock pin. The top's tree
@@ -401,7 +401,7 @@ chains       clock         registers                                   flops per
 ===========  ============  ==========================================  ===================
 0 to 23      ``core_clk``  partition p on chains 6p to 6p + 5          570 or 571
 24 to 30     ``core_clk``  the top                                     861
-31           ``hclk``      the top's AHB-Lite side                     58
+31           ``hclk``      the top's AHB-Lite side                     64
 ===========  ============  ==========================================  ===================
 
 The chains of a clock domain differ by at most one flop. Shift at 10 ns
@@ -419,7 +419,7 @@ in. Take each chain's length and polarity from the final netlist.
 ``make scan-top`` shifts zeros, ones and a random pattern through all 32
 chains of the top's final netlist, with random bits in the sequencer's chain,
 and ``make scan-part`` does the same for the partition's six. Both passed on
-the layouts of top-route-16 and part-route-18 in the record run. Each top
+the layouts of top-route-17 and part-route-18 in the record run. Each top
 chain runs up and down 2 um stripes of its column of the die, so its order
 follows the layout.
 
@@ -489,7 +489,7 @@ The timing of every path through a register file rests on the kit's typical
 model alone, with its delays derated by 10% early and late and its setup and
 hold checks made 10% longer, so those figures are estimates. The
 kit has one set of RC rules, which serves the slow and the fast corner alike.
-The views come from the layouts of release 1.6's record run (top-route-16
+The views come from the layouts of release 1.6's record run (top-route-17
 and part-route-18), which the README names in its Status.
 
 Spare cells
@@ -514,8 +514,11 @@ state the mended behaviour:
 - The AHB-Lite slave takes ``hresetn`` without a synchronizer, so it takes an
   address phase at the first ``hclk`` edge at which ``hresetn`` is high, and
   ``hresetn`` is now timed as an AHB-Lite input (820 ps) rather than as an
-  asynchronous one. Release 1.5 answered transfers at the first two edges
-  OKAY without performing them.
+  asynchronous one. The first data phase after the release has wait states
+  until the core side has seen it. Release 1.5 answered transfers at the
+  first two edges OKAY without performing them.
+- ``core_rst_n`` must also last 10 ``hclk`` cycles, which matters only with a
+  slow ``hclk``.
 - No reset clears a register of the register handshake that the other side
   may still read. Release 1.5 could end a read OKAY with data 0, or a write
   OKAY unperformed, when a core reset fell while the answer crossed back.
@@ -548,13 +551,13 @@ file                       line   change that no test catches
 =========================  =====  ==========================================================
 
 The first is the partition's (part-route-18) and the second the top's
-(top-route-16). The slacks of both levels in the record run are in the README
+(top-route-17). The slacks of both levels in the record run are in the README
 (Targets and results).
 
 Some checks are not made by the sign-off, or only in part:
 
 - DRC runs on a sample of the die's windows (72 of 360 at the top in
-  top-route-16, 36 of 72 in part-route-18).
+  top-route-17, 36 of 72 in part-route-18).
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the
   cells' pins with no device extracted, and the top does not look inside the
   partitions.

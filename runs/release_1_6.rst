@@ -3,12 +3,13 @@ Release 1.6
 
 Release 1.6 mends four faults of function that release 1.5 showed at the top's
 ports on legal input, restores the derate of the register files' setup and
-hold checks, and lays both levels out again. In a clean clone at 20cd6e1
-``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS on both levels with
-every project check passing, and ``signoff run --release`` at 63c2cd7 on
-that build gave SIGNOFF PASS on both levels with the lock and the record
+hold checks, and lays both levels out again. A review of the handshake after
+the first release run found four more faults, mended in bc352dc. In a clean
+clone at 58d4e04 ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS on
+both levels with every project check passing, and ``signoff run --release`` at 2b9d330
+on that build gave SIGNOFF PASS on both levels with the lock and the record
 compared and the pending list empty (The runs). Release 1.6 is commit
-63c2cd7, tagged ``v1.6``.
+2b9d330, tagged ``v1.6``.
 
 The faults and their mends
 --------------------------
@@ -120,9 +121,25 @@ second record run, 20cd6e1    clean clone, the same command (39 min): ``tce_part
 release run, 63c2cd7          ``signoff run --release`` on each level on that build:
                               ``tce_part`` SIGNOFF PASS (29, lock 2 of 2, record 17 of 17),
                               ``tce_top`` SIGNOFF PASS (31, lock 2 of 2, record 18 of 18,
-                              faults 4 of 4); the excerpts are
+                              faults 4 of 4); the top's excerpt is
+                              ``runs/top_sixteenth_route_signoff.txt``; then the review
+                              below found four faults in this version of the handshake
+top-route-17, working build   the top on the reviewed handshake (bc352dc): sign-off slack,
+                              electrical and crossings (13 of 13) pass, setup +18.5 ps,
+                              hold +9.8 ps; ``make gl-power`` and ``make gl-reset-top``
+                              pass
+third record run, 58d4e04     clean clone, ``make signoff SIGNOFF_ARGS=--record`` (39 min):
+                              ``tce_part`` SIGNOFF PASS (28, part-route-18 again),
+                              ``tce_top`` SIGNOFF PASS (30, top-route-17, faults 4 of 4,
+                              mutants 30 of 30 and 19 of 20 with only mutant 95 left), every
+                              project check passes
+release run, 2b9d330          ``signoff run --release`` on each level on that build:
+                              ``tce_part`` SIGNOFF PASS (29, lock 2 of 2, record 17 of 17),
+                              ``tce_top`` SIGNOFF PASS (31, lock 2 of 2, record 18 of 18,
+                              faults 4 of 4); ``make handoff`` wrote 43 files and their
+                              manifest from 2b9d330 (clean); the excerpts are
                               ``runs/part_eighteenth_route_signoff.txt`` and
-                              ``runs/top_sixteenth_route_signoff.txt``
+                              ``runs/top_seventeenth_route_signoff.txt``
 ============================  ===========================================================
 
 The first record run's power simulation stopped at the first cycle after
@@ -139,64 +156,113 @@ more stages, and clears a side's crossing registers only while it is in reset
 and the other side has seen that. ``make gl-power`` and ``make gl-reset-top``
 then passed on the working build, and in the second record run.
 
+The review of the handshake
+---------------------------
+
+The handshake of 20cd6e1 was reviewed by reading it against the requirements
+and by a random simulation of its two halves outside the repository, with wire
+delays of 1 to 909 ps on every crossing and first synchronizer stages that may
+resolve late (design review, Review of the register handshake of release
+1.6). It found four faults that the zero-delay bench cannot show:
+
+- HS1: with ``hclk`` near ``core_clk`` and the slave's flag 904 ps later than
+  the first request toggle after ``hresetn``, the core half dropped the request
+  and the slave answered OKAY unperformed (4 of 60 seeds).
+- HS2: with ``hclk`` at 5 MHz or slower, a core reset of 1,024 cycles ended
+  before the handshake had cleared, and the core half repeated the last
+  request.
+- HS3: ``hresetn`` falling again 2 to 5 edges after a release cleared the
+  slave's index and data on a stale echo while the core half took a request
+  (11 of 12 seeds).
+- HS4: ``hresetn`` falling within a data phase's setup window could send the
+  request with the last write's data.
+
+Commit bc352dc sends a request only once the echo of the slave's flag is high,
+clears the slave's crossing registers at its seventh edge in reset by a
+counted age, keeps ``hresetn`` off the crossing enables, and gives the core
+reset a second minimum of 10 ``hclk`` cycles. On it the same simulation ran
+150 random seeds, 60 of HS1, 60 of HS3 (gaps of 1 to 12 edges) and 3 of HS2
+with 2,300-cycle core resets, with no fault; with 1,024-cycle core resets at
+``hclk`` of 200 ns it still shows HS2's two phantom accesses, which the new
+minimum forbids.
+
+The first mutant run on bc352dc left a new survivor, mutant 100
+(``active_echo`` stuck at 1 in the slave's send term), which the bench cannot
+see without wire delays. The interface now gives the earliest end of a
+transfer taken at the first edge after ``hresetn`` (the seventh ``hclk`` edge),
+which follows from the two synchronizers each way, and the ``resets`` run
+checks it (58d4e04): the transfers end at the eighth edge, and with the
+mutant's change they end at the sixth::
+
+    BENCH FAIL [4157000] read of ID at edge 1 after hresetn ended at edge 6
+    after it, before edge 7
+
 Before and after
 ----------------
 
 Timing is in ps, drops in percent of 0.7 V and power in mW at TT, on the same
 windows as release 1.5. Release 1.5 is runs part-route-16 and top-eco-15;
-release 1.6 is part-route-18 and top-route-16.
+release 1.6 is part-route-18 and top-route-17.
 
 =====================================  ==============================  ==============================
 figure                                 release 1.5                     release 1.6
 =====================================  ==============================  ==============================
 partition setup SS / hold FF           +20.4 / +10.2                   +30.6 / +9.7
 partition shift setup SS               +4,890.6                        +4,899.9
-top setup SS / hold FF (func,          +19.2 / +9.6                    +36.9 / +10.5
+top setup SS / hold FF (func,          +19.2 / +9.6                    +18.5 / +9.8
 vddx_off)
-top shift setup SS / FF                +219.8 / +582.1                 +233.1 / +572.7
-flat setup SS (func, vddx_off)         +10.9, +10.9                    +22.7, +22.7
-flat setup SS shift                    +219.7                          +233.0
+top shift setup SS / FF                +219.8 / +582.1                 +318.4 / +613.6
+flat setup SS (func, vddx_off)         +10.9, +10.9                    +7.8, +7.8
+flat setup SS shift                    +219.7                          +318.4
 flat hold FF                           +9.6                            +9.8
-top port skew at SS                    13.8                            9.4
-clock slew at TT, flat, pins / loads   33.27 / 50.07                   32.73 / 47.42
+top port skew at SS                    13.8                            8.4
+clock slew at TT, flat, pins / loads   33.27 / 50.07                   32.19 / 58.70
 partition drop VDD / VSS               0.41% / 0.65%                   0.64% / 0.63%
-top drop VDD / VDDX / VSS              1.32% / 1.53% / 1.51%           1.37% / 1.53% / 1.55%
-flat drop at peak                      1.32% / 1.96% / 2.31%           1.37% / 1.93% / 2.33%
-flat drop at 1.25 x peak               1.65% / 2.45% / 2.89%           1.72% / 2.42% / 2.91%
-global route over capacity (top)       136 tracks, at most 4 an edge   240 tracks, at most 5 an edge
+top drop VDD / VDDX / VSS              1.32% / 1.53% / 1.51%           1.33% / 1.53% / 1.52%
+flat drop at peak                      1.32% / 1.96% / 2.31%           1.33% / 1.93% / 2.33%
+flat drop at 1.25 x peak               1.65% / 2.45% / 2.89%           1.66% / 2.42% / 2.91%
+global route over capacity (top)       136 tracks, at most 4 an edge   115 tracks, at most 5 an edge
 global route over capacity (part)      0                               0
 router markers, DRC                    0, pass                         0, pass
-power at peak, partition / top         53.967 / 229.061                54.160 / 229.051
-power idle, partition / top            12.420 / 56.654                 12.435 / 56.749
-cells after synthesis, part / top      8,596 / 17,293 (ECO's RTL       8,629 / 17,286
+power at peak, partition / top         53.967 / 229.061                54.160 / 229.027
+power idle, partition / top            12.420 / 56.654                 12.435 / 56.732
+cells after synthesis, part / top      8,596 / 17,293 (ECO's RTL       8,629 / 17,160
                                        17,724)
-placed cells, part / top               12,213 / 30,091                 12,680 / 30,041
+placed cells, part / top               12,213 / 30,091                 12,680 / 29,527
 partition cells and macros             59.6%, cells 46.5%              60.2%, cells 47.2%
-band, channels, south strip            68.8%, 8.1 to 9.3%, 44.3%       68.2%, 8.3 to 9.3%, 47.9%
-outside the partitions                 58.3%                           58.2%
-top chains 24 to 30 / 31               about 860 / 57                  861 / 58
+band, channels, south strip            68.8%, 8.1 to 9.3%, 44.3%       68.2%, 8.1 to 9.1%, 44.2%
+outside the partitions                 58.3%                           57.8%
+top chains 24 to 30 / 31               about 860 / 57                  861 / 64
 mutants, part and top                  30/30, 19/20 each               30/30, 19/20 each
-coverage of the top, lines / branches  99.15% / 98.63%                 99.17% / 98.67%
+coverage of the top, lines / branches  99.15% / 98.63%                 99.18% / 98.95%
 =====================================  ==============================  ==============================
 
 The partition's new layout is timing-driven on the derated checks and gains
 10 ps of setup; its hold at FF falls by 0.5 ps and its VDD drop rises to
 0.64% at a staging register file's read gate, within the partition's 0.8%.
-The top's setup rose with the new layout, in the range by which its worst
-paths move from layout to layout. The top's global route ends with more
-tracks over capacity than release 1.4's, all on edges with free tracks, and
-detailed routing leaves no marker. The partition's synthesis grew by 33 cells
-on the derated checks. Peak power moved by less than 0.2 mW at each level.
+The top's setup at SS is within a picosecond of release 1.5's, and the flat
+setup from the inputs fell from +10.9 to +7.8 ps on the new layout; the
+second version's layout (top-route-16) read +36.9 and +22.7 ps, so the top's
+worst paths moved by 18 ps between two layouts of nearly the same netlist.
+Chain 31 holds six more flops, the slave's reset age. The partition's
+synthesis grew by 33 cells on the derated checks. Peak power moved by less
+than 0.2 mW at each level.
 
 What is open
 ------------
 
-- The reviews of the handshake: see the design review (Review of the register
-  handshake of release 1.6).
+- The review's simulation of the handshake, which found HS1 to HS4 and
+  rechecked the fixes, is outside the repository; the bench has no wire
+  delays and covers HS1 only through the earliest end of the first transfer
+  after ``hresetn``. HS4 rests on reasoning alone.
+- The bench does not run ``hclk`` slow enough for the core reset's 10-cycle
+  ``hclk`` minimum to be the longer one.
 - The bench's new checks run one clock phase, reads of ``ID`` only in the
   core reset sweep, ``LOST`` entered from ``ON`` only, and a test ended by a
   requested power-off only.
 - The handshake's ordering at the slave's release rests on ``hclk`` being no
   faster than ``core_clk``, which the interface requires and no test breaks.
-- The clock slew limit is held at TT only; at SS the flat clock report reads
-  60.14 ps at one load of the tree (44.68 ps at register pins).
+- The clock slew limit is held at TT only, where the flat report reads 58.70
+  ps at one load against 60 ps; at SS it reads 71.69 ps at one load (43.83 ps
+  at register pins).
+- The flat setup from the inputs is +7.8 ps at SS.

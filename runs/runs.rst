@@ -130,4 +130,5 @@ top-eco-16                    tce_top    sign-off     +19.2   0.0       +9.6    
 part-route-18                 tce_part   sign-off     +30.6   0.0       +9.7    0         0, 0      3,634 (60%)     Release 1.6
 top-route-15                  tce_top    sign-off     +30.2   0.0       +10.1   not read  0, 0      4,519           Release 1.6
 top-route-16                  tce_top    sign-off     +36.9   0.0       +10.5   240       0, 0      4,517           Release 1.6
+top-route-17                  tce_top    sign-off     +18.5   0.0       +9.8    115       0, 0      4,488           Release 1.6
 ============================  =========  ===========  ======  ========  ======  ========  ========  ==============  ==============================
